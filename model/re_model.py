@@ -1,0 +1,651 @@
+"""Reference model of the redundancy-elimination encoder and of its decoder.
+
+The encoder fingerprints every 32-byte window of a packet, picks anchors by
+robust winnowing, looks them up in the four partitions and turns confirmed
+byte runs into copy tokens, resolved longest first. The decoder rebuilds the
+packets from the egress beats with its own store.
+"""
+
+import functools
+import sys
+from collections import Counter, namedtuple
+
+BEAT_BYTES = 8
+WINDOW_BYTES = 32
+WINNOW_SPAN = 32
+FIRST_WINDOW = WINDOW_BYTES - 1
+FIRST_SELECTION = FIRST_WINDOW + WINNOW_SPAN - 1
+ANCHORS_PER_BEAT = 2
+EXT_BYTES = 32
+SPAN_BYTES = 2 * EXT_BYTES
+MIN_MATCH = 32
+MATCHABLE_BYTES = 2048
+
+PARTITIONS = 4
+CACHE_SETS = 256
+CACHE_WAYS = 4
+CHUNK_BYTES = 16
+STORE_BYTES = 1 << 15
+STORE_SPACE = 1 << 18
+
+FP_DEGREE = 32
+FP_POLY = 0x0040_0007
+FP_FULL = (1 << FP_DEGREE) | FP_POLY
+FP_MASK = (1 << FP_DEGREE) - 1
+
+TOKEN_COPY = 0
+TOKEN_RESET = 1
+TOKEN_PART_LSB = 15
+TOKEN_LENGTH_LSB = 17
+TOKEN_KIND_LSB = 62
+
+
+# GF(2) polynomial arithmetic, bit i is the coefficient of x^i
+
+def poly_mod(value, modulus):
+    degree = modulus.bit_length()
+    while value.bit_length() >= degree:
+        value ^= modulus << (value.bit_length() - degree)
+    return value
+
+
+def poly_mulmod(left, right, modulus):
+    product = 0
+    while right:
+        if right & 1:
+            product ^= left
+        left <<= 1
+        right >>= 1
+    return poly_mod(product, modulus)
+
+
+def poly_gcd(left, right):
+    while right:
+        left, right = right, poly_mod(left, right)
+    return left
+
+
+def prime_factors(number):
+    factors = []
+    divisor = 2
+    while divisor * divisor <= number:
+        if number % divisor == 0:
+            factors.append(divisor)
+            while number % divisor == 0:
+                number //= divisor
+        divisor += 1
+    if number > 1:
+        factors.append(number)
+    return factors
+
+
+def is_irreducible(poly):
+    """Rabin's test: x^(2^n) = x mod P, and gcd(x^(2^(n/q)) - x, P) = 1 for every prime q dividing n."""
+    degree = poly.bit_length() - 1
+    if degree < 1:
+        return False
+    x = poly_mod(0b10, poly)
+
+    def frobenius(steps):
+        power = x
+        for _ in range(steps):
+            power = poly_mulmod(power, power, poly)
+        return power
+
+    if frobenius(degree) != x:
+        return False
+    for factor in prime_factors(degree):
+        if poly_gcd(poly, frobenius(degree // factor) ^ x) != 1:
+            return False
+    return True
+
+
+# Fingerprint
+
+@functools.lru_cache(maxsize=1 << 17)
+def fingerprint(window):
+    """Remainder of the window's bits modulo P(x), one bit a step.
+
+    This is the serial shift-register division of Kemnitz, "Test und
+    Verlässlichkeit von Rechnern", section 4.1.2.3, started from a zero
+    register. The first byte enters first and each byte enters MSB first, so
+    the first bit is the highest power.
+    """
+    remainder = 0
+    for byte in window:
+        for bit in range(7, -1, -1):
+            feedback = remainder >> (FP_DEGREE - 1)
+            remainder = ((remainder << 1) & FP_MASK) | ((byte >> bit) & 1)
+            if feedback:
+                remainder ^= FP_POLY
+    return remainder
+
+
+def fingerprints(region):
+    """Fingerprint of every window ending at p, None where the window starts before the packet."""
+    values = [None] * len(region)
+    for position in range(FIRST_WINDOW, len(region)):
+        values[position] = fingerprint(bytes(region[position - FIRST_WINDOW:position + 1]))
+    return values
+
+
+# Winnowing
+
+def winnow(values):
+    """Robust winnowing, returns (p, q) for every anchor p first selected at q."""
+    anchors = []
+    selected = None
+    for last in range(FIRST_SELECTION, len(values)):
+        if selected is not None and selected >= last - WINNOW_SPAN + 1:
+            if values[last] < values[selected]:
+                selected = last
+                anchors.append((selected, last))
+            continue
+        choice = last - WINNOW_SPAN + 1
+        for position in range(choice + 1, last + 1):
+            if values[position] <= values[choice]:
+                choice = position
+        selected = choice
+        anchors.append((selected, last))
+    return anchors
+
+
+def rate_limit(anchors):
+    """Keep the two lowest new anchors whose selecting position lies in each beat."""
+    kept = []
+    per_beat = Counter()
+    for position, last in anchors:
+        beat = last // BEAT_BYTES
+        if per_beat[beat] < ANCHORS_PER_BEAT:
+            kept.append((position, last))
+        per_beat[beat] += 1
+    return kept
+
+
+# Partition
+
+Result = namedtuple('Result', 'hit stale address back forward')
+
+
+class Partition:
+    def __init__(self, index):
+        self.index = index
+        self.store = bytearray(STORE_BYTES)
+        self.cache = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
+        self.reset()
+
+    def reset(self):
+        # The SRAMs keep their contents over a core reset, only the pointers restart.
+        self.write_address = 0
+        self.advanced = 0
+        self.round_robin = 0
+
+    def store_packet(self, region):
+        padded = -(-len(region) // CHUNK_BYTES) * CHUNK_BYTES
+        data = bytes(region) + bytes(padded - len(region))
+        for offset, byte in enumerate(data):
+            self.store[(self.write_address + offset) % STORE_BYTES] = byte
+        self.write_address = (self.write_address + padded) % STORE_SPACE
+        self.advanced = min(self.advanced + padded, STORE_BYTES)
+
+    def usable(self, address, start_address):
+        # The chunk at the write address is not written yet, so a byte must lie at
+        # least one byte behind it, also once the ring has lapped.
+        behind_start = (start_address - address) % STORE_SPACE
+        behind_write = (self.write_address - address) % STORE_SPACE
+        lapped = self.advanced >= STORE_BYTES
+        return (1 <= behind_start <= STORE_BYTES
+                and 1 <= behind_write <= STORE_BYTES
+                and (lapped or address < self.write_address))
+
+    def count(self, packet, region_end, offset, address, step, limit, start_address):
+        matched = 0
+        while matched < limit:
+            position = offset + step * matched
+            location = (address + step * matched) % STORE_SPACE
+            if not 0 <= position < region_end:
+                break
+            if not self.usable(location, start_address):
+                break
+            if packet[position] != self.store[location % STORE_BYTES]:
+                break
+            matched += 1
+        return matched
+
+    def lookup(self, packet, region_end, position, value, start_address):
+        tag = (value >> 8) & 0xFFFF
+        stale = False
+        for entry in self.cache[value & 0xFF]:
+            if entry is None or entry[0] != tag:
+                continue
+            if not self.usable(entry[1], start_address):
+                stale = True
+                continue
+            address = entry[1]
+            back = self.count(packet, region_end, position, address, -1, EXT_BYTES, start_address)
+            forward = self.count(packet, region_end, position + 1, address + 1, 1, EXT_BYTES, start_address)
+            return Result(True, False, address, back, forward)
+        return Result(False, stale, 0, 0, 0)
+
+    def insert(self, value, address):
+        ways = self.cache[value & 0xFF]
+        tag = (value >> 8) & 0xFFFF
+        for way, entry in enumerate(ways):
+            if entry is not None and entry[0] == tag:
+                ways[way] = (tag, address % STORE_SPACE)
+                return
+        ways[self.round_robin] = (tag, address % STORE_SPACE)
+        self.round_robin = (self.round_robin + 1) % CACHE_WAYS
+
+    def widen(self, pointer):
+        last = self.write_address - 1
+        return (last - ((last - pointer) % STORE_BYTES)) % STORE_SPACE
+
+    def continuation(self, packet, region_end, offset, pointer, forward, start_address):
+        address = self.widen(pointer)
+        if forward:
+            return self.count(packet, region_end, offset + 1, address + 1, 1, SPAN_BYTES, start_address)
+        return self.count(packet, region_end, offset - 1, address - 1, -1, SPAN_BYTES, start_address)
+
+
+# Resolution
+
+Match = namedtuple('Match', 'start end part address')
+
+
+class Candidate:
+    __slots__ = ('start', 'end', 'part', 'delta', 'back_full', 'end_full')
+
+    def __init__(self, start, end, part, delta, back_full, end_full):
+        self.start = start
+        self.end = end
+        self.part = part
+        self.delta = delta
+        self.back_full = back_full
+        self.end_full = end_full
+
+    @property
+    def length(self):
+        return self.end - self.start + 1
+
+
+class Resolver:
+    def __init__(self, packet, region_end, partitions, start_addresses, counters):
+        self.packet = packet
+        self.region_end = region_end
+        self.partitions = partitions
+        self.start_addresses = start_addresses
+        self.counters = counters
+        self.open = None
+        self.last = None
+        self.pushed_end = -1
+        self.matches = []
+
+    def take(self, hit):
+        if self.open is None:
+            self.begin(hit)
+            return
+        if self.joins(hit):
+            self.join(hit)
+            return
+        if self.open.end_full and self.open.end < self.region_end - 1:
+            self.extend_forward(self.open)
+            if self.joins(hit):
+                self.join(hit)
+                return
+        self.commit(self.open)
+        self.begin(hit)
+
+    def finish(self):
+        if self.open is not None:
+            if self.open.end_full and self.open.end < self.region_end - 1:
+                self.extend_forward(self.open)
+            self.commit(self.open)
+            self.open = None
+        if self.last is not None:
+            self.push(self.last)
+            self.last = None
+        return self.matches
+
+    def begin(self, hit):
+        self.open = hit
+        if hit.back_full and hit.start > 0:
+            self.extend_back(hit)
+
+    def joins(self, hit):
+        return (hit.part == self.open.part
+                and hit.delta == self.open.delta
+                and hit.start <= self.open.end + 1)
+
+    def join(self, hit):
+        candidate = self.open
+        candidate.start = min(candidate.start, hit.start)
+        if hit.end > candidate.end:
+            candidate.end = hit.end
+            candidate.end_full = hit.end_full
+        elif hit.end == candidate.end:
+            candidate.end_full = candidate.end_full and hit.end_full
+
+    def step(self, candidate, offset, forward):
+        self.counters['continuations'] += 1
+        pointer = (offset + candidate.delta) % STORE_BYTES
+        partition = self.partitions[candidate.part]
+        return partition.continuation(self.packet, self.region_end, offset, pointer, forward,
+                                      self.start_addresses[candidate.part])
+
+    def extend_back(self, candidate):
+        while candidate.start > 0:
+            length = min(SPAN_BYTES, candidate.start)
+            matched = self.step(candidate, candidate.start, False)
+            candidate.start -= matched
+            if matched < length:
+                break
+
+    def extend_forward(self, candidate):
+        while candidate.end < self.region_end - 1:
+            length = min(SPAN_BYTES, self.region_end - 1 - candidate.end)
+            matched = self.step(candidate, candidate.end, True)
+            candidate.end += matched
+            if matched < length:
+                break
+        candidate.end_full = False
+
+    def commit(self, new):
+        new.start = max(new.start, self.pushed_end + 1)
+        if new.length < MIN_MATCH:
+            return
+        last = self.last
+        if last is None:
+            self.last = new
+            return
+        if new.start > last.end:
+            self.push(last)
+            self.last = new
+            return
+
+        # overlap, longest first
+        if new.start >= last.start and new.end <= last.end:
+            return
+        if new.length > last.length:
+            if new.start > last.start:
+                last.end = new.start - 1
+                if last.length >= MIN_MATCH:
+                    self.push(last)
+            self.last = new
+            return
+        if new.end <= last.end:
+            return
+        new.start = last.end + 1
+        if new.length < MIN_MATCH:
+            return
+        self.push(last)
+        self.last = new
+
+    def push(self, candidate):
+        address = (candidate.start + candidate.delta) % STORE_BYTES
+        self.matches.append(Match(candidate.start, candidate.end, candidate.part, address))
+        self.pushed_end = candidate.end
+
+
+# Egress beats
+
+Beat = namedtuple('Beat', 'start end token count data')
+
+
+def copy_token(match):
+    length = match.end - match.start + 1
+    return (match.address
+            | match.part << TOKEN_PART_LSB
+            | length << TOKEN_LENGTH_LSB
+            | TOKEN_COPY << TOKEN_KIND_LSB)
+
+
+def literal_beats(packet, first, stop):
+    beats = []
+    while first < stop:
+        word_end = min(stop, (first // BEAT_BYTES + 1) * BEAT_BYTES)
+        chunk = bytes(packet[first:word_end])
+        beats.append(Beat(False, False, False, len(chunk), int.from_bytes(chunk, 'little')))
+        first = word_end
+    return beats
+
+
+def format_packet(packet, matches, reset_token):
+    beats = []
+    if reset_token:
+        beats.append(Beat(False, False, True, 0, TOKEN_RESET << TOKEN_KIND_LSB))
+    position = 0
+    for match in matches:
+        beats += literal_beats(packet, position, match.start)
+        beats.append(Beat(False, False, True, 0, copy_token(match)))
+        position = match.end + 1
+    beats += literal_beats(packet, position, len(packet))
+    beats[0] = beats[0]._replace(start=True)
+    beats[-1] = beats[-1]._replace(end=True)
+    return beats
+
+
+# Encoder
+
+def never(number, position):
+    return False
+
+
+class Encoder:
+    """Untimed model of the encoder, one packet at a time.
+
+    It assumes that no anchor finds the anchor queue full, that no hit finds
+    the hit FIFO full, and that every operation is issued, so it counts only
+    the continuation steps that decide the match. The owner's store write of
+    a packet is taken as complete before the packet's operations read the
+    store, which can only narrow the usable region against a timed design.
+    With packets sent with gaps its tokens equal the RTL's, except for a
+    pointer that lies less than the packet's length above the oldest byte of
+    a lapped store ring. The hooks
+    drop_anchor and lose_hit (packet number, anchor position) remove single
+    lookups or hits to mimic a loaded system.
+    """
+
+    def __init__(self, drop_anchor=never, lose_hit=never):
+        self.drop_anchor = drop_anchor
+        self.lose_hit = lose_hit
+        self.partitions = [Partition(index) for index in range(PARTITIONS)]
+        self.counters = Counter()
+        self.lookups = []
+        self.matches = []
+        self.reset()
+
+    def reset(self):
+        for partition in self.partitions:
+            partition.reset()
+        self.packet_number = 0
+        self.reset_token = True
+
+    def encode(self, packet):
+        number = self.packet_number
+        owner = self.partitions[number % PARTITIONS]
+        region_end = min(len(packet), MATCHABLE_BYTES)
+        region = packet[:region_end]
+        start_addresses = [partition.write_address for partition in self.partitions]
+        owner.store_packet(region)
+
+        counters = self.counters
+        counters['packets_in'] += 1
+        counters['bytes_in'] += len(packet)
+        counters['long_bytes'] += len(packet) - region_end
+
+        # anchors
+        values = fingerprints(region)
+        found = winnow(values)
+        issued = rate_limit(found)
+        counters['anchors_found'] += len(found)
+        counters['anchors_dropped'] += len(found) - len(issued)
+
+        # lookups and resolution
+        resolver = Resolver(packet, region_end, self.partitions, start_addresses, counters)
+        self.lookups = []
+        for position, _ in issued:
+            if self.drop_anchor(number, position):
+                counters['anchors_dropped'] += 1
+                continue
+            value = values[position]
+            results = [partition.lookup(packet, region_end, position, value, start_addresses[index])
+                       for index, partition in enumerate(self.partitions)]
+            owner.insert(value, start_addresses[owner.index] + position)
+            self.lookups.append((position, results))
+            counters['lookups'] += 1
+            counters['hits'] += sum(result.hit for result in results)
+            counters['stale_hits'] += sum(result.stale for result in results)
+
+            best = None
+            for index, result in enumerate(results):
+                if result.hit and (best is None or result.back + result.forward > results[best].back + results[best].forward):
+                    best = index
+            if best is None or results[best].back + results[best].forward < MIN_MATCH:
+                continue
+            if self.lose_hit(number, position):
+                counters['hits_lost'] += 1
+                continue
+            result = results[best]
+            delta = (result.address - position) % STORE_BYTES
+            resolver.take(Candidate(position - result.back + 1, position + result.forward, best, delta,
+                                    result.back == EXT_BYTES, result.forward == EXT_BYTES))
+        self.matches = resolver.finish()
+
+        beats = format_packet(packet, self.matches, self.reset_token)
+        self.reset_token = False
+        self.packet_number += 1
+        counters['packets_out'] += 1
+        counters['bytes_out'] += len(packet)
+        counters['matches'] += len(self.matches)
+        counters['bytes_replaced'] += sum(match.end - match.start + 1 for match in self.matches)
+        return beats
+
+
+def encode(packets, **hooks):
+    encoder = Encoder(**hooks)
+    beats = []
+    for packet in packets:
+        beats += encoder.encode(packet)
+    return beats, encoder
+
+
+# Decoder
+
+class DecodeError(Exception):
+    pass
+
+
+class Decoder:
+    def __init__(self):
+        self.stores = None
+        self.current = None
+
+    def reset(self):
+        self.stores = [bytearray(STORE_BYTES) for _ in range(PARTITIONS)]
+        self.written = [bytearray(STORE_BYTES) for _ in range(PARTITIONS)]
+        self.write_addresses = [0] * PARTITIONS
+        self.packet_number = 0
+
+    def feed(self, beat):
+        kind = beat.data >> TOKEN_KIND_LSB
+        is_reset = beat.token and kind == TOKEN_RESET
+        if beat.start:
+            if self.current is not None and not is_reset:
+                raise DecodeError('packet start inside an open packet')
+            self.current = bytearray()
+        elif self.current is None:
+            raise DecodeError('beat outside a packet')
+
+        if is_reset:
+            if not beat.start or beat.data != TOKEN_RESET << TOKEN_KIND_LSB:
+                raise DecodeError('malformed reset token')
+            self.reset()
+        elif beat.token:
+            self.copy(beat, kind)
+        else:
+            if not 1 <= beat.count <= BEAT_BYTES:
+                raise DecodeError('literal beat with %d bytes' % beat.count)
+            self.current += beat.data.to_bytes(BEAT_BYTES, 'little')[:beat.count]
+
+        if not beat.end:
+            return None
+        packet = bytes(self.current)
+        self.current = None
+        self.store(packet)
+        return packet
+
+    def copy(self, beat, kind):
+        if self.stores is None:
+            raise DecodeError('copy token before a reset token')
+        if kind != TOKEN_COPY or beat.count != 0:
+            raise DecodeError('unknown token')
+        address = beat.data & (STORE_BYTES - 1)
+        part = (beat.data >> TOKEN_PART_LSB) & 0x3
+        length = (beat.data >> TOKEN_LENGTH_LSB) & 0xFFF
+        if beat.data >> 29 & ((1 << 33) - 1):
+            raise DecodeError('token with nonzero reserved bits')
+        if not MIN_MATCH <= length <= MATCHABLE_BYTES:
+            raise DecodeError('token length %d' % length)
+        for offset in range(length):
+            location = (address + offset) % STORE_BYTES
+            if not self.written[part][location]:
+                raise DecodeError('token reads unwritten store byte %d of partition %d' % (location, part))
+            self.current.append(self.stores[part][location])
+
+    def store(self, packet):
+        region = packet[:MATCHABLE_BYTES]
+        padded = -(-len(region) // CHUNK_BYTES) * CHUNK_BYTES
+        part = self.packet_number % PARTITIONS
+        data = region + bytes(padded - len(region))
+        for offset, byte in enumerate(data):
+            location = (self.write_addresses[part] + offset) % STORE_BYTES
+            self.stores[part][location] = byte
+            self.written[part][location] = 1
+        self.write_addresses[part] = (self.write_addresses[part] + padded) % STORE_BYTES
+        self.packet_number += 1
+
+
+def decode(beats):
+    decoder = Decoder()
+    packets = []
+    for beat in beats:
+        packet = decoder.feed(beat)
+        if packet is not None:
+            packets.append(packet)
+    return packets
+
+
+# Case files
+
+def read_packets(path):
+    words = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split('//')[0].strip()
+            if line:
+                words.append(int(line, 16))
+    packets = []
+    index = 0
+    while words[index] != 0:
+        length = words[index]
+        packets.append(bytes(words[index + 1:index + 1 + length]))
+        index += 1 + length
+    return packets
+
+
+def main(paths):
+    for path in paths:
+        packets = read_packets(path)
+        beats, encoder = encode(packets)
+        if decode(beats) != packets:
+            print('%s: decoded packets differ from the input' % path)
+            return 1
+        print(path)
+        for name in sorted(encoder.counters):
+            print('  %-16s %d' % (name, encoder.counters[name]))
+    return 0
+
+
+if __name__ == '__main__':
+    sys.exit(main(sys.argv[1:]))

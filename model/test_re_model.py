@@ -1,0 +1,378 @@
+"""Unit tests of the reference model, run with python3 -m unittest from model/."""
+
+import random
+import unittest
+
+import make_cases
+import re_model as model
+
+POLY = (1 << 32) | 0x0040_0007
+
+
+def reduce(value, modulus=POLY):
+    # plain long division, kept apart from the model's own arithmetic
+    while value.bit_length() > 32:
+        value ^= modulus << (value.bit_length() - 33)
+    return value
+
+
+def carryless(left, right):
+    product = 0
+    while right:
+        if right & 1:
+            product ^= left
+        left <<= 1
+        right >>= 1
+    return product
+
+
+def random_bytes(rng, length):
+    return bytes(rng.randrange(256) for _ in range(length))
+
+
+def round_trip(packets, **hooks):
+    beats, encoder = model.encode(packets, **hooks)
+    return model.decode(beats), beats, encoder
+
+
+def literal_positions(beats):
+    """Packet offsets of the literal bytes of each packet."""
+    packets = []
+    for beat in beats:
+        if beat.start:
+            position = 0
+            literals = set()
+        if beat.token:
+            length = (beat.data >> model.TOKEN_LENGTH_LSB) & 0xFFF
+            position += length if beat.data >> model.TOKEN_KIND_LSB == model.TOKEN_COPY else 0
+        else:
+            literals.update(range(position, position + beat.count))
+            position += beat.count
+        if beat.end:
+            packets.append(literals)
+    return packets
+
+
+class FingerprintTest(unittest.TestCase):
+    def test_known_windows(self):
+        self.assertEqual(model.fingerprint(bytes(32)), 0)
+        self.assertEqual(model.fingerprint(bytes(31) + b'\x01'), 1)
+        self.assertEqual(model.fingerprint(bytes(31) + b'\x80'), 0x80)
+        self.assertEqual(model.fingerprint(bytes(28) + b'\x80\x00\x00\x00'), 0x8000_0000)
+        # x^32 and x^33 fold back through P(x)
+        self.assertEqual(model.fingerprint(bytes(27) + b'\x01' + bytes(4)), 0x0040_0007)
+        self.assertEqual(model.fingerprint(bytes(27) + b'\x02' + bytes(4)), 0x0080_000E)
+
+    def test_against_integer_division(self):
+        rng = random.Random(11)
+        for _ in range(200):
+            window = random_bytes(rng, 32)
+            self.assertEqual(model.fingerprint(window), reduce(int.from_bytes(window, 'big')))
+
+    def test_rolling_identity(self):
+        rng = random.Random(12)
+        data = random_bytes(rng, 400)
+        x_256 = reduce(1 << 256)
+        for position in range(32, 400):
+            previous = model.fingerprint(data[position - 32:position])
+            leaving = data[position - 32]
+            entering = data[position]
+            rolled = reduce((previous << 8) ^ entering ^ carryless(leaving, x_256))
+            self.assertEqual(model.fingerprint(data[position - 31:position + 1]), rolled)
+
+    def test_polynomial_is_irreducible(self):
+        self.assertEqual(model.FP_FULL, POLY)
+        self.assertTrue(model.is_irreducible(POLY))
+
+    def test_reducible_polynomials_rejected(self):
+        self.assertFalse(model.is_irreducible((1 << 32) | 1))
+        self.assertFalse(model.is_irreducible((1 << 32) | 0x0040_0006))
+        self.assertFalse(model.is_irreducible(0b10101))
+        # degree 32 with a factor x^2 + x + 1
+        self.assertFalse(model.is_irreducible(carryless(0b111, (1 << 30) | 0b1000011)))
+
+    def test_rabin_against_trial_division(self):
+        def trial_irreducible(poly):
+            degree = poly.bit_length() - 1
+            for divisor in range(2, 1 << (degree // 2 + 1)):
+                if reduce_small(poly, divisor) == 0:
+                    return False
+            return True
+
+        def reduce_small(value, modulus):
+            while value.bit_length() >= modulus.bit_length():
+                value ^= modulus << (value.bit_length() - modulus.bit_length())
+            return value
+
+        for poly in range(4, 1 << 10):
+            self.assertEqual(model.is_irreducible(poly), trial_irreducible(poly), bin(poly))
+
+
+class WinnowTest(unittest.TestCase):
+    def anchors(self, packet):
+        return [position for position, _ in model.winnow(model.fingerprints(packet))]
+
+    def test_equal_bytes_give_one_anchor_per_32(self):
+        self.assertEqual(self.anchors(bytes([0xA5]) * 2048), list(range(62, 2048, 32)))
+
+    def test_run_inside_random_data(self):
+        rng = random.Random(21)
+        packet = random_bytes(rng, 300) + bytes([0x5A]) * 640 + random_bytes(rng, 300)
+        inside = [position for position in self.anchors(packet) if 300 + 31 <= position < 940]
+        self.assertGreaterEqual(len(inside), 18)
+        self.assertTrue(all(right - left == 32 for left, right in zip(inside, inside[1:])))
+
+    def test_short_packets(self):
+        rng = random.Random(22)
+        self.assertEqual(self.anchors(random_bytes(rng, 62)), [])
+        self.assertEqual(len(self.anchors(random_bytes(rng, 63))), 1)
+
+    def test_rate_limit_keeps_two_per_beat(self):
+        values = [None] * 31 + list(range(1000, 1000 - 100, -1))
+        found = model.winnow(values)
+        self.assertEqual([position for position, _ in found], list(range(62, 131)))
+        kept = model.rate_limit(found)
+        self.assertEqual([position for position, _ in kept],
+                         [62, 63] + [position for position in range(64, 131) if position % 8 < 2])
+
+    def test_tie_keeps_selection(self):
+        values = [None] * 31 + [5] * 10 + [3] + [5] * 60
+        found = [position for position, _ in model.winnow(values)]
+        self.assertEqual(found, [41, 73])
+
+
+class RoundTripTest(unittest.TestCase):
+    def test_random_traffic(self):
+        rng = random.Random(31)
+        packets = []
+        history = b''
+        for _ in range(60):
+            length = rng.choice([1, 5, 8, 40, 64, 65, 200, 700, 1500, 2048, 2500])
+            if history and rng.random() < 0.5:
+                start = rng.randrange(len(history))
+                piece = history[start:start + length]
+                packet = (random_bytes(rng, rng.randrange(20)) + piece)[:length]
+                packet += random_bytes(rng, length - len(packet))
+            else:
+                packet = random_bytes(rng, length)
+            packets.append(packet)
+            history = (history + packet)[-6000:]
+        decoded, _, encoder = round_trip(packets)
+        self.assertEqual(decoded, packets)
+        self.assertGreater(encoder.counters['bytes_replaced'], 5000)
+
+    def test_repeated_data(self):
+        rng = random.Random(32)
+        block = random_bytes(rng, 900)
+        packets = [block, block, block[13:], random_bytes(rng, 7) + block, block[:500] + block[:500]]
+        decoded, _, encoder = round_trip(packets)
+        self.assertEqual(decoded, packets)
+        self.assertEqual(encoder.counters['matches'], 5)
+
+    def test_reset_between_packets(self):
+        rng = random.Random(33)
+        block = random_bytes(rng, 600)
+        encoder = model.Encoder()
+        beats = encoder.encode(block) + encoder.encode(block)
+        encoder.reset()
+        beats += encoder.encode(block) + encoder.encode(block)
+        self.assertEqual(model.decode(beats), [block] * 4)
+        resets = [beat for beat in beats if beat.token and beat.data >> model.TOKEN_KIND_LSB == model.TOKEN_RESET]
+        self.assertEqual(len(resets), 2)
+        self.assertEqual(encoder.counters['matches'], 2)
+
+
+class HazardTest(unittest.TestCase):
+    def test_overwritten_region_is_stale(self):
+        # 2048-byte packets fill partition 0, short ones go to the others
+        rng = random.Random(41)
+        old = random_bytes(rng, 2048)
+        filler = random_bytes(rng, 2048)
+        packets = []
+        for number in range(64):
+            if number % 4:
+                packets.append(random_bytes(rng, 1))
+            else:
+                packets.append(old if number == 0 else filler)
+        overlapping = bytearray(random_bytes(rng, 2048))
+        overlapping[1000:1064] = old[1000:1064]
+        overlapping = bytes(overlapping)
+
+        # packet 64 restarts partition 0 at address 0 and writes over the old bytes
+        encoder = model.Encoder()
+        for packet in packets:
+            encoder.encode(packet)
+        encoder.encode(overlapping)
+        self.assertEqual(encoder.matches, [])
+        self.assertTrue(any(results[0].stale for _, results in encoder.lookups))
+
+        # the same packet one place later leaves partition 0 alone and matches
+        control = model.Encoder()
+        for packet in packets + [b'\x00']:
+            control.encode(packet)
+        control.encode(overlapping)
+        self.assertEqual(control.matches, [model.Match(1000, 1063, 0, 1000)])
+
+        decoded, _, _ = round_trip(packets + [overlapping])
+        self.assertEqual(decoded, packets + [overlapping])
+
+    def test_gap_inside_a_run_is_compared(self):
+        rng = random.Random(42)
+        stored = random_bytes(rng, 400)
+        changed = bytearray(stored)
+        changed[145] ^= 0xFF
+        changed = bytes(changed)
+
+        # the anchors whose spans reach byte 145 from below are lost
+        def drop(number, position):
+            return number == 1 and 113 <= position <= 144
+
+        decoded, beats, encoder = round_trip([stored, changed], drop_anchor=drop)
+        self.assertEqual(decoded, [stored, changed])
+        self.assertEqual(encoder.matches, [model.Match(0, 144, 0, 0), model.Match(146, 399, 0, 146)])
+        self.assertIn(145, literal_positions(beats)[1])
+
+    def test_reset_after_seven_laps(self):
+        rng = random.Random(43)
+        fillers = [random_bytes(rng, 2048) for _ in range(4)]
+        repeated = random_bytes(rng, 1000)
+        packets = []
+        for number in range(4 * 114):
+            if number % 4:
+                packets.append(b'\x00')
+            else:
+                packets.append(fillers[number // 4 % 4])
+        packets.append(repeated)
+
+        encoder = model.Encoder()
+        for packet in packets:
+            encoder.encode(packet)
+        self.assertEqual(encoder.partitions[0].write_address >> 15, 7)
+
+        # without the reset the repeat matches in partition 0
+        for number in range(3):
+            encoder.encode(b'\x00')
+        encoder.encode(repeated)
+        self.assertEqual([match.part for match in encoder.matches], [0])
+
+        # after it the old entries and bytes are stale
+        encoder.reset()
+        encoder.encode(repeated)
+        self.assertEqual(encoder.matches, [])
+        self.assertTrue(any(results[0].stale for _, results in encoder.lookups))
+
+    def test_backward_continuation_stops_at_reset_address(self):
+        partition = model.Partition(0)
+        old = bytes(range(64))
+        partition.store[model.STORE_BYTES - 64:] = old
+        partition.advanced = model.STORE_BYTES
+        partition.write_address = 3 * model.STORE_BYTES + 256
+        head = random_bytes(random.Random(44), 256)
+        packet = old + head
+        partition.store[:256] = head
+
+        # lapped, the old bytes below address 0 are still valid
+        count = partition.continuation(packet, len(packet), 64, 0, False, partition.write_address)
+        self.assertEqual(count, 64)
+
+        # after a reset the same step must not cross address 0
+        partition.reset()
+        partition.store_packet(head)
+        start_address = partition.write_address
+        count = partition.continuation(packet, len(packet), 64, 0, False, start_address)
+        self.assertEqual(count, 0)
+
+    def test_backward_chain_reaches_released_bytes(self):
+        rng = random.Random(45)
+        stored = random_bytes(rng, 1500)
+
+        # lookups of the first 1000 bytes miss, as if evicted
+        def drop(number, position):
+            return number == 1 and position < 1000
+
+        decoded, beats, encoder = round_trip([stored, stored], drop_anchor=drop)
+        self.assertEqual(decoded, [stored, stored])
+        self.assertEqual(encoder.matches, [model.Match(0, 1499, 0, 0)])
+        self.assertEqual(sum(beat.token for beat in beats), 2)
+
+    def test_literal_beats_stay_in_aligned_words(self):
+        rng = random.Random(46)
+        block = random_bytes(rng, 700)
+        packets = [block, random_bytes(rng, 5) + block[:300] + random_bytes(rng, 3) + block[303:650],
+                   block[11:420], random_bytes(rng, 77), block[1:]]
+        decoded, beats, _ = round_trip(packets)
+        self.assertEqual(decoded, packets)
+
+        number = -1
+        for beat in beats:
+            if beat.start:
+                number += 1
+                position = 0
+                count = 0
+            count += 1
+            if beat.token:
+                if beat.data >> model.TOKEN_KIND_LSB == model.TOKEN_COPY:
+                    position += (beat.data >> model.TOKEN_LENGTH_LSB) & 0xFFF
+                continue
+            last = position + beat.count - 1
+            self.assertEqual(position // 8, last // 8)
+            self.assertEqual(beat.data.to_bytes(8, 'little')[:beat.count], packets[number][position:last + 1])
+            position = last + 1
+            if beat.end:
+                extra = 1 if number == 0 else 0
+                self.assertLessEqual(count, -(-len(packets[number]) // 8) + extra)
+
+    def test_one_beat_packets_behind_a_short_one(self):
+        rng = random.Random(47)
+        short = random_bytes(rng, 64)
+        packets = [short] + [random_bytes(rng, 8) for _ in range(40)] + [short]
+        decoded, _, encoder = round_trip(packets)
+        self.assertEqual(decoded, packets)
+        self.assertEqual(encoder.matches, [model.Match(0, 63, 0, 0)])
+        per_copy = len(model.winnow(model.fingerprints(short)))
+        self.assertEqual(encoder.counters['anchors_found'], 2 * per_copy)
+
+
+class DecoderCheckTest(unittest.TestCase):
+    def setUp(self):
+        rng = random.Random(51)
+        block = random_bytes(rng, 800)
+        self.packets = [block, random_bytes(rng, 30) + block[100:600]]
+        self.beats, _ = model.encode(self.packets)
+        self.token = next(index for index, beat in enumerate(self.beats)
+                          if beat.token and beat.data >> model.TOKEN_KIND_LSB == model.TOKEN_COPY)
+
+    def test_clean_stream_decodes(self):
+        self.assertEqual(model.decode(self.beats), self.packets)
+
+    def test_corrupted_token_is_caught(self):
+        beats = list(self.beats)
+        beats[self.token] = beats[self.token]._replace(data=beats[self.token].data + 1)
+        self.assertNotEqual(model.decode(beats), self.packets)
+
+    def test_token_into_unwritten_store_raises(self):
+        beats = list(self.beats)
+        beats[self.token] = beats[self.token]._replace(data=beats[self.token].data | 0x4000)
+        with self.assertRaises(model.DecodeError):
+            model.decode(beats)
+
+
+class CaseFileTest(unittest.TestCase):
+    def test_cases_are_repeatable_and_small(self):
+        first = make_cases.build()
+        second = make_cases.build()
+        self.assertEqual([case[2:] for case in first], [case[2:] for case in second])
+        self.assertLess(sum(len(packet) for case in first for packet in case[2]), make_cases.BYTE_BUDGET)
+        names = [case[0] for case in first]
+        self.assertEqual(names, ['repeat_1500', 'short_alias', 'long_9000', 'split_flows',
+                                 'odd_lengths', 'equal_run', 'shifted_repeat'])
+
+    def test_case_file_format(self):
+        files = make_cases.case_files([b'\x01\xff', b'\x00'], (5, 1, 0xFFFFFFFF))
+        self.assertEqual(files['.pkts'].splitlines(),
+                         [make_cases.HEADER, '0002', '0001', '00ff', '0001', '0000', '0000'])
+        self.assertEqual(files['.expect'].splitlines()[1:], ['00000005', '00000001', 'ffffffff'])
+
+
+if __name__ == '__main__':
+    unittest.main()
