@@ -1,0 +1,237 @@
+=========================
+Melilite-RE design review
+=========================
+
+The architecture plan was reviewed against the requirements before design
+work started, independently of its writing. The review worked concrete
+cases through the plan step by step, recomputed its budgets, and reports
+only faults that a failing case shows. Rows R1 to R14 are that review.
+Rows S1 to S6 come from a second pass over the same plan, which worked
+further cases through the store, the resolution and the staging ring. Each
+fix below is in the specification.
+
+Bench runs are named by their plusargs (``test=NAME``).
+
+Findings
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - With 64-byte packets back to back, a backward continuation for packet
+       N reads copy row 0 after N+1 or N+2 has rewritten it, and a 1-bit
+       packet parity cannot tell them apart. N "matches" a stored packet it
+       differs from, and the decoder gets the wrong byte.
+     - Copies are 2048-byte rings by stream position. A per-tag table holds
+       each packet's bounds, compares stop at the oldest byte held, and an
+       operation whose bytes have left is skipped and counted.
+     - ``test=short`` (case ``short_alias``), decoded and compared
+   * - R2
+     - high
+     - An exact repeat of a stored 1500-byte packet asks for two
+       continuations per hit, about 1.4 operations a cycle against 0.5
+       slots. Serial chains reach 5.3 bytes a cycle, slower than ingress.
+     - Continuations only at the ends of a run. Chain steps go back to back,
+       one a slot, and results after the first short step are discarded.
+       Continuations go ahead of anchors.
+     - ``test=repeat``, ``test=workload`` (8 bytes a cycle, dropped anchors
+       read over APB)
+   * - R3
+     - high
+     - A 9000-byte packet is known to be long only after byte 2048, when its
+       owner has stored and inserted its first 2048 bytes. A repeat then
+       matches bytes the decoder never stored.
+     - A long packet is an ordinary packet for its first 2048 bytes, and
+       the rest leaves as literals. The decoder does the same.
+     - ``test=long`` (case ``long_9000``)
+   * - R4
+     - high
+     - A forward continuation for packet M runs from a stored packet into
+       the next packet of the same partition, which the decoder does not
+       hold yet when it decodes M.
+     - Each partition keeps its write address at every packet's start, and
+       compares for that packet stop there.
+     - ``test=long`` (case ``split_flows``)
+   * - R5
+     - high
+     - ``rst_n`` in mid-traffic resets the packet count and ring pointers
+       while the decoder keeps its own, so later tokens name the wrong
+       bytes.
+     - The first packet after a core reset opens with a reset token,
+       ingress waits for ``in_start``, and a cut packet gets no
+       ``out_end``.
+     - ``test=core_reset``
+   * - R6
+     - high
+     - The kit's SRAM models OR a write into the old word and start as X,
+       and the 64x256 has none, so a store lap reads corrupt data.
+     - Plain behavioural models behind the wrappers. The kit's files are
+       used as views only.
+     - ``test=lap``
+   * - R7
+     - medium
+     - A lookup used all 45 operation bits, so a continuation decoded as a
+       lookup and was inserted into the cache.
+     - A kind bit. The lookup carries only the 24 fingerprint bits the cache
+       uses.
+     - ``test=repeat`` (lookups and continuations in adjacent slots),
+       mutants on the kind decode
+   * - R8
+     - medium
+     - The 256x128 has no write mask, so a stored packet's last chunk holds
+       undefined lanes that a forward compare can match.
+     - Stored packets start 16-byte aligned and unused lanes are written as
+       zero, in the decoder too.
+     - ``test=long`` (case ``odd_lengths``)
+   * - R9
+     - medium
+     - A beat offered while ``rst_n`` falls is lost, and an APB read during
+       a long core reset holds ``apb_pready`` low for the whole reset.
+     - ``in_ready`` is forced low from the reset synchronizer. APB accesses
+       to the ``clk`` domain complete at once with an error during a core
+       reset. ``rst_n`` lasts at least three ``pclk`` periods.
+     - ``test=core_reset``, ``test=apb_reset``, ``test=resets_min``
+   * - R10
+     - medium
+     - With the rightmost minimum, a 256-byte run of zero bytes makes every
+       position an anchor, and the queue stays full for hundreds of cycles.
+     - Robust winnowing, which keeps the selected position on a tie.
+     - ``test=equal``, anchor count read over APB
+   * - R11
+     - high
+     - At about 2.4 W/mm\ :sup:`2`, bumps 50 um apart given as single feed
+       points drop about 4% at the top alone.
+     - Separate interleaved VDD and VSS bump arrays, each bump given as the
+       feed points under its pad. Dense M8 and M9 straps. 3% split as 0.5%
+       in the partition and 2.5% at the top.
+     - IR drop check of both levels at sign-off
+   * - R12
+     - medium
+     - Four 141 um partitions, a 48 um spine and four channels need 652 um
+       in a 640 um die, and the spine starts near 60% utilization.
+     - Partition 142 x 180 um, spine column 51 um, die 665 x 190 um.
+     - floorplan check on the placed design
+   * - R13
+     - medium
+     - The stock tree puts the SRAM clock pins on a macro tree with 150 ps
+       of spread, and its wire estimate gives up to 480 ps inside a block,
+       so 590 ps and 100 ps do not close.
+     - SRAM clock pins on the register tree, clock wires estimated on M5,
+       large tree buffers.
+     - partition clock-tree run, flat insertion and skew check at the top
+   * - R14
+     - medium
+     - A staging ring that holds whole packets passes 64-byte traffic at
+       about 3 bytes a cycle.
+     - The ring is kept by byte position with packet descriptors.
+     - ``test=workload``, ``test=short``
+   * - S1
+     - high
+     - All packets are 2048 bytes, so 16 fill a partition's ring. Packet N
+       overwrites old packet O at the same addresses, and a hit into O is
+       accepted because it was judged against the write address at N's
+       start. N compares against its own bytes and the decoder restores O.
+     - The usable region is judged per byte when the store is read, against
+       the current write address as well as the one at the packet's start.
+     - ``test=lap``, model test ``test_overwritten_region_is_stale``
+   * - S2
+     - high
+     - Anchors 100 and 190 hit with the same delta but anchor 160 misses,
+       so bytes 133 to 158 are never compared, yet the plan joined them into
+       one run. A changed byte 145 is restored from the old packet.
+     - Results join only when their matched bytes touch or overlap. A gap is
+       two run ends, and chains extend across it before a join.
+     - ``test=repeat`` (repeats with one byte changed), model test
+       ``test_gap_inside_a_run_is_compared``
+   * - S3
+     - high
+     - After a core reset the write address returns to 0 but the cache and
+       store keep old contents. An old entry from epoch 7 hits and a token
+       names bytes the decoder has emptied.
+     - The ``lapped`` flag. Until the ring has filled once after reset only
+       addresses written since the reset are usable, for lookups and
+       continuations.
+     - model tests ``test_reset_after_seven_laps`` and
+       ``test_backward_continuation_stops_at_reset_address``. The bench's
+       ``test=core_reset`` decodes across resets but does not reach seven
+       laps.
+   * - S4
+     - high
+     - Early bytes of a packet leave as literals, then a later anchor hits
+       and its backward chain covers them, so the match duplicates sent
+       bytes.
+     - Egress sends a packet's bytes only up to the next final match, and
+       the rest after the packet's end marker.
+     - ``test=repeat`` (early anchors kept out of the cache), model test
+       ``test_backward_chain_reaches_released_bytes``
+   * - S5
+     - high
+     - Even and odd staging rows still collide when egress is an even
+       number of rows behind, so a row write is lost or a read is wrong,
+       depending on traffic.
+     - A holding register for each completed ingress row, written when
+       egress does not use that memory.
+     - ``test=stalls``
+   * - S6
+     - medium
+     - One-beat packets behind a 64-byte packet use up eight tags and
+       descriptors before its first result returns, so ingress stalls below
+       8 bytes a cycle.
+     - A 5-bit tag in the lookup payload's spare bits, 32 per-tag entries
+       and 32 descriptors. The operation bus stays at 45 bits.
+     - ``test=short`` (one-beat packets, and 8-byte packets behind a
+       64-byte one), model test ``test_one_beat_packets_behind_a_short_one``
+
+Changes after the review
+========================
+
+Five rules of the specification differ from the reviewed plan. The
+specification states each of them as the design, and the reason is kept
+here. Like any later change to the architecture, they get the same review,
+and its findings are added to the table above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - change
+     - reason
+   * - 5-bit tag, 32 per-tag entries and descriptors
+     - One-beat packets must not exhaust tags over the resolution lag (S6).
+       The two extra tag bits come from the lookup payload's five spare
+       bits, so the operation bus stays at 45 bits.
+   * - slot bit on the broadcast bus
+     - The outer partitions leave reset a cycle after the inner ones and see
+       each bus a cycle later. A slot bit that travels with the data gives
+       all partitions the same phase without a slot counter of their own.
+   * - usable region judged when the store is read
+     - The region fixed at a packet's start cannot see what the packet
+       itself and later packets overwrite, nor what a reset left behind (S1,
+       S3).
+   * - resolution one packet at a time with a hit FIFO
+     - Joining only touching results and chaining across gaps (S2) needs
+       the hits of a packet in order, while chains hold up the resolver. The
+       FIFO takes the results as they arrive and keeps the commit state to
+       one packet.
+   * - egress up to the next final match
+     - A byte may leave only when no later match can cover it (S4). A pushed
+       match is final, so the bytes before it are safe.
+
+Found sound
+===========
+
+The review found these figures sound: the anchor-to-result latency of 11
+cycles from every partition, the macro areas against the kit's LEF views, a
+64-byte span touching at most five store banks, a 16-byte store write every
+two cycles keeping up with ingress, egress never needing more beats than
+ingress, about 25 ps for the unbuffered inner-to-outer relay on M6, over
+500 ps of slack in each SRAM stage with a 10% derate on the typical-only
+views, and the ingress and egress port budgets.
