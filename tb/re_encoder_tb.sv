@@ -1,0 +1,1756 @@
+`timescale 1ns / 1ps
+
+// Self-checking top-level testbench of the redundancy-elimination encoder
+module re_encoder_tb;
+
+  import re_tb_pkg::*;
+
+  // reset lengths at the specified minimum
+  localparam real CORE_RESET_MIN_NS = 30.0;
+  localparam real APB_RESET_MIN_NS = 30.0;
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam int CASE_WORDS = 1 << 18;
+  localparam int HISTORY_DEPTH = 128;
+
+  logic        clk = 1'b0;
+  logic        rst_n = 1'b0;
+  logic        pclk = 1'b0;
+  logic        presetn = 1'b0;
+  logic        in_valid = 1'b0;
+  logic        in_start = 1'b0;
+  logic        in_end = 1'b0;
+  logic [3:0]  in_bytes = 4'd0;
+  logic [63:0] in_data = '0;
+  logic        in_ready;
+  logic        out_valid;
+  logic        out_start;
+  logic        out_end;
+  logic        out_token;
+  logic [3:0]  out_bytes;
+  logic [63:0] out_data;
+  logic        out_ready = 1'b1;
+  logic        apb_psel = 1'b0;
+  logic        apb_penable = 1'b0;
+  logic        apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic        apb_pready;
+  logic        apb_pslverr;
+  logic        scan_en = 1'b0;
+  logic        scan_mode = 1'b0;
+  logic [40:0] scan_in = '0;
+  logic [40:0] scan_out;
+
+  re_encoder dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .in_valid    (in_valid),
+    .in_start    (in_start),
+    .in_end      (in_end),
+    .in_bytes    (in_bytes),
+    .in_data     (in_data),
+    .in_ready    (in_ready),
+    .out_valid   (out_valid),
+    .out_start   (out_start),
+    .out_end     (out_end),
+    .out_token   (out_token),
+    .out_bytes   (out_bytes),
+    .out_data    (out_data),
+    .out_ready   (out_ready),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_paddr   (apb_paddr),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_en     (scan_en),
+    .scan_mode   (scan_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // run control
+  string test_name = "";
+  int unsigned seed = 1;
+  real period_ns = 1.0;
+  longint unsigned cycle = 0;
+  longint unsigned cycle_limit = 400000;
+  int errors = 0;
+  bit finished = 1'b0;
+
+  // reset observation
+  int reset_edges = 0;
+  bit armed = 1'b0;
+
+  // scoreboard state
+  tb_packet inflight[$];
+  tb_packet ingress_packet;
+  bit ingress_open = 1'b0;
+  bit egress_open = 1'b0;
+  int egress_offset = 0;
+  int egress_beats = 0;
+  int egress_tokens = 0;
+  int egress_token_bytes = 0;
+  bit egress_mismatch = 1'b0;
+  bit egress_overrun = 1'b0;
+  bit expect_reset_token = 1'b1;
+  int packets_since_reset = 0;
+  int unsigned bench_count[COUNTERS];
+  bit match_off_since_clear = 1'b0;
+  logic [31:0] ctrl_value = CTRL_RESET;
+  longint unsigned progress_cycle = 0;
+  int discarded_beats = 0;
+
+  // last completed egress packet
+  int last_length = 0;
+  int last_tokens = 0;
+  int last_token_bytes = 0;
+
+  // ingress rate
+  bit rate_started = 1'b0;
+  longint unsigned rate_first = 0;
+  longint unsigned rate_last = 0;
+  longint unsigned rate_bytes = 0;
+  longint unsigned rate_beats = 0;
+  longint unsigned rate_stalls = 0;
+
+  // decoder
+  byte unsigned decoder_store[4][STORE_BYTES];
+  bit decoder_valid[4][STORE_BYTES];
+  int decoder_write[4];
+  int decoder_count = 0;
+
+  // ingress driver and monitor
+  bit ready_seen = 1'b0;
+  bit egress_held_back = 1'b0;
+  int ingress_stall_edges = 0;
+
+  typedef struct {
+    bit idle;
+    bit start;
+    bit last;
+    logic [3:0] bytes;
+    logic [63:0] data;
+  } beat_t;
+  beat_t send_beats[$];
+
+  // egress ready pattern and beat checks
+  int ready_percent = 100;
+  bit ready_hold = 1'b0;
+  bit held = 1'b0;
+  logic [70:0] held_beat;
+
+  // APB master
+  int apb_reset_edges = 0;
+
+  typedef enum logic [1:0] {APB_IDLE, APB_SETUP, APB_ACCESS} apb_state_t;
+  apb_state_t apb_state = APB_IDLE;
+  bit apb_request = 1'b0;
+  bit apb_done = 1'b0;
+  bit apb_aborted = 1'b0;
+  bit apb_req_write = 1'b0;
+  logic [11:0] apb_req_addr = '0;
+  logic [31:0] apb_req_wdata = '0;
+  logic [31:0] apb_rsp_data = '0;
+  bit apb_rsp_error = 1'b0;
+  int apb_waits = 0;
+  int apb_rsp_waits = 0;
+
+  // counters against the bench's own counts
+  logic [31:0] counter_value[COUNTERS];
+
+  // packet content
+  tb_packet history[$];
+
+  // test case files, with generated stand-ins where a file is missing
+  logic [15:0] case_words[CASE_WORDS];
+  logic [31:0] case_expect[3];
+  tb_packet case_packets[$];
+
+  // Every step of the bench is a static method of one class, so the simulator compiles each step
+  // once instead of inlining it at every call, which took the build from minutes to seconds.
+  // Loops that wait on a clock use no break or continue, because the simulator mishandles them there.
+  class bench;
+
+    static function void fail(string message);
+      errors++;
+      if (errors <= 40)
+        $display("BENCH FAIL cycle %0d: %s", cycle, message);
+    endfunction
+
+    static function void note(string message);
+      $display("note cycle %0d: %s", cycle, message);
+    endfunction
+
+    static function void finish_run();
+      finished = 1'b1;
+      if (errors == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors", errors);
+      $finish;
+    endfunction
+
+    static function void clear_counts();
+      for (int index = 0; index < COUNTERS; index++)
+        bench_count[index] = 0;
+    endfunction
+
+    static function void rate_restart();
+      rate_started = 1'b0;
+      rate_bytes = 0;
+      rate_beats = 0;
+      rate_stalls = 0;
+    endfunction
+
+    // A core reset drops every packet not yet delivered, and the next packet opens with a reset token.
+    static function void flush_on_reset();
+      inflight.delete();
+      ingress_packet = null;
+      ingress_open = 1'b0;
+      egress_open = 1'b0;
+      expect_reset_token = 1'b1;
+      packets_since_reset = 0;
+      match_off_since_clear = (ctrl_value[0] == 1'b0);
+      ready_seen = 1'b0;
+      egress_held_back = 1'b0;
+      clear_counts();
+    endfunction
+
+    static function void close_ingress();
+      int length;
+      length = ingress_packet.length();
+      ingress_packet.closed = 1'b1;
+      bench_count[PACKETS_IN]++;
+      bench_count[ANCHORS_FOUND] += ingress_packet.count_anchors();
+      if (length > MATCHABLE_BYTES)
+        bench_count[LONG_BYTES] += length - MATCHABLE_BYTES;
+      ingress_open = 1'b0;
+      ingress_packet = null;
+    endfunction
+
+    static function void ingress_accept(logic start, logic last, logic [3:0] bytes, logic [63:0] data);
+      if (start) begin
+        if (ingress_open)
+          close_ingress();
+        ingress_packet = new();
+        inflight.push_back(ingress_packet);
+        ingress_open = 1'b1;
+      end else if (!ingress_open) begin
+        discarded_beats++;
+        return;
+      end
+      for (int lane = 0; lane < bytes; lane++)
+        ingress_packet.data.push_back(data[8 * lane +: 8]);
+      ingress_packet.beats++;
+      bench_count[BYTES_IN] += bytes;
+      if (!rate_started) begin
+        rate_started = 1'b1;
+        rate_first = cycle;
+      end
+      rate_last = cycle;
+      rate_bytes += bytes;
+      rate_beats++;
+      if (last)
+        close_ingress();
+    endfunction
+
+    // decoder
+    static function void decoder_reset();
+      for (int part = 0; part < 4; part++) begin
+        decoder_write[part] = 0;
+        for (int address = 0; address < STORE_BYTES; address++) begin
+          decoder_store[part][address] = 8'h00;
+          decoder_valid[part][address] = 1'b0;
+        end
+      end
+      decoder_count = 0;
+    endfunction
+
+    // A delivered packet's matchable region goes into the next partition's store, padded to 16 bytes.
+    static function void decoder_keep(tb_packet packet);
+      int part;
+      int region;
+      int padded;
+      int address;
+      part = decoder_count % 4;
+      region = (packet.length() < MATCHABLE_BYTES) ? packet.length() : MATCHABLE_BYTES;
+      padded = (region + 15) / 16 * 16;
+      for (int index = 0; index < padded; index++) begin
+        address = (decoder_write[part] + index) % STORE_BYTES;
+        decoder_store[part][address] = (index < region) ? packet.data[index] : 8'h00;
+        decoder_valid[part][address] = 1'b1;
+      end
+      decoder_write[part] = (decoder_write[part] + padded) % STORE_BYTES;
+      decoder_count++;
+    endfunction
+
+    // egress monitor
+    static function void egress_byte(byte unsigned value, bit from_token);
+      tb_packet packet;
+      string source;
+      packet = inflight[0];
+      source = "literal beat";
+      if (from_token)
+        source = "copy token";
+      if (egress_offset < packet.length()) begin
+        if (value != packet.data[egress_offset] && !egress_mismatch) begin
+          fail($sformatf("packet %0d after reset, byte %0d of %0d: expected 0x%02x, decoded 0x%02x from a %s",
+                         packets_since_reset, egress_offset, packet.length(), packet.data[egress_offset], value,
+                         source));
+          egress_mismatch = 1'b1;
+        end
+      end else if (!egress_overrun) begin
+        if (packet.closed)
+          fail($sformatf("packet %0d after reset decodes to more than its %0d bytes", packets_since_reset,
+                         packet.length()));
+        else
+          fail($sformatf("packet %0d after reset: byte %0d left before it arrived", packets_since_reset,
+                         egress_offset));
+        egress_overrun = 1'b1;
+      end
+      egress_offset++;
+    endfunction
+
+    static function void egress_copy(logic [63:0] data);
+      int length;
+      int part;
+      int address;
+      int position;
+      bit missing;
+      length = data[28:17];
+      part = data[16:15];
+      address = data[14:0];
+      if (length < MIN_MATCH || length > MATCHABLE_BYTES)
+        fail($sformatf("copy token length %0d outside 32..2048 (packet %0d after reset, offset %0d)", length,
+                       packets_since_reset, egress_offset));
+      if (egress_offset + length > MATCHABLE_BYTES)
+        fail($sformatf("copy token at offset %0d, length %0d reaches past the matchable region", egress_offset,
+                       length));
+      missing = 1'b0;
+      for (int index = 0; index < length; index++) begin
+        position = (address + index) % STORE_BYTES;
+        if (!decoder_valid[part][position] && !missing) begin
+          fail($sformatf("copy token (partition %0d, address %0d, length %0d) reads store byte %0d, which the decoder never received",
+                         part, address, length, position));
+          missing = 1'b1;
+        end
+        egress_byte(decoder_store[part][position], 1'b1);
+      end
+      egress_tokens++;
+      egress_token_bytes += length;
+      bench_count[MATCHES]++;
+      bench_count[BYTES_REPLACED] += length;
+      bench_count[BYTES_OUT] += length;
+    endfunction
+
+    static function void egress_accept(logic start, logic last, logic token, logic [3:0] bytes, logic [63:0] data);
+      tb_packet packet;
+      bit reset_beat;
+      reset_beat = 1'b0;
+      if (start) begin
+        if (egress_open)
+          fail($sformatf("out_start while packet %0d after reset has no out_end yet", packets_since_reset));
+        if (inflight.size() == 0) begin
+          fail("egress opens a packet that never arrived at ingress");
+          egress_open = 1'b0;
+          return;
+        end
+        egress_open = 1'b1;
+        egress_offset = 0;
+        egress_beats = 0;
+        egress_tokens = 0;
+        egress_token_bytes = 0;
+        egress_mismatch = 1'b0;
+        egress_overrun = 1'b0;
+        if (expect_reset_token && !(token && data[63:62] == TOKEN_RESET)) begin
+          fail("first packet after a core reset does not open with a reset token");
+          expect_reset_token = 1'b0;
+          decoder_reset();
+        end
+      end else if (!egress_open) begin
+        fail("egress beat without out_start outside a packet");
+        return;
+      end
+      packet = inflight[0];
+
+      if (token) begin
+        if (bytes != 4'd0)
+          fail($sformatf("token beat with out_bytes %0d", bytes));
+        if (data[61:29] != '0)
+          fail($sformatf("token beat with nonzero bits 61:29 (0x%016x)", data));
+        if (data[63:62] == TOKEN_RESET) begin
+          if (!(start && expect_reset_token))
+            fail("reset token that is not the first beat of the first packet after a core reset");
+          if (last)
+            fail("reset token carries out_end");
+          expect_reset_token = 1'b0;
+          reset_beat = 1'b1;
+          decoder_reset();
+        end else if (data[63:62] == TOKEN_COPY) begin
+          egress_copy(data);
+        end else begin
+          fail($sformatf("token kind %0d", data[63:62]));
+        end
+      end else begin
+        if (bytes < 4'd1 || bytes > 4'd8) begin
+          fail($sformatf("literal beat with out_bytes %0d", bytes));
+        end else begin
+          if ((egress_offset % 8) + bytes > 8)
+            fail($sformatf("literal beat of %0d bytes at packet offset %0d spans two 8-byte words", bytes,
+                           egress_offset));
+          for (int lane = 0; lane < bytes; lane++)
+            egress_byte(data[8 * lane +: 8], 1'b0);
+          bench_count[BYTES_OUT] += bytes;
+        end
+      end
+      if (!reset_beat)
+        egress_beats++;
+
+      if (last) begin
+        if (!packet.closed)
+          fail($sformatf("out_end on packet %0d after reset before its last byte arrived", packets_since_reset));
+        else if (egress_offset != packet.length())
+          fail($sformatf("packet %0d after reset decodes to %0d bytes, %0d arrived", packets_since_reset,
+                         egress_offset, packet.length()));
+        if (egress_beats > packet.beats)
+          fail($sformatf("packet %0d after reset left in %0d beats, arrived in %0d", packets_since_reset,
+                         egress_beats, packet.beats));
+        decoder_keep(packet);
+        bench_count[PACKETS_OUT]++;
+        last_length = packet.length();
+        last_tokens = egress_tokens;
+        last_token_bytes = egress_token_bytes;
+        packets_since_reset++;
+        void'(inflight.pop_front());
+        egress_open = 1'b0;
+      end
+    endfunction
+
+    static task apb_start(bit write, logic [11:0] addr, logic [31:0] wdata);
+      apb_req_write = write;
+      apb_req_addr = addr;
+      apb_req_wdata = wdata;
+      apb_aborted = 1'b0;
+      apb_done = 1'b0;
+      apb_request = 1'b1;
+    endtask
+
+    static task apb_finish(output logic [31:0] rdata, output bit error, output bit completed, output int waits);
+      while (!apb_done)
+        @(posedge pclk);
+      rdata = apb_rsp_data;
+      error = apb_rsp_error;
+      completed = !apb_aborted;
+      waits = apb_rsp_waits;
+      apb_request = 1'b0;
+      apb_done = 1'b0;
+    endtask
+
+    static task apb_transfer(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                                output logic [31:0] rdata, output bit error, output bit completed, output int waits);
+      apb_start(write, addr, wdata);
+      apb_finish(rdata, error, completed, waits);
+    endtask
+
+    static task reg_read(input logic [11:0] addr, output logic [31:0] value);
+      bit error;
+      bit completed;
+      int waits;
+      apb_transfer(1'b0, addr, '0, value, error, completed, waits);
+      if (!completed)
+        fail($sformatf("APB read of 0x%03x did not complete", addr));
+      else if (error)
+        fail($sformatf("APB read of 0x%03x answered apb_pslverr", addr));
+      else if ($isunknown(value))
+        fail($sformatf("APB read of 0x%03x returned unknown bits (0x%08x)", addr, value));
+    endtask
+
+    static task reg_write(logic [11:0] addr, logic [31:0] value);
+      logic [31:0] unused;
+      bit error;
+      bit completed;
+      int waits;
+      apb_transfer(1'b1, addr, value, unused, error, completed, waits);
+      if (!completed)
+        fail($sformatf("APB write of 0x%03x did not complete", addr));
+      else if (error)
+        fail($sformatf("APB write of 0x%03x answered apb_pslverr", addr));
+    endtask
+
+    static task expect_reg(string name, logic [11:0] addr, logic [31:0] expected);
+      logic [31:0] value;
+      reg_read(addr, value);
+      if (value !== expected)
+        fail($sformatf("%s (0x%03x) reads 0x%08x, expected 0x%08x", name, addr, value, expected));
+    endtask
+
+    static task expect_pclk_reg(string name, logic [11:0] addr, logic [31:0] expected);
+      logic [31:0] value;
+      bit error;
+      bit completed;
+      int waits;
+      apb_transfer(1'b0, addr, '0, value, error, completed, waits);
+      if (!completed || error || waits != 0 || value !== expected)
+        fail($sformatf("%s (0x%03x): completed %0d, apb_pslverr %0d, %0d wait states, data 0x%08x, expected 0x%08x at once",
+                       name, addr, completed, error, waits, value, expected));
+    endtask
+
+    static task write_ctrl(logic [31:0] value);
+      reg_write(REG_CTRL, value);
+      ctrl_value = value;
+      if (!value[0])
+        match_off_since_clear = 1'b1;
+      expect_reg("CTRL", REG_CTRL, value);
+      wait_clk(16);
+    endtask
+
+    static task wait_clk(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task wait_pclk(int count);
+      repeat (count) @(posedge pclk);
+    endtask
+
+    static task check_counters(string label);
+      longint unsigned issued;
+      longint unsigned handled;
+      string line;
+      for (int index = 0; index < COUNTERS; index++)
+        reg_read(REG_COUNTER_BASE + 12'(4 * index), counter_value[index]);
+      line = label;
+      for (int index = 0; index < COUNTERS; index++)
+        line = {line, $sformatf(" %s=%0d", counter_name(index), counter_value[index])};
+      note(line);
+      foreach (bench_count[index]) begin
+        if (index == PACKETS_IN || index == BYTES_IN || index == PACKETS_OUT || index == BYTES_OUT ||
+            index == ANCHORS_FOUND || index == MATCHES || index == BYTES_REPLACED || index == LONG_BYTES) begin
+          if (counter_value[index] !== bench_count[index])
+            fail($sformatf("%s: %s reads %0d, the bench counted %0d", label, counter_name(index),
+                           counter_value[index], bench_count[index]));
+        end
+      end
+      issued = counter_value[ANCHORS_ISSUED];
+      if (counter_value[LOOKUPS] !== 32'(4 * issued))
+        fail($sformatf("%s: LOOKUPS %0d is not four times ANCHORS_ISSUED %0d", label, counter_value[LOOKUPS],
+                       issued));
+      handled = issued + counter_value[ANCHORS_DROPPED];
+      if (handled > counter_value[ANCHORS_FOUND])
+        fail($sformatf("%s: ANCHORS_ISSUED + ANCHORS_DROPPED = %0d exceeds ANCHORS_FOUND %0d", label, handled,
+                       counter_value[ANCHORS_FOUND]));
+      if (!match_off_since_clear && handled + counter_value[OPS_SKIPPED] < counter_value[ANCHORS_FOUND])
+        fail($sformatf("%s: %0d anchors found but only %0d issued, dropped or skipped", label,
+                       counter_value[ANCHORS_FOUND], handled + counter_value[OPS_SKIPPED]));
+      if (counter_value[MATCHES] > counter_value[HITS])
+        fail($sformatf("%s: MATCHES %0d exceeds HITS %0d", label, counter_value[MATCHES], counter_value[HITS]));
+      if (longint'(counter_value[HITS]) > longint'(counter_value[LOOKUPS]) + counter_value[CONTINUATIONS])
+        fail($sformatf("%s: HITS %0d exceeds the results received", label, counter_value[HITS]));
+      if (counter_value[STALE_HITS] > counter_value[LOOKUPS])
+        fail($sformatf("%s: STALE_HITS %0d exceeds LOOKUPS %0d", label, counter_value[STALE_HITS],
+                       counter_value[LOOKUPS]));
+    endtask
+
+    // everything sent has left
+    static task wait_idle(int quiet_cycles = 64);
+      int quiet;
+      quiet = 0;
+      progress_cycle <= cycle;
+      while (quiet < quiet_cycles) begin
+        @(posedge clk);
+        if (send_beats.size() == 0 && !ingress_open && inflight.size() == 0 && rst_n === 1'b1)
+          quiet++;
+        else
+          quiet = 0;
+        if (cycle > progress_cycle + 20000) begin
+          fail($sformatf("no progress for 20000 cycles: %0d beats to send, %0d packets waiting at egress, ingress open %0d",
+                         send_beats.size(), inflight.size(), ingress_open));
+          if (inflight.size() > 0)
+            note($sformatf("oldest waiting packet: %0d bytes, %0d decoded", inflight[0].length(),
+                           egress_open ? egress_offset : 0));
+          finish_run();
+        end
+      end
+    endtask
+
+    static task wait_core_ready();
+      int count;
+      count = 0;
+      while (in_ready !== 1'b1) begin
+        @(posedge clk);
+        count++;
+        if (count > 4000) begin
+          fail("in_ready stays low 4000 cycles after core reset");
+          finish_run();
+        end
+      end
+    endtask
+
+    // resets
+    static task at_clk_phase(real fraction);
+      @(posedge clk);
+      #(period_ns * fraction);
+    endtask
+
+    static task core_reset(real length_ns);
+      rst_n = 1'b0;
+      #(0.01);
+      if (armed && in_ready !== 1'b0)
+        fail("in_ready does not fall with rst_n");
+      #(length_ns - 0.01);
+      rst_n = 1'b1;
+    endtask
+
+    static task power_on(real core_ns, real apb_ns);
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      fork
+        begin
+          #(core_ns);
+          rst_n = 1'b1;
+        end
+        begin
+          #(apb_ns);
+          presetn = 1'b1;
+        end
+      join
+      ctrl_value = CTRL_RESET;
+      match_off_since_clear = 1'b0;
+      wait_core_ready();
+      wait_pclk(4);
+    endtask
+
+    static function tb_packet random_packet(int length);
+      tb_packet packet;
+      packet = new();
+      for (int index = 0; index < length; index++)
+        packet.data.push_back(8'($urandom));
+      return packet;
+    endfunction
+
+    static function tb_packet filled_packet(int length, byte unsigned value);
+      tb_packet packet;
+      packet = new();
+      for (int index = 0; index < length; index++)
+        packet.data.push_back(value);
+      return packet;
+    endfunction
+
+    static function tb_packet slice(tb_packet source, int first, int length);
+      tb_packet packet;
+      packet = new();
+      for (int index = first; index < first + length && index < source.length(); index++)
+        packet.data.push_back(source.data[index]);
+      return packet;
+    endfunction
+
+    static function void append(tb_packet packet, tb_packet tail);
+      for (int index = 0; index < tail.length(); index++)
+        packet.data.push_back(tail.data[index]);
+    endfunction
+
+    static function tb_packet joined(tb_packet head, tb_packet tail);
+      tb_packet packet;
+      packet = slice(head, 0, head.length());
+      append(packet, tail);
+      return packet;
+    endfunction
+
+    static function void change_byte(tb_packet packet, int position);
+      packet.data[position] = packet.data[position] ^ 8'(1 + $urandom_range(254, 0));
+    endfunction
+
+    static function tb_packet recent(int depth);
+      int count;
+      count = history.size();
+      if (count == 0)
+        return random_packet(256);
+      if (depth > count)
+        depth = count;
+      return history[count - 1 - $urandom_range(depth - 1, 0)];
+    endfunction
+
+    // Orphan beats go ahead of the packet without in_start, and the encoder must discard them.
+    static function void send(tb_packet packet, int gap = 0, bit no_end = 1'b0, int orphans = 0,
+                                 int stutter_percent = 0);
+      beat_t beat;
+      int length;
+      int count;
+      length = packet.length();
+      if (length < 1 || (no_end && length % 8 != 0)) begin
+        fail($sformatf("bench misuse: packet of %0d bytes, no_end %0d", length, no_end));
+        return;
+      end
+      beat.idle = 1'b1;
+      beat.start = 1'b0;
+      beat.last = 1'b0;
+      beat.bytes = 4'd0;
+      beat.data = '0;
+      repeat (gap) send_beats.push_back(beat);
+      for (int index = 0; index < orphans; index++) begin
+        beat.idle = 1'b0;
+        beat.start = 1'b0;
+        beat.last = 1'b0;
+        beat.bytes = 4'd8;
+        beat.data = {$urandom, $urandom};
+        send_beats.push_back(beat);
+      end
+      for (int offset = 0; offset < length; offset += 8) begin
+        if (stutter_percent > 0 && offset > 0 && $urandom_range(99, 0) < stutter_percent) begin
+          beat.idle = 1'b1;
+          beat.start = 1'b0;
+          beat.last = 1'b0;
+          beat.bytes = 4'd0;
+          beat.data = '0;
+          send_beats.push_back(beat);
+        end
+        count = (length - offset < 8) ? length - offset : 8;
+        beat.idle = 1'b0;
+        beat.start = (offset == 0);
+        beat.last = (offset + 8 >= length) && !no_end;
+        beat.bytes = 4'(count);
+        beat.data = '0;
+        for (int lane = 0; lane < count; lane++)
+          beat.data[8 * lane +: 8] = packet.data[offset + lane];
+        send_beats.push_back(beat);
+      end
+      history.push_back(packet);
+      if (history.size() > HISTORY_DEPTH)
+        void'(history.pop_front());
+    endfunction
+
+    static task load_case(string name, output bit found);
+      int handle;
+      int index;
+      int length;
+      string path;
+      tb_packet packet;
+      case_packets.delete();
+      for (int word = 0; word < 3; word++)
+        case_expect[word] = 32'hFFFF_FFFF;
+      path = {"tests/cases/", name, ".pkts"};
+      handle = $fopen(path, "r");
+      found = (handle != 0);
+      if (!found)
+        return;
+      $fclose(handle);
+      for (int word = 0; word < CASE_WORDS; word++)
+        case_words[word] = 16'h0000;
+      $readmemh(path, case_words);
+      index = 0;
+      length = case_words[0];
+      while (length != 0 && index + 1 + length < CASE_WORDS) begin
+        index++;
+        packet = new();
+        for (int count = 0; count < length; count++)
+          packet.data.push_back(case_words[index + count][7:0]);
+        index += length;
+        case_packets.push_back(packet);
+        length = case_words[index];
+      end
+      path = {"tests/cases/", name, ".expect"};
+      handle = $fopen(path, "r");
+      if (handle != 0) begin
+        $fclose(handle);
+        $readmemh(path, case_expect);
+      end
+    endtask
+
+    static function void generate_case(string name);
+      tb_packet base;
+      tb_packet other;
+      tb_packet packet;
+      case_packets.delete();
+      case (name)
+        "repeat_1500": begin
+          base = random_packet(1500);
+          case_packets.push_back(base);
+          repeat (3) case_packets.push_back(random_packet(1500));
+          case_packets.push_back(base);
+          case_packets.push_back(random_packet(1500));
+          case_packets.push_back(base);
+        end
+        "shifted_repeat": begin
+          base = random_packet(1500);
+          case_packets.push_back(base);
+          case_packets.push_back(random_packet(1000));
+          for (int shift = 1; shift < 40; shift += 9) begin
+            packet = joined(random_packet(shift), slice(base, 0, 1500));
+            case_packets.push_back(slice(packet, 0, 1500));
+          end
+          case_packets.push_back(slice(base, 7, 1493));
+          case_packets.push_back(slice(base, 40, 1000));
+        end
+        "short_alias": begin
+          for (int round = 0; round < 6; round++) begin
+            base = random_packet(64);
+            case_packets.push_back(base);
+            repeat (5) case_packets.push_back(random_packet(64));
+            packet = slice(base, 0, 64);
+            change_byte(packet, (round == 0) ? 20 : $urandom_range(63, 0));
+            case_packets.push_back(packet);
+            case_packets.push_back(base);
+          end
+        end
+        "long_9000": begin
+          base = random_packet(9000);
+          case_packets.push_back(base);
+          case_packets.push_back(slice(base, 0, 1500));
+          case_packets.push_back(random_packet(700));
+          case_packets.push_back(slice(base, 1000, 1500));
+        end
+        "split_flows": begin
+          // packets 0 and 4 share partition 0, and packet 3 runs from the end of 0 into 4
+          base = random_packet(1024);
+          other = random_packet(1024);
+          case_packets.push_back(base);
+          case_packets.push_back(random_packet(512));
+          case_packets.push_back(random_packet(512));
+          case_packets.push_back(joined(slice(base, 512, 512), slice(other, 0, 512)));
+          case_packets.push_back(other);
+          base = random_packet(6000);
+          for (int first = 0; first < 6000; first += 1000)
+            case_packets.push_back(slice(base, first, 1000));
+          for (int first = 300; first < 6000; first += 1100)
+            case_packets.push_back(slice(base, first, 1100));
+        end
+        "odd_lengths": begin
+          base = random_packet(1007);
+          case_packets.push_back(base);
+          case_packets.push_back(random_packet(333));
+          case_packets.push_back(random_packet(1));
+          case_packets.push_back(random_packet(77));
+          packet = joined(base, filled_packet(9, 8'h00));
+          append(packet, slice(base, 0, 101));
+          case_packets.push_back(packet);
+          case_packets.push_back(joined(slice(base, 500, 507), filled_packet(40, 8'h00)));
+          for (int count = 0; count < 6; count++)
+            case_packets.push_back(random_packet($urandom_range(200, 17) | 1));
+          case_packets.push_back(slice(base, 3, 1001));
+        end
+        "equal_run": begin
+          base = filled_packet(1500, 8'h00);
+          case_packets.push_back(base);
+          packet = joined(random_packet(200), filled_packet(600, 8'h5A));
+          append(packet, random_packet(200));
+          case_packets.push_back(packet);
+          case_packets.push_back(base);
+          case_packets.push_back(filled_packet(2048, 8'hFF));
+          case_packets.push_back(filled_packet(3000, 8'h11));
+          case_packets.push_back(packet);
+        end
+        default: fail({"bench misuse: no generator for case ", name});
+      endcase
+    endfunction
+
+    // One case after a core reset, back to back, then its counters against the expect file
+    static task run_case(string name);
+      bit found;
+      load_case(name, found);
+      if (!found) begin
+        note({"tests/cases/", name, ".pkts not found, sending generated packets"});
+        generate_case(name);
+      end
+      foreach (case_packets[index])
+        send(case_packets[index]);
+      wait_idle();
+      check_counters(name);
+      if (case_expect[0] != 32'hFFFF_FFFF && counter_value[ANCHORS_FOUND] !== case_expect[0])
+        fail($sformatf("%s: ANCHORS_FOUND %0d, the case expects %0d", name, counter_value[ANCHORS_FOUND],
+                       case_expect[0]));
+      if (case_expect[0] != 32'hFFFF_FFFF && bench_count[ANCHORS_FOUND] != case_expect[0])
+        fail($sformatf("%s: the bench's own anchor count %0d differs from the case's %0d", name,
+                       bench_count[ANCHORS_FOUND], case_expect[0]));
+      if (case_expect[1] != 32'hFFFF_FFFF && counter_value[MATCHES] !== case_expect[1])
+        fail($sformatf("%s: %0d copy tokens, the case expects %0d", name, counter_value[MATCHES], case_expect[1]));
+      if (case_expect[2] != 32'hFFFF_FFFF && counter_value[BYTES_REPLACED] !== case_expect[2])
+        fail($sformatf("%s: BYTES_REPLACED %0d, the case expects %0d", name, counter_value[BYTES_REPLACED],
+                       case_expect[2]));
+    endtask
+
+    static task next_case(string name);
+      at_clk_phase(0.3);
+      core_reset(CORE_RESET_MIN_NS + 5.0);
+      wait_core_ready();
+      wait_pclk(4);
+      run_case(name);
+    endtask
+
+    // An exact repeat of a packet stored while the encoder was quiet must leave as tokens only.
+    static task expect_full_repeat(string label, tb_packet packet);
+      send(slice(packet, 0, packet.length()));
+      wait_idle();
+      if (last_token_bytes != last_length)
+        fail($sformatf("%s: repeat of a stored %0d-byte packet replaced only %0d bytes (%0d tokens)", label,
+                       last_length, last_token_bytes, last_tokens));
+    endtask
+
+    // latency registers and the end of every run
+    static task report_latency();
+      logic [31:0] value;
+      int least;
+      int greatest;
+      int top;
+      int low;
+      int high;
+      int used;
+      top = 0;
+      low = 255;
+      high = 0;
+      used = 0;
+      for (int part = 0; part < 4; part++) begin
+        reg_read(REG_LAT_BASE + 12'(4 * part), value);
+        least = value[7:0];
+        greatest = value[15:8];
+        if (value[31:16] != 16'h0)
+          fail($sformatf("LAT_%0d reads 0x%08x, bits 31:16 set", part, value));
+        if (least != 255 || greatest != 0) begin
+          used++;
+          if (value !== LAT_FIXED)
+            fail($sformatf("LAT_%0d reads 0x%08x, the fixed latency gives 0x%08x", part, value, LAT_FIXED));
+          if (greatest > top)
+            top = greatest;
+          if (least < low)
+            low = least;
+          if (greatest > high)
+            high = greatest;
+        end
+      end
+      if (used == 0) begin
+        fail("no partition reports an anchor-to-result latency");
+        low = 0;
+      end else if (used != 4) begin
+        fail($sformatf("only %0d of 4 partitions report a latency, though every operation goes to all four", used));
+      end
+      $display("FIGURE anchor_latency_cycles %0d", top);
+      $display("FIGURE anchor_latency_spread_cycles %0d", high - low);
+    endtask
+
+    static task end_of_run();
+      tb_packet probe;
+      probe = random_packet(256);
+      send(probe);
+      send(slice(probe, 0, 256));
+      wait_idle();
+      expect_pclk_reg("ID", REG_ID, ID_VALUE);
+      expect_pclk_reg("CTRL", REG_CTRL, ctrl_value);
+      expect_pclk_reg("STATUS", REG_STATUS, 32'h0);
+      check_counters("end");
+      if (ingress_stall_edges != 0)
+        note($sformatf("in_ready was low at %0d edges while out_ready stayed high", ingress_stall_edges));
+      report_latency();
+      note($sformatf("%0d cycles, %0d packets delivered since the last reset", cycle, packets_since_reset));
+      finish_run();
+    endtask
+
+    // tests
+    static function tb_packet workload_packet();
+      int length;
+      int choice;
+      int shift;
+      tb_packet source;
+      tb_packet packet;
+      length = 8 * $urandom_range(187, 8);
+      choice = $urandom_range(99, 0);
+      source = recent(48);
+      if (choice < 50 || source.length() < 64 || source.length() % 8 != 0) begin
+        packet = random_packet(length);
+      end else if (choice < 70) begin
+        packet = slice(source, 0, source.length());
+      end else if (choice < 85) begin
+        shift = $urandom_range(40, 1);
+        packet = slice(joined(random_packet(shift), source), 0, source.length());
+      end else begin
+        packet = slice(source, 0, source.length());
+        repeat ($urandom_range(3, 1)) change_byte(packet, $urandom_range(source.length() - 1, 0));
+      end
+      return packet;
+    endfunction
+
+    static task test_workload();
+      longint unsigned total;
+      real rate;
+      power_on(40.0, 45.0);
+      rate_restart();
+      total = 0;
+      while (total < 166000) begin
+        tb_packet packet;
+        packet = workload_packet();
+        send(packet);
+        total += packet.length();
+      end
+      wait_idle();
+      rate = real'(rate_bytes) / real'(rate_last - rate_first + 1);
+      note($sformatf("%0d bytes in %0d beats over %0d cycles, %0d stall cycles", rate_bytes, rate_beats,
+                     rate_last - rate_first + 1, rate_stalls));
+      $display("FIGURE ingress_bytes_per_cycle %0.3f", rate);
+      check_counters("workload");
+      end_of_run();
+    endtask
+
+    static task test_repeat();
+      tb_packet base;
+      tb_packet packet;
+      int changed[6] = '{145, 20, 700, 1200, 1499, 0};
+      power_on(40.0, 35.0);
+      run_case("repeat_1500");
+      next_case("shifted_repeat");
+
+      // exact repeats after quiet
+      base = random_packet(1504);
+      send(base);
+      wait_idle();
+      expect_full_repeat("repeat", base);
+      base = random_packet(1500);
+      send(base);
+      wait_idle();
+      expect_full_repeat("repeat", base);
+
+      // repeats with one byte changed, back to back at one beat a cycle
+      base = random_packet(1500);
+      send(base);
+      foreach (changed[index]) begin
+        packet = slice(base, 0, 1500);
+        change_byte(packet, changed[index]);
+        send(packet);
+      end
+      send(slice(base, 0, 1500));
+      wait_idle();
+
+      // early anchors of a packet never reach the cache, so its repeat must chain back to byte 0
+      write_ctrl(32'h0);
+      base = random_packet(1504);
+      send(base);
+      while (!(ingress_open && ingress_packet.length() >= 300))
+        @(posedge clk);
+      write_ctrl(32'h1);
+      wait_idle();
+      expect_full_repeat("repeat with late cache entries", base);
+
+      // back-to-back repeats and shifted repeats of one stored packet
+      base = random_packet(1496);
+      send(base);
+      for (int round = 0; round < 4; round++) begin
+        send(slice(base, 0, 1496));
+        packet = joined(random_packet(8 * (round + 1) - 3), base);
+        send(slice(packet, 0, 1496));
+      end
+      wait_idle();
+      check_counters("repeat");
+      end_of_run();
+    endtask
+
+    static task test_short();
+      tb_packet base;
+      power_on(50.0, 40.0);
+      run_case("short_alias");
+      generate_case("short_alias");
+      foreach (case_packets[index])
+        send(case_packets[index]);
+      wait_idle();
+
+      // one-beat packets back to back
+      for (int count = 0; count < 300; count++)
+        send(random_packet($urandom_range(8, 1)));
+      wait_idle();
+
+      // a repeated 64-byte packet followed by 8-byte packets, out_ready high
+      base = random_packet(64);
+      send(base);
+      wait_idle();
+      rate_restart();
+      for (int round = 0; round < 8; round++) begin
+        send(slice(base, 0, 64));
+        repeat (40) send(random_packet(8));
+      end
+      wait_idle();
+      note($sformatf("short packets: %0d beats over %0d cycles, %0d stall cycles", rate_beats,
+                     rate_last - rate_first + 1, rate_stalls));
+      $display("FIGURE short_packet_beats_per_cycle %0.3f", real'(rate_beats) / real'(rate_last - rate_first + 1));
+
+      // packets closed by the next in_start, beats outside a packet, gaps
+      send(random_packet(64), 0, 1'b1);
+      send(random_packet(100));
+      send(random_packet(200), 0, 1'b0, 3);
+      send(random_packet(16), 2, 1'b1);
+      send(random_packet(8), 0, 1'b1);
+      send(random_packet(1));
+      send(slice(base, 0, 64), 5, 1'b0, 1);
+      send(random_packet(72), 0, 1'b1);
+      send(slice(base, 0, 64));
+      wait_idle();
+      if (discarded_beats != 4)
+        fail($sformatf("bench sent 4 beats outside a packet, %0d were seen as such", discarded_beats));
+      check_counters("short");
+      end_of_run();
+    endtask
+
+    static task test_long();
+      tb_packet base;
+      power_on(40.0, 40.0);
+      run_case("long_9000");
+      next_case("split_flows");
+      next_case("odd_lengths");
+
+      // long packet repeated
+      base = random_packet(3000);
+      send(base);
+      send(random_packet(500));
+      send(slice(base, 0, 3000));
+      send(slice(base, 1500, 1500));
+      wait_idle();
+      check_counters("long");
+      end_of_run();
+    endtask
+
+    static task test_equal();
+      tb_packet packet;
+      power_on(40.0, 40.0);
+      run_case("equal_run");
+      packet = joined(filled_packet(777, 8'h00), random_packet(300));
+      send(packet);
+      send(filled_packet(2048, 8'h00));
+      send(joined(random_packet(33), filled_packet(1200, 8'hC3)));
+      send(filled_packet(64, 8'h00));
+      send(filled_packet(63, 8'h00));
+      send(filled_packet(62, 8'h00));
+      send(packet);
+      wait_idle();
+      check_counters("equal");
+      end_of_run();
+    endtask
+
+    // Partition 0 gets packet O, fifteen copies of Z and then N, which starts at O's store address
+    // and shares only bytes 1000..1063 with it. The other partitions lap with fresh packets.
+    static task test_lap();
+      tb_packet old_packet;
+      tb_packet filler;
+      tb_packet packet;
+      tb_packet others[$];
+      power_on(40.0, 40.0);
+      old_packet = random_packet(2048);
+      filler = random_packet(2048);
+      send(old_packet);
+      for (int count = 1; count < 4; count++) begin
+        packet = random_packet(2048);
+        others.push_back(packet);
+        send(packet);
+      end
+      for (int round = 1; round < 16; round++) begin
+        send(slice(filler, 0, 2048));
+        for (int count = 1; count < 4; count++) begin
+          if (count == 3 && round > 1)
+            packet = slice(others[others.size() - 5], 0, 2048);
+          else
+            packet = random_packet(2048);
+          others.push_back(packet);
+          send(packet);
+        end
+      end
+      packet = random_packet(2048);
+      for (int index = 1000; index < 1064; index++)
+        packet.data[index] = old_packet.data[index];
+      send(packet);
+      for (int count = 1; count < 4; count++)
+        send(random_packet(2048));
+      send(slice(old_packet, 0, 2048));
+      send(slice(others[others.size() - 2], 0, 2048));
+      send(slice(others[others.size() - 1], 0, 2048));
+      wait_idle();
+      check_counters("lap");
+      if (counter_value[STALE_HITS] == 0)
+        fail("a repeat of a lapped packet whose cache entries survived gave no stale hit");
+      end_of_run();
+    endtask
+
+    // Each partition's write address passes seven laps, and the kept packets land at store address
+    // 2048 of epoch 7. After the reset their cache entries point less than 32 KB behind address 0,
+    // and their old bytes survive until the second round of repeats overwrites them.
+    // The laps run with match_enable low, which still stores every packet and shortens the run.
+    static task test_epoch();
+      tb_packet kept[$];
+      tb_packet packet;
+      power_on(40.0, 40.0);
+      write_ctrl(32'h0);
+      for (int count = 0; count < 7 * 64 + 4; count++)
+        send(random_packet(2048));
+      wait_idle();
+      write_ctrl(32'h1);
+      for (int count = 0; count < 4; count++) begin
+        packet = random_packet(2048);
+        kept.push_back(packet);
+        send(packet);
+      end
+      wait_idle();
+      check_counters("seven laps");
+      at_clk_phase(0.4);
+      core_reset(CORE_RESET_MIN_NS);
+      wait_core_ready();
+      foreach (kept[index])
+        send(slice(kept[index], 0, 2048));
+      foreach (kept[index])
+        send(slice(kept[index], 0, 2048));
+      wait_idle();
+      check_counters("epoch");
+      end_of_run();
+    endtask
+
+    static task read_in_reset(string name, logic [11:0] addr);
+      logic [31:0] value;
+      bit error;
+      bit completed;
+      int waits;
+      apb_transfer(1'b0, addr, '0, value, error, completed, waits);
+      if (!completed || !error || waits != 0 || value !== 32'h0)
+        fail($sformatf("%s during core reset: completed %0d, apb_pslverr %0d, %0d wait states, data 0x%08x (expected an error at once with data 0)",
+                       name, completed, error, waits, value));
+    endtask
+
+    static task test_core_reset();
+      real phases[5] = '{0.05, 0.3, 0.5, 0.8, 0.97};
+      tb_packet stored[$];
+      tb_packet packet;
+      logic [31:0] value;
+      bit error;
+      bit completed;
+      int waits;
+      power_on(40.0, 40.0);
+      for (int count = 0; count < 8; count++) begin
+        packet = random_packet(1500);
+        stored.push_back(packet);
+        send(packet);
+      end
+      for (int count = 0; count < 4; count++)
+        send(slice(stored[count], 0, 1500));
+      wait_idle();
+      check_counters("before reset");
+
+      // reset while a packet arrives
+      send(slice(stored[0], 0, 1500));
+      send(random_packet(1500));
+      send(slice(stored[1], 0, 1500));
+      send(slice(stored[2], 0, 1500));
+      while (!(ingress_open && ingress_packet.length() >= 1200 && packets_since_reset >= 1))
+        @(posedge clk);
+      at_clk_phase(0.45);
+      core_reset(CORE_RESET_MIN_NS);
+      wait_idle();
+      check_counters("after reset during ingress");
+
+      // reset while a packet leaves, egress slowed
+      ready_percent = 30;
+      send(slice(stored[3], 0, 1500));
+      send(random_packet(900));
+      while (!(egress_open && egress_offset >= 400 && packets_since_reset >= 1))
+        @(posedge clk);
+      at_clk_phase(0.7);
+      core_reset(CORE_RESET_MIN_NS + 3.0);
+      ready_percent = 100;
+      send(slice(stored[3], 0, 1500));
+      send(slice(stored[4], 0, 1500));
+      wait_idle();
+      check_counters("after reset during egress");
+
+      // long reset with register reads
+      at_clk_phase(0.2);
+      rst_n = 1'b0;
+      wait_pclk(4);
+      expect_reg("STATUS", REG_STATUS, 32'h1);
+      read_in_reset("PACKETS_IN", REG_COUNTER_BASE);
+      read_in_reset("HITS", REG_COUNTER_BASE + 12'(4 * HITS));
+      read_in_reset("LAT_2", REG_LAT_BASE + 12'h8);
+      expect_reg("ID", REG_ID, ID_VALUE);
+      expect_reg("CTRL", REG_CTRL, ctrl_value);
+      send(slice(stored[5], 0, 1500));
+      send(slice(stored[5], 0, 1500));
+      wait_pclk(3);
+      #(3.3);
+
+      // A beat is already offered at release, and the APB read starts in the first pclk cycle.
+      rst_n = 1'b1;
+      apb_transfer(1'b0, REG_COUNTER_BASE + 12'(4 * PACKETS_OUT), '0, value, error, completed, waits);
+      if (!completed || value !== 32'h0)
+        fail($sformatf("PACKETS_OUT read in the first pclk cycle after core reset: completed %0d, error %0d, value %0d",
+                       completed, error, value));
+      wait_idle();
+      check_counters("after long reset");
+
+      // resets at several phases of an ingress beat
+      foreach (phases[index]) begin
+        send(slice(stored[6], 0, 1500));
+        send(random_packet(800));
+        send(slice(stored[7], 0, 1500));
+        wait_clk(150 + 37 * index);
+        at_clk_phase(phases[index]);
+        core_reset(CORE_RESET_MIN_NS + index);
+        stored[6] = random_packet(1500);
+        stored[7] = random_packet(1500);
+        wait_idle();
+      end
+      check_counters("after resets at each phase");
+      end_of_run();
+    endtask
+
+    static task test_apb_reset();
+      logic [11:0] unmapped[5] = '{12'h050, 12'h07C, 12'h090, 12'h400, 12'hFFC};
+      logic [31:0] value;
+      bit error;
+      bit completed;
+      int waits;
+      tb_packet packet;
+      power_on(40.0, 40.0);
+      for (int count = 0; count < 70; count++)
+        send(workload_packet());
+      wait_clk(800);
+      write_ctrl(32'h0);
+      wait_clk(400);
+
+      // APB reset alone during clk-domain reads
+      for (int round = 0; round < 5; round++) begin
+        apb_start(1'b0, REG_COUNTER_BASE + 12'(4 * BYTES_IN), '0);
+        while (apb_psel !== 1'b1)
+          @(posedge clk);
+        wait_clk(3 * round + $urandom_range(4, 0));
+        #(period_ns * 0.4);
+        presetn = 1'b0;
+        apb_finish(value, error, completed, waits);
+        apb_start(1'b0, REG_CTRL, '0);
+        #(APB_RESET_MIN_NS + round * 3.1);
+        presetn = 1'b1;
+        ctrl_value = CTRL_RESET;
+        apb_finish(value, error, completed, waits);
+        if (!completed || error || value !== CTRL_RESET)
+          fail($sformatf("CTRL read in the first pclk cycle after APB reset: completed %0d, error %0d, value 0x%08x",
+                         completed, error, value));
+        expect_reg("ID", REG_ID, ID_VALUE);
+        wait_clk(600);
+      end
+      wait_idle();
+      check_counters("after APB resets");
+
+      // repeat with match_enable low
+      packet = random_packet(1024);
+      send(packet);
+      wait_idle();
+      write_ctrl(32'h0);
+      send(slice(packet, 0, 1024));
+      wait_idle();
+      if (last_tokens != 0)
+        fail($sformatf("%0d tokens with match_enable low", last_tokens));
+      write_ctrl(32'h1);
+      expect_full_repeat("repeat after match_enable returns", packet);
+      check_counters("match_enable");
+
+      // clear
+      reg_write(REG_CLEAR, 32'h1);
+      wait_clk(40);
+      clear_counts();
+      match_off_since_clear = 1'b0;
+      for (int index = 0; index < COUNTERS; index++)
+        expect_reg(counter_name(index), REG_COUNTER_BASE + 12'(4 * index), 32'h0);
+      for (int part = 0; part < 4; part++)
+        expect_reg($sformatf("LAT_%0d", part), REG_LAT_BASE + 12'(4 * part), LAT_RESET);
+
+      // unmapped addresses, ignored writes, ignored address bits
+      foreach (unmapped[index]) begin
+        reg_write(unmapped[index], 32'hFFFF_FFFF);
+        expect_reg("unmapped", unmapped[index], 32'h0);
+      end
+      reg_write(REG_ID, 32'h0);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_write(REG_COUNTER_BASE + 12'(4 * BYTES_IN), 32'h1234_5678);
+      reg_write(REG_LAT_BASE, 32'h0);
+      expect_pclk_reg("ID", REG_ID, ID_VALUE);
+      expect_pclk_reg("ID at 0x003", 12'h003, ID_VALUE);
+      expect_pclk_reg("CTRL at 0x006", 12'h006, ctrl_value);
+      expect_reg("CLEAR", REG_CLEAR, 32'h0);
+      expect_reg("BYTES_IN", REG_COUNTER_BASE + 12'(4 * BYTES_IN), 32'h0);
+      expect_reg("LAT_0", REG_LAT_BASE, LAT_RESET);
+
+      for (int count = 0; count < 20; count++)
+        send(workload_packet());
+      wait_idle();
+      check_counters("after clear");
+      end_of_run();
+    endtask
+
+    // Both resets at their minimum from the start state, then the resets across a clk-domain read
+    static task test_resets_min();
+      logic [31:0] value;
+      logic [31:0] expected_value;
+      bit error;
+      bit completed;
+      int waits;
+      longint unsigned started;
+      int span;
+      tb_packet packet;
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      fork
+        begin
+          #(CORE_RESET_MIN_NS);
+          rst_n = 1'b1;
+        end
+        begin
+          #(APB_RESET_MIN_NS);
+          presetn = 1'b1;
+        end
+      join
+      wait_core_ready();
+      for (int count = 0; count < 6; count++)
+        send(workload_packet());
+      wait_idle();
+      check_counters("after minimum resets");
+
+      // length of one crossing
+      apb_start(1'b0, REG_COUNTER_BASE, '0);
+      while (apb_psel !== 1'b1)
+        @(posedge clk);
+      started = cycle;
+      apb_finish(value, error, completed, waits);
+      span = int'(cycle - started) + 2;
+      note($sformatf("a clk-domain read takes about %0d clk cycles", span));
+
+      // Both resets together go through every clk cycle of the read, each reset alone every second one.
+      for (int variant = 0; variant < 3; variant++) begin
+        for (int offset = 0; offset <= span; offset += (variant == 0) ? 1 : 2) begin
+          if (bench_count[PACKETS_IN] == 0) begin
+            send(random_packet(64 + 8 * (offset % 4)));
+            wait_idle(16);
+          end
+          expected_value = bench_count[PACKETS_IN];
+          apb_start(1'b0, REG_COUNTER_BASE + 12'(4 * PACKETS_IN), '0);
+          while (apb_psel !== 1'b1)
+            @(posedge clk);
+          wait_clk(offset);
+          #(period_ns * 0.35);
+          if (variant != 2)
+            rst_n = 1'b0;
+          if (variant != 1)
+            presetn = 1'b0;
+          #(CORE_RESET_MIN_NS);
+          rst_n = 1'b1;
+          presetn = 1'b1;
+          if (variant != 1)
+            ctrl_value = CTRL_RESET;
+          apb_finish(value, error, completed, waits);
+          if (completed && !error && value !== expected_value)
+            fail($sformatf("read cut by reset (variant %0d, cycle %0d) returned %0d without an error, expected %0d",
+                           variant, offset, value, expected_value));
+          if (completed && error && (variant == 2 || value !== 32'h0))
+            fail($sformatf("read cut by reset (variant %0d, cycle %0d) answered an error with data %0d", variant,
+                           offset, value));
+          if (variant == 2) begin
+            expect_reg("BYTES_IN", REG_COUNTER_BASE + 12'(4 * BYTES_IN), bench_count[BYTES_IN]);
+          end else begin
+            wait_core_ready();
+            wait_pclk(5);
+            expect_reg("BYTES_IN", REG_COUNTER_BASE + 12'(4 * BYTES_IN), 32'h0);
+          end
+          expect_reg("CTRL", REG_CTRL, ctrl_value);
+        end
+      end
+      for (int count = 0; count < 6; count++)
+        send(workload_packet());
+      wait_idle();
+      check_counters("after crossing resets");
+      end_of_run();
+    endtask
+
+    static task test_stalls();
+      int pattern[8] = '{50, 90, 10, 100, 70, 0, 100, 30};
+      tb_packet packet;
+      int length;
+      power_on(40.0, 40.0);
+      for (int count = 0; count < 55; count++) begin
+        length = ($urandom_range(9, 0) == 0) ? $urandom_range(2600, 2049) : $urandom_range(1500, 1);
+        if (count > 4 && $urandom_range(2, 0) == 0) begin
+          packet = recent(24);
+          packet = slice(packet, $urandom_range(3, 0), packet.length());
+          if (packet.length() == 0)
+            packet = random_packet(length);
+        end else begin
+          packet = random_packet(length);
+        end
+        send(packet, $urandom_range(3, 0) == 0 ? $urandom_range(4, 1) : 0, 1'b0, 0, 10);
+      end
+      fork
+        begin
+          foreach (pattern[phase]) begin
+            if (pattern[phase] == 0) begin
+              ready_hold = 1'b1;
+              wait_clk(400);
+              ready_hold = 1'b0;
+            end else begin
+              ready_percent = pattern[phase];
+              wait_clk(1500);
+            end
+          end
+          ready_percent = 100;
+        end
+      join_none
+      wait_idle();
+      ready_percent = 100;
+      ready_hold = 1'b0;
+      check_counters("stalls");
+      end_of_run();
+    endtask
+
+    // rolling fingerprints against plain serial division
+    static function void check_fingerprint_reference();
+      tb_packet packet;
+      logic [31:0] values[];
+      byte unsigned window[32];
+      int ends[4] = '{31, 32, 100, 299};
+      logic [31:0] expected[4] = '{32'h0000_0001, 32'h0040_0007, 32'h9858_BBF5, 32'hF312_3499};
+      for (int example = 0; example < 4; example++) begin
+        for (int offset = 0; offset < 32; offset++) begin
+          case (example)
+            0: window[offset] = (offset == 31) ? 8'h01 : 8'h00;
+            1: window[offset] = (offset == 27) ? 8'h01 : 8'h00;
+            2: window[offset] = 8'(offset);
+            default: window[offset] = 8'hFF;
+          endcase
+        end
+        if (fp_direct(window) !== expected[example])
+          fail($sformatf("fingerprint of example window %0d is 0x%08x, the specification gives 0x%08x", example,
+                         fp_direct(window), expected[example]));
+      end
+      packet = random_packet(300);
+      packet.fingerprints(values);
+      foreach (ends[index]) begin
+        for (int offset = 0; offset < 32; offset++)
+          window[offset] = packet.data[ends[index] - 31 + offset];
+        if (fp_direct(window) !== values[ends[index]])
+          fail("rolling fingerprint reference disagrees with serial division");
+      end
+    endfunction
+
+  endclass
+
+  // Both clocks are toggled here and not from a class method. Written from a method, clk reached
+  // the flops behind the clock gates only after the flops feeding them had updated.
+  initial begin
+    real clk_ns;
+    clk_ns = 1.0;
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    forever begin
+      #(clk_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // The APB clock keeps a fixed phase against clk that changes with the seed.
+  // Its edges stay between clk edges, so the crossing order never rests on a race.
+  initial begin
+    int unsigned phase_seed;
+    real clk_ns;
+    phase_seed = 1;
+    clk_ns = 1.0;
+    void'($value$plusargs("seed=%d", phase_seed));
+    void'($value$plusargs("period_ns=%f", clk_ns));
+    #(clk_ns * ((phase_seed * 7) % 10 + 0.1 + 0.03 * ((phase_seed * 37) % 10)));
+    forever begin
+      pclk = ~pclk;
+      #(PCLK_PERIOD_NS / 2.0);
+    end
+  end
+
+  // cycle count and watchdog
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    if (cycle > cycle_limit && !finished) begin
+      bench::fail($sformatf("watchdog: run passed its budget of %0d cycles", cycle_limit));
+      bench::finish_run();
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1) begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 1)
+        armed <= 1'b1;
+    end else begin
+      reset_edges <= 0;
+    end
+  end
+
+  always @(negedge rst_n)
+    bench::flush_on_reset();
+
+  always @(posedge clk) begin
+    if (in_valid === 1'b1 && in_ready === 1'b1) begin
+      if (rst_n !== 1'b1)
+        bench::fail("ingress beat taken while rst_n is low");
+      else
+        bench::ingress_accept(in_start, in_end, in_bytes, in_data);
+      void'(send_beats.pop_front());
+      progress_cycle <= cycle;
+    end else if (in_valid !== 1'b1 && send_beats.size() > 0 && send_beats[0].idle) begin
+      void'(send_beats.pop_front());
+    end else if (in_valid === 1'b1 && rst_n === 1'b1 && rate_started) begin
+      rate_stalls++;
+    end
+
+    if (armed && rst_n !== 1'b1 && in_ready !== 1'b0)
+      bench::fail("in_ready is not low during core reset");
+
+    // with out_ready high throughout, ingress must never stall
+    if (armed && rst_n === 1'b1) begin
+      if (in_ready !== 1'b0 && in_ready !== 1'b1)
+        bench::fail("in_ready is unknown");
+      if (in_ready === 1'b1) begin
+        ready_seen = 1'b1;
+      end else if (ready_seen && !egress_held_back) begin
+        if (ingress_stall_edges == 0)
+          bench::fail("in_ready low although out_ready has been high since the last core reset");
+        ingress_stall_edges++;
+      end
+    end
+
+    if (send_beats.size() > 0 && !send_beats[0].idle) begin
+      in_valid <= 1'b1;
+      in_start <= send_beats[0].start;
+      in_end <= send_beats[0].last;
+      in_bytes <= send_beats[0].bytes;
+      in_data <= send_beats[0].data;
+    end else begin
+      in_valid <= 1'b0;
+      in_start <= 1'b0;
+      in_end <= 1'b0;
+      in_bytes <= 4'd0;
+      in_data <= '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (armed) begin
+      if (rst_n === 1'b1) begin
+        if (held && (out_valid !== 1'b1 || {out_start, out_end, out_token, out_bytes, out_data} !== held_beat))
+          bench::fail("egress beat changed or dropped while out_ready was low");
+        if (out_valid === 1'b1 && out_ready === 1'b1) begin
+          bench::egress_accept(out_start, out_end, out_token, out_bytes, out_data);
+          progress_cycle <= cycle;
+        end else if (out_valid !== 1'b1 && out_valid !== 1'b0) begin
+          bench::fail("out_valid is unknown");
+        end
+        held <= (out_valid === 1'b1 && out_ready !== 1'b1);
+        held_beat <= {out_start, out_end, out_token, out_bytes, out_data};
+      end else begin
+        if (reset_edges >= 1 && out_valid !== 1'b0)
+          bench::fail("out_valid is not low during core reset");
+        held <= 1'b0;
+      end
+    end
+    if (ready_hold || out_ready !== 1'b1)
+      progress_cycle <= cycle;
+    if (armed && rst_n === 1'b1 && out_ready !== 1'b1)
+      egress_held_back = 1'b1;
+    if (ready_hold)
+      out_ready <= 1'b0;
+    else if (ready_percent >= 100)
+      out_ready <= 1'b1;
+    else
+      out_ready <= ($urandom_range(99, 0) < ready_percent);
+  end
+
+  always @(posedge pclk) begin
+    if (presetn !== 1'b1) begin
+      if (apb_reset_edges == 1 && apb_pready !== 1'b0)
+        bench::fail("apb_pready is high during APB reset");
+      apb_reset_edges <= apb_reset_edges + 1;
+    end else begin
+      apb_reset_edges <= 0;
+    end
+  end
+
+  // The request and response fields are shared with the calling task, so they take blocking assignments.
+  always @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      apb_psel <= 1'b0;
+      apb_penable <= 1'b0;
+      if (apb_state != APB_IDLE) begin
+        apb_aborted = 1'b1;
+        apb_done = 1'b1;
+      end
+      apb_state <= APB_IDLE;
+    end else begin
+      case (apb_state)
+        APB_IDLE: begin
+          if (apb_request && !apb_done) begin
+            apb_psel <= 1'b1;
+            apb_penable <= 1'b0;
+            apb_pwrite <= apb_req_write;
+            apb_paddr <= apb_req_addr;
+            apb_pwdata <= apb_req_wdata;
+            apb_state <= APB_SETUP;
+          end
+        end
+        APB_SETUP: begin
+          apb_penable <= 1'b1;
+          apb_waits <= 0;
+          apb_state <= APB_ACCESS;
+        end
+        default: begin
+          if (apb_pready !== 1'b0 && apb_pready !== 1'b1)
+            bench::fail("apb_pready is unknown in an access phase");
+          if (apb_pready === 1'b1) begin
+            if (apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+              bench::fail("apb_pslverr is unknown at the end of an access");
+            apb_rsp_data = apb_prdata;
+            apb_rsp_error = (apb_pslverr === 1'b1);
+            apb_rsp_waits = apb_waits;
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_done = 1'b1;
+            apb_state <= APB_IDLE;
+          end else if (apb_waits >= 400) begin
+            bench::fail($sformatf("APB access to 0x%03x got no apb_pready in 400 pclk cycles", apb_paddr));
+            apb_psel <= 1'b0;
+            apb_penable <= 1'b0;
+            apb_aborted = 1'b1;
+            apb_done = 1'b1;
+            apb_state <= APB_IDLE;
+          end else begin
+            apb_waits <= apb_waits + 1;
+          end
+        end
+      endcase
+    end
+  end
+
+  initial begin
+    bench::clear_counts();
+    for (int part = 0; part < 4; part++)
+      decoder_write[part] = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($urandom(seed));
+    bench::note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    bench::check_fingerprint_reference();
+    case (test_name)
+      "workload": bench::test_workload();
+      "repeat": bench::test_repeat();
+      "short": bench::test_short();
+      "long": bench::test_long();
+      "equal": bench::test_equal();
+      "lap": bench::test_lap();
+      "core_reset": bench::test_core_reset();
+      "apb_reset": bench::test_apb_reset();
+      "resets_min": bench::test_resets_min();
+      "stalls": bench::test_stalls();
+      "epoch": bench::test_epoch();
+      default: begin
+        bench::fail({"unknown test '", test_name, "'"});
+        bench::finish_run();
+      end
+    endcase
+  end
+
+endmodule
