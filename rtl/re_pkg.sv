@@ -13,7 +13,7 @@ package re_pkg;
   localparam int MATCHABLE_BYTES = 2048;
 
   // packets in flight
-  localparam int TAG_BITS = 5;
+  localparam int TAG_BITS = 6;
   localparam int PACKET_SLOTS = 1 << TAG_BITS;
   localparam int OFFSET_BITS = 11;
   localparam int STREAM_BITS = 16;
@@ -42,14 +42,14 @@ package re_pkg;
   localparam int OP_BITS = 45;
   localparam int OP_VALID = 44;
   localparam int OP_KIND = 43;
-  localparam int OP_TAG_LSB = 38;
-  localparam int OP_OFFSET_LSB = 27;
-  localparam int OP_PAYLOAD_BITS = 27;
+  localparam int OP_TAG_LSB = 37;
+  localparam int OP_OFFSET_LSB = 26;
+  localparam int OP_PAYLOAD_BITS = 26;
   localparam int OP_SET_LSB = 16;
   localparam int OP_PTAG_LSB = 0;
-  localparam int OP_PART_LSB = 25;
-  localparam int OP_DIR = 24;
-  localparam int OP_PTR_LSB = 9;
+  localparam int OP_PART_LSB = 24;
+  localparam int OP_DIR = 23;
+  localparam int OP_PTR_LSB = 8;
   localparam logic OP_LOOKUP = 1'b0;
   localparam logic OP_CONTINUE = 1'b1;
 
@@ -62,6 +62,7 @@ package re_pkg;
   localparam int RES_BACK_LSB = 23;
   localparam int RES_FWD_LSB = 16;
   localparam int RES_TAG_LSB = 11;
+  localparam int RES_TAG_BITS = 5;
   localparam int RES_OFFSET_LSB = 0;
   localparam int COUNT_BITS = 7;
 
