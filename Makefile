@@ -1,0 +1,36 @@
+# Melilite-RE build and check targets
+
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := build
+THREADS ?= 8
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: all lint refmodel cases bench signoff-early ci signoff clean-build
+
+all: lint refmodel bench
+
+# RTL lint
+RTL_TOP_FILES = $(shell python3 -c "import json;d=json.load(open('designs/re_encoder.json'));print(' '.join(d['files']))")
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
+		--top-module re_encoder rtl/models/*.v $(RTL_TOP_FILES)
+
+# Reference model and its tests
+refmodel:
+	cd model && python3 -m unittest -v test_re_model 2>&1 | tail -n 5
+
+# Test cases written by the model's generator
+cases:
+	python3 model/make_cases.py tests/cases
+
+# Testbench on the RTL, through the sign-off command
+bench:
+	signoff run signoff/re_encoder.toml --only lock,design,bench
+
+# Constraints of every level before routing
+signoff-early:
+	signoff run signoff/re_match.toml --early $(BUILD)/flow/re_match/place/re_match.def
+	signoff run signoff/re_encoder.toml --early $(BUILD)/flow/re_encoder/synth/re_encoder.v

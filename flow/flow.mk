@@ -1,0 +1,205 @@
+# Layout flow of both levels, run from the project root: make -f flow/flow.mk TARGET
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DELETE_ON_ERROR:
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+ROOT := $(abspath $(FLOW_DIR)/..)
+ifndef TOOLS_DIR
+include $(ROOT)/tools/tools.mk
+endif
+
+FLOW_BUILD := $(ROOT)/build/flow
+LAYOUT_SCRIPTS := $(ROOT)/flow/scripts
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+LAYOUT_VIEWER ?= $(shell command -v openroad)
+
+# Cells kept out of the layout steps. The platform sets its own list after the
+# design's config, so this one goes on the flow's command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN*
+
+# One flow call for a level: $(call orfs,LEVEL,SDC) TARGETS
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
+	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS) \
+	SDC_FILE=$(2) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+# A stage runs again when the content of its inputs changes. Its stamp holds the
+# hash of its input files $(2) and settings $(3), and is rewritten only when that
+# hash changes, so make's date check follows content alone. Each stamp rule runs
+# every time, after the stage before it.
+define content_stamp
+	mkdir -p $(dir $(1))
+	{ echo "$(3)"; sha256sum $(2) | cut -d' ' -f1; } | sha256sum > $(1).new
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# re_match
+
+MATCH := $(FLOW_BUILD)/re_match
+MATCH_RESULTS := $(MATCH)/results/asap7/re_match/base
+MATCH_REPORTS := $(MATCH)/reports/asap7/re_match/base
+MATCH_CONFIG := $(ROOT)/flow/re_match/config.mk
+MATCH_SDC ?= $(ROOT)/constraints/re_match_func.sdc
+MATCH_SDC_FILES = $(sort $(MATCH_SDC) $(wildcard $(dir $(MATCH_SDC))re_match*.sdc))
+MATCH_RTL ?= $(ROOT)/rtl/re_pkg.sv $(sort $(wildcard $(ROOT)/rtl/re_match*.sv)) \
+	$(addprefix $(ROOT)/rtl/,re_sram_256x34.sv re_sram_256x128.sv re_sram_64x256.sv re_clock_gate.sv re_sync.sv)
+MATCH_NETLIST := $(MATCH)/synth/re_match.v
+
+MATCH_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,outline.tcl re_match_pins.tcl re_match_macros.tcl \
+	re_match_pdn.tcl scan_swap.tcl stage_timing.tcl)
+MATCH_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place_repair.tcl stage_timing.tcl)
+
+.PHONY: synth-re_match floorplan-re_match place-re_match abstract-re_match check-re_match
+
+synth-re_match: $(MATCH_NETLIST)
+floorplan-re_match: $(MATCH_RESULTS)/2_floorplan.def
+place-re_match: $(MATCH)/place/re_match.def $(MATCH_REPORTS)/3_place_timing.txt $(MATCH_REPORTS)/3_place_paths.tsv \
+	$(MATCH)/3_place.png
+abstract-re_match: $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_FF.lib
+
+$(MATCH)/stamps/synth: FORCE
+	$(call content_stamp,$@,$(MATCH_RTL) $(MATCH_SDC_FILES) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk,$(SYNTH_VT) $(SYNTH_EFFORT))
+
+$(MATCH_NETLIST): $(MATCH)/stamps/synth
+	mkdir -p $(@D)
+	$(SYNTH_CMD) re_match $(MATCH_SDC) $@ $(@D) $(MATCH_RTL) 2>&1 | tee $(@D)/synth.log
+
+$(MATCH)/stamps/floorplan: FORCE | $(MATCH_NETLIST)
+	$(call content_stamp,$@,$(MATCH_NETLIST) $(MATCH_SDC_FILES) $(MATCH_CONFIG) $(MATCH_FLOORPLAN_SCRIPTS),$(FLOW_DONT_USE))
+
+$(MATCH_RESULTS)/2_floorplan.odb: $(MATCH)/stamps/floorplan
+	$(call orfs,re_match,$(MATCH_SDC)) do-yosys do-1_synth do-floorplan
+
+$(MATCH)/stamps/place: FORCE | $(MATCH_RESULTS)/2_floorplan.odb
+	$(call content_stamp,$@,$(MATCH_RESULTS)/2_floorplan.odb $(MATCH_CONFIG) $(MATCH_PLACE_SCRIPTS),$(FLOW_DONT_USE))
+
+$(MATCH_RESULTS)/3_place.odb: $(MATCH)/stamps/place
+	$(call orfs,re_match,$(MATCH_SDC)) do-place
+
+# Views of each saved stage
+$(MATCH_RESULTS)/%.def: $(MATCH_RESULTS)/%.odb $(LAYOUT_SCRIPTS)/write_def.tcl
+	$(call orfs,re_match,$(MATCH_SDC)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/write_def.tcl \
+		ODB_FILE=$< DEF_FILE=$@ RUN_LOG_NAME_STEM=$*_def
+
+$(MATCH_REPORTS)/3_place_timing.txt: $(MATCH_RESULTS)/3_place.odb $(LAYOUT_SCRIPTS)/report_timing.tcl
+	$(call orfs,re_match,$(MATCH_SDC)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/report_timing.tcl \
+		ODB_FILE=$< TIMING_REPORT=$@ RUN_LOG_NAME_STEM=3_place_timing
+
+$(MATCH_REPORTS)/3_place_paths.tsv: $(MATCH_RESULTS)/3_place.odb $(TOOLS_DIR)/failing_paths.tcl
+	$(call orfs,re_match,$(MATCH_SDC)) run RUN_SCRIPT=$(TOOLS_DIR)/failing_paths.tcl \
+		ODB_FILE=$< PATHS_REPORT=$@ RUN_LOG_NAME_STEM=3_place_paths
+
+$(MATCH)/%.png: $(MATCH_RESULTS)/%.def $(LAYOUT_SCRIPTS)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,re_match,$(MATCH_SDC)) run \
+		OPENROAD_EXE=$(LAYOUT_VIEWER) RUN_SCRIPT=$(LAYOUT_SCRIPTS)/layout_image.tcl \
+		DEF_FILE=$< IMAGE_FILE=$@ RUN_LOG_NAME_STEM=$*_image
+
+# Abstract of the placed partition, one session a corner
+MATCH_ABSTRACT_SDC := $(MATCH)/abstract/re_match_abstract.sdc
+
+$(MATCH_ABSTRACT_SDC): $(MATCH_RESULTS)/3_place.odb
+	mkdir -p $(@D)
+	grep -v '^\s*set_driving_cell' $(MATCH_RESULTS)/3_place.sdc > $@
+
+$(MATCH_RESULTS)/re_match_%.lib: $(MATCH_RESULTS)/3_place.odb $(MATCH_ABSTRACT_SDC) $(LAYOUT_SCRIPTS)/write_abstract.tcl
+	$(call orfs,re_match,$(MATCH_SDC)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/write_abstract.tcl CORNERS=$* \
+		ODB_FILE=$< ABSTRACT_SDC=$(MATCH_ABSTRACT_SDC) ABSTRACT_CORNER=$* RUN_LOG_NAME_STEM=abstract_$*
+
+$(MATCH_RESULTS)/re_match.lef: $(MATCH_RESULTS)/re_match_slow.lib
+
+# Copies under the names that sign-off and the top read
+$(MATCH)/place/re_match.def: $(MATCH_RESULTS)/3_place.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(MATCH)/views/re_match.lef: $(MATCH_RESULTS)/re_match.lef
+	mkdir -p $(@D)
+	cp $< $@
+
+$(MATCH)/views/re_match_SS.lib: $(MATCH_RESULTS)/re_match_slow.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+$(MATCH)/views/re_match_FF.lib: $(MATCH_RESULTS)/re_match_fast.lib
+	mkdir -p $(@D)
+	cp $< $@
+
+# Floorplan and scan targets, checked on the floorplan and on the placement
+floorplan_check = $(call orfs,$(1),$(2)) run OPENROAD_EXE=$(LAYOUT_VIEWER) \
+	RUN_SCRIPT=$(ROOT)/flow/check_floorplan.tcl CHECK_LEVEL=$(1) CHECK_CONFIG=$(ROOT)/flow/$(1)/config.mk
+
+check-re_match: $(MATCH_RESULTS)/2_floorplan.def $(MATCH_RESULTS)/3_place.def
+	$(call floorplan_check,re_match,$(MATCH_SDC)) DEF_FILE=$(MATCH_RESULTS)/2_floorplan.def RUN_LOG_NAME_STEM=check_2_floorplan
+	$(call floorplan_check,re_match,$(MATCH_SDC)) DEF_FILE=$(MATCH_RESULTS)/3_place.def RUN_LOG_NAME_STEM=check_3_place
+
+# ---------------------------------------------------------------------------
+# re_encoder, with the placed partition as a macro
+
+ENCODER := $(FLOW_BUILD)/re_encoder
+ENCODER_RESULTS := $(ENCODER)/results/asap7/re_encoder/base
+ENCODER_REPORTS := $(ENCODER)/reports/asap7/re_encoder/base
+ENCODER_CONFIG := $(ROOT)/flow/re_encoder/config.mk
+ENCODER_SDC ?= $(ROOT)/constraints/re_encoder_func.sdc
+ENCODER_SDC_FILES = $(sort $(ENCODER_SDC) $(wildcard $(dir $(ENCODER_SDC))re_encoder*.sdc))
+ENCODER_RTL ?= $(ROOT)/rtl/re_pkg.sv $(filter-out $(ROOT)/rtl/re_pkg.sv $(ROOT)/rtl/re_match%,$(sort $(wildcard $(ROOT)/rtl/re_*.sv)))
+ENCODER_NETLIST := $(ENCODER)/synth/re_encoder.v
+MATCH_VIEWS := $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_FF.lib
+
+ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.tcl re_encoder_pins.tcl \
+	re_encoder_macros.tcl re_encoder_pdn.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)
+ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place_repair.tcl re_encoder_timing.tcl stage_timing.tcl)
+
+.PHONY: synth-re_encoder floorplan-re_encoder place-re_encoder check-re_encoder
+
+synth-re_encoder: $(ENCODER_NETLIST)
+floorplan-re_encoder: $(ENCODER_RESULTS)/2_floorplan.def
+place-re_encoder: $(ENCODER_RESULTS)/3_place.def $(ENCODER_REPORTS)/3_place_timing.txt $(ENCODER_REPORTS)/3_place_paths.tsv \
+	$(ENCODER)/3_place.png
+
+$(ENCODER)/stamps/synth: FORCE | $(MATCH_VIEWS)
+	$(call content_stamp,$@,$(ENCODER_RTL) $(ENCODER_SDC_FILES) $(MATCH)/views/re_match_SS.lib $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk,$(SYNTH_VT) $(SYNTH_EFFORT))
+
+$(ENCODER_NETLIST): $(ENCODER)/stamps/synth
+	mkdir -p $(@D)
+	SYNTH_BLOCK_LIBS=$(MATCH)/views/re_match_SS.lib \
+		$(SYNTH_CMD) re_encoder $(ENCODER_SDC) $@ $(@D) $(ENCODER_RTL) 2>&1 | tee $(@D)/synth.log
+
+$(ENCODER)/stamps/floorplan: FORCE | $(ENCODER_NETLIST)
+	$(call content_stamp,$@,$(ENCODER_NETLIST) $(ENCODER_SDC_FILES) $(ENCODER_CONFIG) $(ENCODER_FLOORPLAN_SCRIPTS) $(MATCH_VIEWS),$(FLOW_DONT_USE))
+
+$(ENCODER_RESULTS)/2_floorplan.odb: $(ENCODER)/stamps/floorplan
+	$(call orfs,re_encoder,$(ENCODER_SDC)) do-yosys do-1_synth do-floorplan
+
+$(ENCODER)/stamps/place: FORCE | $(ENCODER_RESULTS)/2_floorplan.odb
+	$(call content_stamp,$@,$(ENCODER_RESULTS)/2_floorplan.odb $(ENCODER_CONFIG) $(ENCODER_PLACE_SCRIPTS),$(FLOW_DONT_USE))
+
+$(ENCODER_RESULTS)/3_place.odb: $(ENCODER)/stamps/place
+	$(call orfs,re_encoder,$(ENCODER_SDC)) do-place
+
+$(ENCODER_RESULTS)/%.def: $(ENCODER_RESULTS)/%.odb $(LAYOUT_SCRIPTS)/write_def.tcl
+	$(call orfs,re_encoder,$(ENCODER_SDC)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/write_def.tcl \
+		ODB_FILE=$< DEF_FILE=$@ RUN_LOG_NAME_STEM=$*_def
+
+$(ENCODER_REPORTS)/3_place_timing.txt: $(ENCODER_RESULTS)/3_place.odb $(LAYOUT_SCRIPTS)/report_timing.tcl
+	$(call orfs,re_encoder,$(ENCODER_SDC)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/report_timing.tcl \
+		ODB_FILE=$< TIMING_REPORT=$@ RUN_LOG_NAME_STEM=3_place_timing
+
+$(ENCODER_REPORTS)/3_place_paths.tsv: $(ENCODER_RESULTS)/3_place.odb $(TOOLS_DIR)/failing_paths.tcl
+	$(call orfs,re_encoder,$(ENCODER_SDC)) run RUN_SCRIPT=$(TOOLS_DIR)/failing_paths.tcl \
+		ODB_FILE=$< PATHS_REPORT=$@ RUN_LOG_NAME_STEM=3_place_paths
+
+$(ENCODER)/%.png: $(ENCODER_RESULTS)/%.def $(LAYOUT_SCRIPTS)/layout_image.tcl
+	QT_QPA_PLATFORM=offscreen $(call orfs,re_encoder,$(ENCODER_SDC)) run \
+		OPENROAD_EXE=$(LAYOUT_VIEWER) RUN_SCRIPT=$(LAYOUT_SCRIPTS)/layout_image.tcl \
+		DEF_FILE=$< IMAGE_FILE=$@ RUN_LOG_NAME_STEM=$*_image
+
+check-re_encoder: $(ENCODER_RESULTS)/2_floorplan.def $(ENCODER_RESULTS)/3_place.def
+	$(call floorplan_check,re_encoder,$(ENCODER_SDC)) DEF_FILE=$(ENCODER_RESULTS)/2_floorplan.def RUN_LOG_NAME_STEM=check_2_floorplan
+	$(call floorplan_check,re_encoder,$(ENCODER_SDC)) DEF_FILE=$(ENCODER_RESULTS)/3_place.def RUN_LOG_NAME_STEM=check_3_place

@@ -1,0 +1,65 @@
+# re_encoder, the top level: spine column between two mirrored pairs of re_match
+
+export PLATFORM = asap7
+export DESIGN_NAME = re_encoder
+export DESIGN_NICKNAME = re_encoder
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow/re_encoder
+export PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/flow/re_match/views
+
+# Synthesis
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/re_encoder.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/re_encoder_func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+
+# Libraries
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PARTITION_VIEWS)/re_match.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/re_match_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PARTITION_VIEWS)/re_match_FF.lib
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/re_encoder_timing.tcl
+
+# Floorplan
+# One row, west to east: outer, inner, spine column, inner, outer. The partitions
+# stand on a 10 um channel along the south edge, 5.4 um apart. The spine column is
+# sized in re_encoder_outline.tcl for 54% of its free area, but never below the
+# plan's 51 um, as a staging memory with its halos and an 8 um logic strip on its
+# pin side already take 47 um. DIE_AREA and CORE_AREA hold the plan's outline
+# until the script replaces them.
+export SPINE_UTILIZATION = 54
+export SPINE_MIN_WIDTH = 51
+export PARTITION_CHANNEL = 5.4
+export SOUTH_CHANNEL = 10
+export EDGE_MARGIN = 1.08
+export DIE_AREA = 0 0 665 191.16
+export CORE_AREA = 1.08 1.08 663.92 190.08
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/re_encoder_outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/re_encoder_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/re_encoder_macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/re_encoder_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS = clk:32-39 pclk:40-40
+export TNS_END_PERCENT = 100
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15

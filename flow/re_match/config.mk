@@ -1,0 +1,64 @@
+# re_match, the hardened partition placed four times at the top
+
+export PLATFORM = asap7
+export DESIGN_NAME = re_match
+export DESIGN_NICKNAME = re_match
+
+export PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+export WORK_HOME ?= $(PROJECT_ROOT)/build/flow/re_match
+
+# Synthesis
+export SYNTH_NETLIST_FILES ?= $(WORK_HOME)/synth/re_match.v
+export SDC_FILE ?= $(PROJECT_ROOT)/constraints/re_match_func.sdc
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+
+# Libraries
+MEMORIES = fakeram7_256x34 fakeram_256x128 fakeram7_64x256
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
+
+# Floorplan
+# outline.tcl sizes the outline from the netlist, 180 um tall, with the standard
+# cells and taps at 52% of the core less the memories and their halos. It is never
+# narrower than the row of six memory columns needs: 109.1 um of memories, 14 um
+# of halos, five logic strips of 3.5 um and the core margins make about 142 um.
+# DIE_AREA and CORE_AREA hold the plan's outline until outline.tcl replaces them.
+export OUTLINE_HEIGHT = 180
+export OUTLINE_MIN_WIDTH = 142
+export OUTLINE_MEMORY_COLUMNS = 6
+export OUTLINE_UTILIZATION = 52
+export DIE_AREA = 0 0 142 180
+export CORE_AREA = 0.864 1.08 141.136 178.92
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/re_match_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/re_match_macros.tcl
+export MACRO_PLACE_HALO = 1 1
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export PDN_TCL = $(FLOW_SCRIPTS)/re_match_pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M6
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export SCAN_CHAINS = clk:0-7
+export TNS_END_PERCENT = 100
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_setup.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export CONSTRAINTS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,166 @@
+# Scan chains stitched by location after global placement
+
+set block [ord::get_db_block]
+
+# Follows a clock net back through buffers, inverters and clock gates to its port.
+proc clock_port_of {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {$net eq "NULL"} {
+      return ""
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+      continue
+    }
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend inputs $iterm
+      }
+    }
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+proc port_of {block name} {
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan_stitch: no port $name"
+  }
+  return $bterm
+}
+
+# Scan flops by clock
+set flops_by_clock [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_port_of [[$inst findITerm CLK] getNet]]
+  if {$clock eq ""} {
+    error "scan_stitch: no clock port found for [$inst getName]"
+  }
+  dict lappend flops_by_clock $clock $inst
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+
+# SCAN_CHAINS gives each clock port the scan_in and scan_out bits of its chains (clk:0-7).
+foreach entry $::env(SCAN_CHAINS) {
+  lassign [split $entry :] clock bits
+  lassign [split $bits -] first_bit last_bit
+  if {$last_bit eq ""} {
+    set last_bit $first_bit
+  }
+  set chain_count [expr {$last_bit - $first_bit + 1}]
+  if {![dict exists $flops_by_clock $clock]} {
+    error "scan_stitch: no scan flops on clock $clock"
+  }
+
+  # Vertical bands of equal flop count, one a chain. A chain runs north along the
+  # west half of its band and back south along the east half, so both its ends
+  # lie near the scan ports on the south edge.
+  set placed {}
+  foreach inst [dict get $flops_by_clock $clock] {
+    lassign [$inst getLocation] x y
+    lappend placed [list $inst $x $y]
+  }
+  set placed [lsort -integer -index 1 $placed]
+  set total [llength $placed]
+
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set begin [expr {$chain * $total / $chain_count}]
+    set end [expr {($chain + 1) * $total / $chain_count - 1}]
+    set band [lrange $placed $begin $end]
+    set half [expr {[llength $band] / 2}]
+    set north [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
+    set south [lsort -integer -decreasing -index 2 [lrange $band $half end]]
+    set order {}
+    foreach item [concat $north $south] {
+      lappend order [lindex $item 0]
+    }
+
+    # A chain must not end on the first stage of a synchronizer.
+    set last [expr {[llength $order] - 1}]
+    for {set i $last} {$i > 0} {incr i -1} {
+      if {![regexp {(^|[./])meta($|\$)} [[lindex $order $i] getName]]} {
+        break
+      }
+    }
+    if {$i != $last} {
+      set keep [lindex $order $i]
+      set order [lreplace $order $i $i]
+      lappend order $keep
+    }
+
+    set bit [expr {$first_bit + $chain}]
+    set in_port [port_of $block "scan_in\[$bit\]"]
+    set out_port [port_of $block "scan_out\[$bit\]"]
+
+    # SDFH has only QN, so the data inverts at every stage of the chain.
+    set net [$in_port getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_in\[$bit\]"]
+      $in_port connect $net
+    }
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+      }
+      $scan_input connect $net
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan_out"]
+        [$inst findITerm QN] connect $net
+      }
+    }
+
+    # The RTL ties scan_out low; that tie is dropped once the chain drives the port.
+    set old_net [$out_port getNet]
+    if {$old_net ne "NULL"} {
+      $out_port disconnect
+      set loads 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+        foreach iterm [$old_net getITerms] {
+          if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [$iterm getInst]
+          }
+        }
+        if {[llength [$old_net getITerms]] == 0} {
+          odb::dbNet_destroy $old_net
+        }
+      }
+    }
+    $out_port connect $net
+
+    puts $report "chain $bit clock $clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
+  }
+}
+
+close $report
+puts "scan_stitch: chains written to $::env(REPORTS_DIR)/scan_chains.txt"

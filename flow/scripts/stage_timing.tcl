@@ -1,0 +1,6 @@
+# Wire values, read at the start of every stage
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform's clock wire estimate (51 ohm/um) is far above M5, where the tree is routed.
+set_wire_rc -clock -layer M5
