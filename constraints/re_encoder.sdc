@@ -47,7 +47,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Port environment
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {in_valid in_start in_end in_bytes[*] in_data[*] out_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] rst_n presetn scan_en scan_mode scan_in[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk in_valid in_start in_end in_bytes[*] in_data[*] out_ready apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] rst_n presetn scan_en scan_mode scan_in[*]}]
 
 # Ingress from the classifier
 set core [at_mean_arrival clk]

@@ -44,7 +44,7 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Port environment
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {bc_in[*] anc_in[*] rst_n relay_res_in[*] part_id[*] scan_en scan_mode scan_in[*]}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk bc_in[*] anc_in[*] rst_n relay_res_in[*] part_id[*] scan_en scan_mode scan_in[*]}]
 
 # Near and far edge buses
 # Every bus input lands in a register at the edge and every bus output leaves one,
@@ -58,13 +58,11 @@ set_input_delay {*}$outside -min 0 $bus_inputs
 set_output_delay {*}$outside -max 600 $bus_outputs
 set_output_delay {*}$outside -min 0 $bus_outputs
 
-# Position strap
-# part_id is tied at the top, so only its setup to the first register matters.
-set_input_delay {*}$outside -max 500 [get_ports {part_id[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {part_id[*]}]
-
-# Scan
-set_input_delay {*}$outside -max 500 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$outside -max 500 [get_ports {scan_out[*]}]
+# Position strap and scan
+# They take the bus budget too, because they come through the south channel from
+# the spine's registers.
+set side_inputs [get_ports {part_id[*] scan_en scan_mode scan_in[*]}]
+set_input_delay {*}$outside -max 600 $side_inputs
+set_input_delay {*}$outside -min 0 $side_inputs
+set_output_delay {*}$outside -max 600 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

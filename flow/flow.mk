@@ -62,7 +62,7 @@ synth-re_match: $(MATCH_NETLIST)
 floorplan-re_match: $(MATCH_RESULTS)/2_floorplan.def
 place-re_match: $(MATCH)/place/re_match.def $(MATCH_REPORTS)/3_place_timing.txt $(MATCH_REPORTS)/3_place_paths.tsv \
 	$(MATCH)/3_place.png
-abstract-re_match: $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_FF.lib
+abstract-re_match: $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_TT.lib $(MATCH)/views/re_match_FF.lib
 
 $(MATCH)/stamps/synth: FORCE
 	$(call content_stamp,$@,$(MATCH_RTL) $(MATCH_SDC_FILES) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk,$(SYNTH_VT) $(SYNTH_EFFORT))
@@ -127,6 +127,10 @@ $(MATCH)/views/re_match_SS.lib: $(MATCH_RESULTS)/re_match_slow.lib
 	mkdir -p $(@D)
 	cp $< $@
 
+$(MATCH)/views/re_match_TT.lib: $(MATCH_RESULTS)/re_match_typical.lib
+	mkdir -p $(@D)
+	cp $< $@
+
 $(MATCH)/views/re_match_FF.lib: $(MATCH_RESULTS)/re_match_fast.lib
 	mkdir -p $(@D)
 	cp $< $@
@@ -150,7 +154,7 @@ ENCODER_SDC ?= $(ROOT)/constraints/re_encoder_func.sdc
 ENCODER_SDC_FILES = $(sort $(ENCODER_SDC) $(wildcard $(dir $(ENCODER_SDC))re_encoder*.sdc))
 ENCODER_RTL ?= $(ROOT)/rtl/re_pkg.sv $(filter-out $(ROOT)/rtl/re_pkg.sv $(ROOT)/rtl/re_match%,$(sort $(wildcard $(ROOT)/rtl/re_*.sv)))
 ENCODER_NETLIST := $(ENCODER)/synth/re_encoder.v
-MATCH_VIEWS := $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_FF.lib
+MATCH_VIEWS := $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_TT.lib $(MATCH)/views/re_match_FF.lib
 
 ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.tcl re_encoder_pins.tcl \
 	re_encoder_macros.tcl re_encoder_pdn.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)

@@ -6,6 +6,15 @@ synth = "build/flow/re_encoder/synth/re_encoder.v"
 def = "build/flow/re_encoder/final/re_encoder.def"
 gds = "build/flow/re_encoder/final/re_encoder.gds"
 
+# Ports the specification gives no figure for (scan), and the drive and load of all
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/re_encoder_func.sdc"]

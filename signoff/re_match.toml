@@ -6,6 +6,16 @@ synth = "build/flow/re_match/synth/re_match.v"
 def = "build/flow/re_match/final/re_match.def"
 gds = "build/flow/re_match/final/re_match.gds"
 
+# Partition port budgets: the 1 ns hop between partition registers is split
+# 400 ps in the sender, 200 ps of channel and 400 ps in the receiver.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+against = "mean"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/re_match_func.sdc"]
