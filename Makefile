@@ -34,3 +34,24 @@ bench:
 signoff-early:
 	signoff run signoff/re_match.toml --early $(BUILD)/flow/re_match/place/re_match.def
 	signoff run signoff/re_encoder.toml --early $(BUILD)/flow/re_encoder/synth/re_encoder.v
+
+# Continuous integration, about 20 minutes
+CI_LEVELS = re_match re_encoder
+ci:
+	$(MAKE) refmodel
+	$(MAKE) doc-check
+	signoff run signoff/re_encoder.toml --only lock,design,bench,mutants
+	signoff run signoff/re_match.toml --only lock,design
+	$(MAKE) -f flow/flow.mk place-re_match check-re_match synth-re_encoder TOOL_THREADS=$(THREADS)
+	$(MAKE) -f tools/equiv.mk equiv-re_match
+	signoff run signoff/re_match.toml --early $(BUILD)/flow/re_match/place/re_match.def
+	signoff run signoff/re_encoder.toml --early $(BUILD)/flow/re_encoder/synth/re_encoder.v
+	@echo "ci: all checks passed"
+
+# Documents build without warnings
+doc-check:
+	mkdir -p $(BUILD)/doc
+	for file in doc/*.rst README.rst; do \
+		[ -f $$file ] || continue; \
+		python3 -m docutils --halt=warning $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
+	done

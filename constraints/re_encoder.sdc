@@ -28,10 +28,14 @@ set_clock_uncertainty -hold 10 [get_clocks pclk]
 
 # Test mode
 if {$mode eq "func"} {
+  # functional capture, scan muxes on D
   set_case_analysis 0 [get_ports scan_en]
+  # reset synchronizers in use
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
+  # scan muxes on SI for shifting
   set_case_analysis 1 [get_ports scan_en]
+  # resets straight from the pin
   set_case_analysis 1 [get_ports scan_mode]
 }
 

@@ -25,10 +25,14 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 # Sign-off holds the scan controls per mode; the flow leaves them free so that
 # shift paths also get hold repair.
 if {$mode eq "func"} {
+  # functional capture, scan muxes on D
   set_case_analysis 0 [get_ports scan_en]
+  # reset synchronizers in use
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
+  # scan muxes on SI for shifting
   set_case_analysis 1 [get_ports scan_en]
+  # resets straight from the pin
   set_case_analysis 1 [get_ports scan_mode]
 }
 

@@ -13,7 +13,6 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
-against = "mean"
 
 [[mode]]
 name = "func"
