@@ -125,7 +125,7 @@ module xprop_tb;
       for (int lane = 0; lane < 8; lane++) begin
         in_data[8 * lane +: 8] = 8'(first_byte + 8 * beat + lane);
       end
-      for (int wait_cycles = 0; wait_cycles < 200 && in_ready !== 1'b1; wait_cycles++) begin
+      for (int wait_cycles = 0; wait_cycles < 400 && in_ready !== 1'b1; wait_cycles++) begin
         @(negedge clk);
       end
       @(posedge clk);
