@@ -7,8 +7,10 @@ work started, independently of its writing. The review worked concrete
 cases through the plan step by step, recomputed its budgets, and reports
 only faults that a failing case shows. Rows R1 to R14 are that review.
 Rows S1 to S6 come from a second pass over the same plan, which worked
-further cases through the store, the resolution and the staging ring. Each
-fix below is in the specification.
+further cases through the store, the resolution and the staging ring. Rows
+D1 and D2 are changes made during design, each caused by a failing case.
+Each fix below is in the specification, and where two rows touch the same
+rule the later one holds.
 
 Bench runs are named by their plusargs (``test=NAME``).
 
@@ -189,6 +191,22 @@ Findings
        and 32 descriptors. The operation bus stays at 45 bits.
      - ``test=short`` (one-beat packets, and 8-byte packets behind a
        64-byte one), model test ``test_one_beat_packets_behind_a_short_one``
+   * - D1
+     - medium
+     - With 32 tags, one-beat packets behind a matched packet still run out
+       of tags and descriptors before its end marker returns (S6 case).
+     - A 6-bit tag on operation bus bits 42:37 and 64 per-tag entries and
+       descriptors. The result bus echoes the tag's low 5 bits.
+     - ``test=short``, still a listed miss at 0.812 beats a cycle (89 of 473
+       cycles stalled), because 64 one-beat packets do not cover the
+       matched packet's lag
+   * - D2
+     - medium
+     - After a core reset the cache kept its old entries, and ways never
+       written since power-up read as unknown in four-state simulation.
+     - Each partition writes zero to all 256 sets after its reset, one set
+       a cycle, and ingress holds ``in_ready`` low for 264 cycles.
+     - ``test=core_reset``, four-state run of the top netlist
 
 Changes after the review
 ========================
@@ -204,10 +222,11 @@ and its findings are added to the table above.
 
    * - change
      - reason
-   * - 5-bit tag, 32 per-tag entries and descriptors
-     - One-beat packets must not exhaust tags over the resolution lag (S6).
-       The two extra tag bits come from the lookup payload's five spare
-       bits, so the operation bus stays at 45 bits.
+   * - 6-bit tag, 64 per-tag entries and descriptors
+     - One-beat packets must not exhaust tags over the resolution lag (S6,
+       D1). The three extra tag bits come from the lookup payload's five
+       spare bits, so the operation bus stays at 45 bits, and the result bus
+       keeps a 5-bit echo.
    * - slot bit on the broadcast bus
      - The outer partitions leave reset a cycle after the inner ones and see
        each bus a cycle later. A slot bit that travels with the data gives

@@ -49,7 +49,10 @@ does alone.
 A core reset is seen downstream. The packet in flight is cut without
 ``out_end`` and the next packet opens with a reset token, which makes the
 decoder empty its store. The tunnel must therefore carry the reset token to
-the decoder like any other beat.
+the decoder like any other beat. After the release ``in_ready`` stays low
+for a little over 260 cycles while the encoder clears its caches, so the
+classifier has to hold its traffic that long (the exact count is in
+*Melilite-RE ports and registers*, section Resets).
 
 In scan mode (``scan_mode`` 1) the synchronizers are bypassed and the reset
 pins drive the block's resets directly.

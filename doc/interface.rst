@@ -192,11 +192,14 @@ taken, and the classifier may hold it or change it.
 * A beat without ``in_start`` while no packet is open is taken and
   discarded.
 
-``in_ready`` is low while the core is in reset, and it falls a cycle ahead
-when the staging ring or the packet descriptors could fill. With ``out_ready`` high the encoder takes a beat every cycle,
-packet boundaries included. The one exception is a one-beat packet that also
-cuts an open packet. It closes two packets at once, and ``in_ready`` is low
-in the cycle after it.
+``in_ready`` is low while the core is in reset and for a while after it (see
+Resets), and it falls a cycle ahead when the staging ring or the 64 packet
+descriptors could fill. With ``out_ready`` high the encoder takes a beat
+every cycle, packet boundaries included. The one exception is a one-beat
+packet that also cuts an open packet. It closes two packets at once, and
+``in_ready`` is low in the cycle after it. Note that a long run of one-beat packets right behind
+a matched packet can still use up the descriptors before the matched
+packet's end marker returns, and ingress then slows below a beat a cycle.
 
 Egress
 ======
@@ -227,13 +230,16 @@ APB registers
 =============
 
 The port is APB3 with a 12-bit byte address and 32-bit data. Address bits
-1:0 are ignored. Registers in the ``pclk`` domain answer without wait
+1:0 are ignored. An access starts with ``apb_psel``, whether or not
+``apb_penable`` is already high, and a CTRL write takes effect at the edge
+that completes it. Registers in the ``pclk`` domain answer without wait
 states. Registers in the ``clk`` domain are reached by a request and
 acknowledge handshake through two-flop synchronizers, so an access to them
 takes a few wait states. ``apb_pslverr`` is high only for an access to a
-``clk``-domain register while the core is in reset (see Resets). Unmapped
-addresses read 0 and ignore writes, without an error. Writes to read-only
-registers are ignored, without an error.
+``clk``-domain register while the core is in reset, and until STATUS[0]
+reads 0 after it (see Resets). Unmapped addresses read 0 and ignore writes,
+without an error. Writes to read-only registers are ignored, without an
+error.
 
 .. list-table::
    :header-rows: 1
@@ -275,9 +281,9 @@ registers are ignored, without an error.
      - LAT_k
      - RO
      - 0x000000FF
-     - [7:0] least and [15:8] greatest anchor-to-result latency in cycles
-       from the partition with ``part_id`` k since the last clear, ``clk``
-       domain
+     - [7:0] least and [15:8] greatest operation-to-result latency in
+       cycles from the partition with ``part_id`` k since the last clear,
+       over lookups and continuations alike, ``clk`` domain
 
 Bits not listed read 0. The LAT_k registers are 0x000000FF after a clear
 (least 0xFF, greatest 0) and take the first result's latency for both fields.
@@ -289,7 +295,7 @@ operation.
 Counters
 --------
 
-The counters are 32 bits wide, wrap, and is cleared by a core reset and by
+The counters are 32 bits wide, wrap, and are cleared by a core reset and by
 CLEAR. Packet and byte counts at the ports count transfers, that is beats
 taken with valid and ready both high.
 
@@ -354,7 +360,8 @@ taken with valid and ready both high.
      - the bytes at packet offset 2048 and above of each ingress beat taken
    * - 0x04C
      - HITS_LOST
-     - one for each hit that found the hit FIFO full
+     - one for each hit that found the hit FIFO full, and each hit of a
+       lookup that was issued past a held close marker
 
 Anchors discarded while ``match_enable`` is 0 are found but not dropped.
 Continuation results are not counted in LOOKUPS. When all packets sent
@@ -421,10 +428,11 @@ outcome is as follows.
        no beat is taken then. Beats taken before the reset belong to a
        packet that is cut, and that packet never gets ``out_end``.
    * - ingress right after ``rst_n``
-     - ``in_ready`` rises after the third rising ``clk`` edge that follows
-       the release of ``rst_n`` (the fourth if the release meets an edge).
-       Ingress then ignores beats until one with ``in_start``, which may
-       come in the first cycle.
+     - ``in_ready`` rises after the 267th rising ``clk`` edge that follows
+       the release of ``rst_n`` (the 268th if the release meets an edge),
+       that is two edges of the synchronizer, 264 cycles of cache clear and
+       the ready register. Ingress then ignores beats until one with
+       ``in_start``, which may come in the first cycle.
    * - egress beat and ``rst_n``
      - ``out_valid`` is low from the first ``clk`` edge at which the core is
        in reset. A beat that was offered when the reset arrived may be taken
@@ -435,9 +443,12 @@ outcome is as follows.
        with ``apb_pslverr`` high. A read returns 0 and a CLEAR write has no
        effect.
    * - APB access waiting for the ``clk`` domain when ``rst_n`` is asserted
-     - It completes with an error as above, or without one if the ``clk``
-       domain had already answered. A read that completes without an error
-       returns the register's value or 0.
+     - The ``clk``-domain word that carries a read back is not cleared by
+       the core reset, so an acknowledge already on its way still returns
+       the value it was raised for. If the ``pclk`` side sees the reset
+       first, the access completes with an error and a read returns 0.
+       Otherwise it completes without an error and a read returns the value
+       from before the reset.
    * - APB access right after a core reset
      - An access gets an error exactly when STATUS[0] reads 1 in its setup
        cycle. Later accesses complete normally, and counters read 0 or

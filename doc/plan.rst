@@ -108,8 +108,9 @@ packet. The stream position counts bytes mod 65536, and the spine and the
 partitions count it the same way from the broadcast beats.
 
 Packets are numbered from 0 after a core reset. The packet's tag is its
-number mod 32, and its owner partition is its number mod 4 (equal to the tag
-mod 4).
+number mod 64, and its owner partition is its number mod 4 (equal to the tag
+mod 4). Up to 64 packets can be in flight, which covers the one-beat packets
+that arrive while the resolver still works on a matched packet ahead of them.
 
 Two cases need a rule. A beat with ``in_start`` while a packet is open first
 closes the open packet after its last accepted beat, and that packet ends
@@ -117,8 +118,9 @@ normally with ``out_end``. A beat without ``in_start`` while no packet is
 open is accepted and discarded. After a core reset ingress therefore ignores
 beats until the next ``in_start``.
 
-``in_ready`` is low while the core is in reset, and while the staging ring or
-the 32 packet descriptors are full.
+``in_ready`` is low while the core is in reset, after it while the
+partitions clear their caches (see Resets), and while the staging ring or
+the 64 packet descriptors are full.
 
 Matchable region
 ~~~~~~~~~~~~~~~~
@@ -232,10 +234,12 @@ issue decision. A forward step from e is ready in the same way for byte
 e+64, and a backward step at once. The wait makes all bytes of the span
 visible in the partitions (see Operation bus).
 
-An operation whose first packet byte lies more than 1984 positions behind
-the end of the newest beat on the beat stream is not issued and is counted
-in ``OPS_SKIPPED``. The partitions count packet bytes over the same 1984
-positions (see Copy rings).
+An operation whose span start lies more than 1984 positions behind the end
+of the newest beat on the beat stream is not issued and is counted in
+``OPS_SKIPPED``. The test looks at beats up to three cycles before ``op_q``
+is loaded, and at most one skip is counted per slot.
+The partitions count packet bytes over the same 1984 positions (see Copy
+rings).
 
 Results
 -------
@@ -249,9 +253,19 @@ For a lookup the best result is the one with hit set and the greatest
 back + fwd, and a tie goes to the lowest partition index. A best result with
 back + fwd under 32 is ignored. Lookup hits enter a 16-entry hit FIFO in
 arrival order. A hit that finds the FIFO full is lost and counted in
-``HITS_LOST``. The issue unit places a close marker for each packet in the
-FIFO, in order, after the packet's last lookup. Markers are never lost,
-because the issue unit holds a marker while the FIFO is full.
+``HITS_LOST``.
+
+The issue unit places a close marker for each packet in the FIFO, in order,
+after the packet's last lookup. A marker falls due 7 cycles after its packet
+has ended, been cut or had 2,080 bytes seen, and it is written once no anchor
+of the packet is left in the anchor queue and the FIFO has room. Two markers
+due in one slot share a FIFO entry. Markers are never lost, because the
+issue unit holds a marker while the FIFO is full.
+
+Lookups of a later packet wait while an earlier packet's marker is held. To
+keep the anchor queue from overflowing, the head lookup goes out anyway once
+the queue holds 7 or more anchors. Its owner still inserts it, but a hit it
+returns is dropped and counted in ``HITS_LOST``.
 
 Resolution
 ----------
@@ -267,19 +281,21 @@ done, and reads the hit FIFO in order. A hit with anchor p gives a candidate
 The resolver keeps one open candidate. A new hit joins it when both are in
 the same partition with the same delta and start <= open.end + 1, that is,
 when the matched bytes touch or overlap. The open candidate then takes the
-lower start and the higher end. Two results with a gap between them do not
-join, even with the same delta, because the bytes in the gap were not
-compared.
+lower start and the higher end, and the forward-full flag of whichever has
+the higher end (the two flags OR-ed when the ends are equal). The flag is set
+when the end came from a span whose forward count reached the span end
+(fwd = 32 for a lookup, 64 for a forward step). Two results with a gap
+between them do not join, even with the same delta, because the bytes in the
+gap were not compared.
 
-When a hit does not join, the open candidate closes. If its end came from a
-span whose forward count reached the span end (fwd = 32 for a lookup, 64 for
-a forward step) and end < region end - 1, a forward chain runs first and the
-join is tested again with the extended end. The region end is
-min(length, 2048) once the packet has closed, and the number of bytes seen
-so far before that. Otherwise the open candidate is
-committed and the hit opens a new candidate. The new candidate gets a
-backward chain if its back count reached the span start (back = 32) and
-start > 0.
+When a hit does not join, the open candidate closes. If its forward-full
+flag is set and end + 1 < region end, a forward chain runs first, and the
+join is tested once more with the extended end and the flag cleared. The
+region end is min(length, 2048) once the packet has closed, and 2048 while
+it is open. Otherwise the open candidate is committed and the hit opens a
+new candidate. The new candidate gets a backward chain if back = 32 and its
+start lies above the floor, which is K.end + 1 (see Commit rule) or 0 until
+the packet has pushed a match.
 
 Continuation chains
 ~~~~~~~~~~~~~~~~~~~
@@ -294,12 +310,19 @@ stops there).
 * A forward step from end e compares packet bytes e+1 to e+64 against store
   bytes ptr+1 to ptr+64, counting up from e+1.
 
-The chain goes on while each step's count equals its span length and the
-next step starts inside the region. At the first short step no more steps
-are issued, the outstanding steps are waited
-for and their results are discarded. A step that would be skipped because
-its bytes have left the copies ends the chain. Forward steps wait for the
-broadcast in the same way as lookups.
+The chain goes on while each step counts all 64 bytes and the next step
+starts inside the region. The first result with a count under 64 ends the
+chain, the outstanding steps are waited for and their results are
+discarded. A step that would be skipped because its bytes have left the
+copies also ends the chain. A forward step is ready once byte e+64 or the
+packet's close has been seen, and it is dropped if it would start past the
+region end.
+
+The resolver does not stop for a chain. Hits still join during a backward
+chain, and join a forward chain's candidate up to the bytes its steps have
+confirmed. A commit runs while the next candidate opens, and the next
+packet's first backward chain can start before the current packet is
+done.
 
 Commit rule
 ~~~~~~~~~~~
@@ -318,7 +341,9 @@ n is handled as follows.
    only its bytes below L.start, n is pushed at once and becomes K, and L
    stays. Otherwise L (if kept) is pushed and n becomes L.
 
-The pushes therefore come in ascending position.
+The pushes therefore come in ascending position. Once L reaches from the
+floor to the region end of a closed packet, later candidates of that packet
+are dropped without chains.
 
 Three examples, with byte ranges given inclusive:
 
@@ -345,7 +370,9 @@ Egress sends a packet's bytes as literals up to the start of the next match
 in the queue, then the match's token beat, skips the matched bytes, and goes
 on. After the packet's end marker it sends the rest of the packet as
 literals, including bytes beyond 2048 as they arrive. Egress therefore does not
-send a byte that a later match could still cover.
+send a byte that a later match could still cover. A long packet's close
+marker falls due after 2,080 bytes, so egress waits for its end marker at
+about offset 2080 and not for the packet's end.
 
 Each literal beat carries bytes of one aligned 8-byte word of the ring, so
 a literal run that starts or ends inside a word gives a short beat. A token
@@ -359,8 +386,9 @@ Staging ring
 
 Two 64x256 memories form a 4096-byte ring addressed by stream position mod
 4096, even 32-byte rows in one memory and odd rows in the other. Each of the
-32 packet descriptors (indexed by tag) holds where its packet ends, once
-known. A tag is reused only after its packet has fully left egress.
+64 packet descriptors (indexed by tag) holds the packet's end position and a
+closed flag. A tag is released once egress has decided which beat is the
+packet's last.
 
 Ingress beats are assembled into 32-byte rows in a holding register for
 each memory. A row is written once it is complete, or when a packet ends in
@@ -419,21 +447,24 @@ position[10:5]) and written with each broadcast beat, across packet
 boundaries. Both copies hold the same bytes. Beats are assembled into a
 32-byte row in a register, and a complete row moves to a holding register
 and is written into one copy and then the other, in the second cycles of the
-next two slots.
+next two slots. A packet end writes no partial row. Its bytes stay in the
+assembly register until the row completes, and every read bypasses that
+register.
 
 A byte that an operation may reference (see Operation bus) is read from the
 copies, or taken from the assembly register or the holding register while
 its row is not yet in the copy that is read. The copies hold the last 2048
-broadcast positions, but a compare counts a packet byte only if it lies
-within 1984 positions of the partition's newest broadcast byte. The 64
-positions to spare cover the row that is assembled, and may replace the
-oldest row, while the last row of a span is still being read.
+broadcast positions, but a compare counts a packet byte at position x only
+if F1 - x <= 1984, where F1 is the position just after the last beat
+broadcast before the operation. The 64 positions to spare cover the row
+that is assembled, and may replace the oldest row, while the last row of a
+span is still being read.
 
 Per-tag table
 -------------
 
 Each partition numbers the packets itself from the start beats on the
-broadcast bus, in step with the spine. The table has 32 entries, indexed by
+broadcast bus, in step with the spine. The table has 64 entries, indexed by
 tag. An entry holds the packet's start stream position, the partition's
 store write address W\ :sub:`N` at the packet's start, and the packet's
 matchable length once it has ended (by its end beat or by the next start
@@ -456,7 +487,9 @@ written one chunk per slot in the slot's second cycle, and the unused lanes
 of the last chunk are written as zero. W then advances by the padded length.
 A stored packet's length may be 8 mod 16 and need one extra chunk, but the
 next three packets go to other partitions, which gives the owner time to
-catch up.
+catch up. When a start beat cuts a packet that the partition owns, the cut
+packet's last chunk is flushed with that beat, so W\ :sub:`N` of the new
+packet already lies past it.
 
 The flag ``lapped`` is set once W has advanced by 32768 or more since reset.
 
@@ -485,28 +518,38 @@ p)[14:0], (W\ :sub:`N` + p)[17:15]}. The way is one whose tag already equals
 (a refresh), or else the way named by a 2-bit round-robin counter of the
 partition, which advances on each insert that was not a refresh.
 
+A lookup takes the lowest way whose partial tag equals its own. It hits if
+that way's anchor byte is usable (see below) and is stale otherwise.
+
+A core reset empties the cache. For 256 cycles after the partition leaves
+reset, one set a cycle is written with zero in all four ways, and ingress
+holds back traffic until the clear is over. Note that a cleared way reads as
+partial tag 0 at address 0. A lookup with partial tag 0 can therefore hit it
+once address 0 is usable, which is harmless, because the compare then runs
+on bytes the decoder holds.
+
 Usable store region
 -------------------
 
 A store byte may be named in a token only if the decoder holds the same byte
-at that address when it decodes the packet. For an operation of packet N in
-partition k, each store byte x (absolute, mod 2\ :sup:`18`) is judged in the
-cycle in which the store is read. W\ :sub:`t` is the write address at that
-time, so all chunks below it have been written, and the slot's own write
-comes after the read. Byte x is usable if all three hold:
+at that address when it decodes the packet. For an operation of packet N,
+each store byte x (absolute, mod 2\ :sup:`18`) is judged in the cycle in
+which the store is read. W\ :sub:`t` is the write address at that time, so
+all chunks below it have been written, and the slot's own write comes after
+the read. Byte x is usable if it lies in [L, W\ :sub:`N`), counted mod
+2\ :sup:`18` downwards from W\ :sub:`N`. L is 0 until ``lapped`` is set
+and W\ :sub:`t` - 32768 after. Below W\ :sub:`N` means that x was stored
+before packet N started. L excludes the bytes overwritten since then and,
+before the first lap, everything left from before the last core reset.
 
-#. (W\ :sub:`N` - x) mod 2\ :sup:`18` lies in [1, 32768], so x was stored
-   before packet N started, less than one ring ago,
-#. (W\ :sub:`t` - x) mod 2\ :sup:`18` <= 32768, so x has not been
-   overwritten since, and
-#. ``lapped`` is set or x < W\ :sub:`t`, so x was written since the last
-   core reset.
+For example, take W\ :sub:`N` = 0x09000 and W\ :sub:`t` = 0x09400 in a
+lapped partition. L is 0x01400, so a cache way pointing at 0x013F0 is stale
+although it lies less than one ring below W\ :sub:`N`, because packets
+written after N started have reused its address.
 
 A cache way gives x directly as {epoch, pointer}. A continuation's 15-bit
 pointer is widened to the most recent absolute address below W\ :sub:`t`
-with that ring address. A cache way hits if its tag matches and its anchor
-byte is usable. It is stale if its tag matches and the anchor byte is not
-usable. The lowest-numbered hitting way is used.
+with that ring address.
 
 Compare
 -------
@@ -539,36 +582,40 @@ Pipeline
 --------
 
 An operation on ``anc_in`` in cycle t gives its result on ``res_out`` in
-cycle t+8, after the input register and seven stages. In cycle t+1 the
-input register holds the operation together with slot bit 1, so t+1 and t+3
-are first cycles of a slot.
+cycle t+8, after the input register and seven stages. Stage Ck works in
+cycle t+k. In C1 the input register holds the operation together with slot
+bit 1, so C1 and C3 are first cycles of a slot.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 88
 
-   * - cycle
+   * - stage
      - work
-   * - t+1
-     - operation decoded from the input register, per-tag entry read, all
-       four cache ways read, span start formed
-   * - t+2
+   * - C1
+     - operation decoded from the input register, per-tag entry read, span
+       start and first copy row formed, W\ :sub:`N` + p formed, all four
+       cache ways read
+   * - C2
      - partial tags compared at the cache outputs, owner insert written,
-       first copy row read from the copy that is not being written
-   * - t+3
-     - store span read from at most five banks, the other two copy rows
-       read, write address W\ :sub:`t` taken for the usable region
-   * - t+4
-     - SRAM outputs registered, usable region of the store side worked out
-   * - t+5
-     - store and copy data realigned to the span and compared, hit and
-       stale decided
-   * - t+6
-     - equal flags masked to the bytes valid on both sides
-   * - t+7
+       candidate way registered, first copy row read from the copy that is
+       not being written, packet offsets of the span formed
+   * - C3
+     - store span read from four or five banks, copy rows 2 and 3 read (one
+       from each copy), packet range within the span, distances to
+       W\ :sub:`N` and W\ :sub:`t` (W\ :sub:`t` sampled here)
+   * - C4
+     - bank outputs and copy rows registered, with the assembly and holding
+       register bypass, size of the usable region, hit and stale
+   * - C5
+     - store and copy bytes realigned to the span and compared, valid range
+       [low, high) of the span combined from both sides
+   * - C6
+     - equal flags masked to the valid range
+   * - C7
      - back and fwd counted
-   * - t+8
-     - result register, driving ``res_out``
+   * - C8
+     - result register, driving ``res_out``, all zero between results
 
 Bus formats
 ===========
@@ -614,11 +661,11 @@ cycle than the operation.
      - valid
    * - 43
      - kind, 0 lookup, 1 continuation
-   * - 42:38
+   * - 42:37
      - tag
-   * - 37:27
+   * - 36:26
      - offset in the packet (p, s or e)
-   * - 26:0
+   * - 25:0
      - payload
 
 .. list-table:: Lookup payload
@@ -627,7 +674,7 @@ cycle than the operation.
 
    * - bits
      - field
-   * - 26:24
+   * - 25:24
      - zero
    * - 23:16
      - set, fingerprint[7:0]
@@ -640,13 +687,13 @@ cycle than the operation.
 
    * - bits
      - field
-   * - 26:25
+   * - 25:24
      - partition addressed
-   * - 24
+   * - 23
      - direction, 0 backward, 1 forward
-   * - 23:9
+   * - 22:8
      - store pointer, the ring address of byte s (backward) or e (forward)
-   * - 8:0
+   * - 7:0
      - zero
 
 Result bus
@@ -670,17 +717,19 @@ Each partition returns one result per operation on ``res`` (48 bits).
        anchor byte.
    * - 44:30
      - pointer. For a lookup, the ring address of the anchor byte from the
-       chosen way. For a continuation, the pointer it carried.
+       chosen way, hit or stale, and 0 if no way has an equal tag. For a
+       continuation, the pointer it carried.
    * - 29:23
      - back count, 0 to 64
    * - 22:16
      - fwd count, 0 to 64
    * - 15:11
-     - tag echo
+     - tag echo, the tag's low 5 bits
    * - 10:0
      - offset echo
 
-Both counts are 0 when hit is 0.
+Both counts are 0 when hit is 0. The spine places results by their cycle,
+so five tag bits are enough for the echo.
 
 Tokens and the decoder
 ----------------------
@@ -740,10 +789,10 @@ and the pin drives the reset directly.
        resolver, the staging ring and its descriptors, egress, the counters
        and latency registers, and through the partition reset each
        partition's table, write address, ``lapped`` flag and round-robin
-       counter. The store and cache memories keep their contents, but the
-       usable-region rule excludes everything written before the reset.
-       CTRL and the APB slave keep their state. The next packet opens with a
-       reset token.
+       counter. Each partition then clears its cache. The store keeps its
+       contents, but the usable-region rule excludes everything written
+       before the reset. CTRL and the APB slave keep their state. The next
+       packet opens with a reset token.
    * - ``presetn`` alone
      - Returns CTRL to its reset value and the APB slave to idle. The
        datapath, the counters and the latency registers are untouched.
@@ -764,16 +813,19 @@ The minimum lengths follow from what each reset has to reach.
   ``pclk`` edges plus one period for an arbitrary phase. The ``clk`` side
   needs less. Its synchronizer holds the reset for two edges after release,
   and the three-register partition reset chain copies the pulse length.
-* ``presetn`` must be low for at least 30 ns (three ``pclk`` periods). The
-  ``pclk`` logic itself needs only one edge in reset, which its synchronizer
-  gives in any case, and the handshake with the ``clk`` domain runs to its
-  end on its own. We still ask for the same length as ``rst_n``, so that one
-  reset generator can serve both.
+* ``presetn`` must be low for at least 10 ns (one ``pclk`` period). The
+  ``pclk`` logic needs only one edge in reset, which its synchronizer gives
+  in any case, and the handshake with the ``clk`` domain runs to its end on
+  its own. The 30 ns of ``rst_n`` are also safe, so one reset generator can
+  serve both.
 
 No port accepts a transfer while the logic behind it is in reset.
 ``in_ready`` is forced low from the synchronizer's asynchronous output while
-the core is in reset. APB accesses to ``clk``-domain registers complete at
-once with an error during a core reset. The exact outcomes at the ports are
+the core is in reset, and ingress keeps it low for 264 cycles after the
+release. The partitions leave reset up to three cycles after the spine and
+clear their caches in 256 cycles, so the 264 cycles leave five to spare.
+APB accesses to ``clk``-domain registers complete at once with an error
+during a core reset. The exact outcomes at the ports are
 given in *Melilite-RE ports and registers*.
 
 Sizes and margins
@@ -955,7 +1007,9 @@ must take a slot that no operation uses.
 A 64-byte span covers at most three 32-byte rows. A row completes at most
 every four cycles, that is every second slot, and each row is written to the
 two copies in turn in consecutive slots. One 16-byte chunk per slot is
-exactly the ingress rate of 8 bytes a cycle.
+exactly the ingress rate of 8 bytes a cycle. The cache clear after a core
+reset uses the cache write port in every cycle, which is free because no
+operation is issued before ingress opens.
 
 Clock
 -----
@@ -1119,9 +1173,11 @@ two clocks are kept apart in shift as in function. That gives 41 scan inputs
 and 41 scan outputs at the top (their assignment is in *Melilite-RE
 integration notes*, section Scan).
 
-``scan_en`` drives the test enable of all clock gates, and ``scan_mode``
-bypasses the reset synchronizers. The flops of the reset synchronizers have
-an asynchronous reset and are not on a chain. The RTL ties ``scan_out`` low.
+``scan_en`` drives the test enable of all clock gates (94 in each
+partition), and ``scan_mode`` bypasses the reset synchronizers. The flops of
+the reset synchronizers have an asynchronous reset and are not on a chain.
+The partition has no reset synchronizer, so its RTL leaves ``scan_mode``
+unused, together with ``scan_in``. The RTL ties ``scan_out`` low.
 The flops are replaced by scan flops after the floorplan and stitched by
 location after a first placement, and a shift simulation through each chain
 checks the result.
