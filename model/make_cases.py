@@ -104,16 +104,6 @@ CASES = [
 ]
 
 
-def looked_up_tags(packets):
-    tags = set()
-    for packet in packets:
-        region = packet[:re_model.MATCHABLE_BYTES]
-        values = re_model.fingerprints(region)
-        for position, _ in re_model.rate_limit(re_model.winnow(values)):
-            tags.add((values[position] >> 8) & 0xFFFF)
-    return tags
-
-
 def figures(packets, **hooks):
     beats, encoder = re_model.encode(packets, **hooks)
     if re_model.decode(beats) != packets:
@@ -142,12 +132,6 @@ def build():
     cases = []
     for generator, seed in CASES:
         packets = generator(random.Random(seed))
-
-        # Reject partial tag 0, because a bench that zero-fills the cache SRAMs would
-        # then see refreshes and hits that the model's empty cache does not.
-        if 0 in looked_up_tags(packets):
-            raise RuntimeError('%s looks up partial tag 0' % generator.__name__)
-
         found, tokens, replaced = figures(packets)
         steady = all(loaded_figures(packets, trial)[1:] == (tokens, replaced) for trial in range(6))
         if not steady:

@@ -171,11 +171,13 @@ class Partition:
     def __init__(self, index):
         self.index = index
         self.store = bytearray(STORE_BYTES)
-        self.cache = [[None] * CACHE_WAYS for _ in range(CACHE_SETS)]
         self.reset()
 
     def reset(self):
-        # The SRAMs keep their contents over a core reset, only the pointers restart.
+        # A core reset writes every cache way with zero (tag 0 at address 0), so a
+        # lookup with partial tag 0 can hit address 0 once that byte is usable. The
+        # store keeps its contents.
+        self.cache = [[(0, 0)] * CACHE_WAYS for _ in range(CACHE_SETS)]
         self.write_address = 0
         self.advanced = 0
         self.round_robin = 0
@@ -214,24 +216,24 @@ class Partition:
 
     def lookup(self, packet, region_end, position, value, start_address):
         tag = (value >> 8) & 0xFFFF
-        stale = False
-        for entry in self.cache[value & 0xFF]:
-            if entry is None or entry[0] != tag:
-                continue
-            if not self.usable(entry[1], start_address):
-                stale = True
-                continue
-            address = entry[1]
-            back = self.count(packet, region_end, position, address, -1, EXT_BYTES, start_address)
-            forward = self.count(packet, region_end, position + 1, address + 1, 1, EXT_BYTES, start_address)
-            return Result(True, False, address, back, forward)
-        return Result(False, stale, 0, 0, 0)
+        equal = [address for way_tag, address in self.cache[value & 0xFF] if way_tag == tag]
+        if not equal:
+            return Result(False, False, 0, 0, 0)
+
+        # Only the lowest equal way is judged. After a reset the higher zero ways
+        # also hold tag 0, and they must not turn a stale lookup into a hit.
+        address = equal[0]
+        if not self.usable(address, start_address):
+            return Result(False, True, address, 0, 0)
+        back = self.count(packet, region_end, position, address, -1, EXT_BYTES, start_address)
+        forward = self.count(packet, region_end, position + 1, address + 1, 1, EXT_BYTES, start_address)
+        return Result(True, False, address, back, forward)
 
     def insert(self, value, address):
         ways = self.cache[value & 0xFF]
         tag = (value >> 8) & 0xFFFF
         for way, entry in enumerate(ways):
-            if entry is not None and entry[0] == tag:
+            if entry[0] == tag:
                 ways[way] = (tag, address % STORE_SPACE)
                 return
         ways[self.round_robin] = (tag, address % STORE_SPACE)
@@ -281,20 +283,31 @@ class Resolver:
         self.pushed_end = -1
         self.matches = []
 
+    @property
+    def floor(self):
+        return self.pushed_end + 1
+
+    def covered(self):
+        return (self.last is not None and self.last.start <= self.floor
+                and self.last.end >= self.region_end - 1)
+
     def take(self, hit):
-        if self.open is None:
-            self.begin(hit)
-            return
-        if self.joins(hit):
-            self.join(hit)
-            return
-        if self.open.end_full and self.open.end < self.region_end - 1:
-            self.extend_forward(self.open)
+        if self.open is not None:
             if self.joins(hit):
                 self.join(hit)
                 return
-        self.commit(self.open)
-        self.begin(hit)
+            if self.open.end_full and self.open.end < self.region_end - 1:
+                self.extend_forward(self.open)
+                if self.joins(hit):
+                    self.join(hit)
+                    return
+            self.commit(self.open)
+            self.open = None
+
+        # Once L runs from the floor to the region end, any later candidate would
+        # end up inside L, so it is dropped before it can start a chain.
+        if not self.covered():
+            self.begin(hit)
 
     def finish(self):
         if self.open is not None:
@@ -309,7 +322,7 @@ class Resolver:
 
     def begin(self, hit):
         self.open = hit
-        if hit.back_full and hit.start > 0:
+        if hit.back_full and hit.start > self.floor:
             self.extend_back(hit)
 
     def joins(self, hit):
@@ -324,7 +337,7 @@ class Resolver:
             candidate.end = hit.end
             candidate.end_full = hit.end_full
         elif hit.end == candidate.end:
-            candidate.end_full = candidate.end_full and hit.end_full
+            candidate.end_full = candidate.end_full or hit.end_full
 
     def step(self, candidate, offset, forward):
         self.counters['continuations'] += 1
@@ -351,7 +364,7 @@ class Resolver:
         candidate.end_full = False
 
     def commit(self, new):
-        new.start = max(new.start, self.pushed_end + 1)
+        new.start = max(new.start, self.floor)
         if new.length < MIN_MATCH:
             return
         last = self.last
@@ -362,8 +375,11 @@ class Resolver:
             self.push(last)
             self.last = new
             return
+        if new.end < last.start:
+            self.push(new)
+            return
 
-        # overlap, longest first
+        # overlap, longest first and ties to L
         if new.start >= last.start and new.end <= last.end:
             return
         if new.length > last.length:
@@ -373,13 +389,17 @@ class Resolver:
                     self.push(last)
             self.last = new
             return
-        if new.end <= last.end:
+        if new.end > last.end:
+            new.start = last.end + 1
+            if new.length >= MIN_MATCH:
+                self.push(last)
+                self.last = new
             return
-        new.start = last.end + 1
-        if new.length < MIN_MATCH:
-            return
-        self.push(last)
-        self.last = new
+
+        # A loser that keeps bytes below L goes out at once and becomes K, and L stays.
+        new.end = last.start - 1
+        if new.length >= MIN_MATCH:
+            self.push(new)
 
     def push(self, candidate):
         address = (candidate.start + candidate.delta) % STORE_BYTES
@@ -434,14 +454,19 @@ def never(number, position):
 class Encoder:
     """Untimed model of the encoder, one packet at a time.
 
-    It assumes that no anchor finds the anchor queue full, that no hit finds
-    the hit FIFO full, and that every operation is issued, so it counts only
-    the continuation steps that decide the match. The owner's store write of
-    a packet is taken as complete before the packet's operations read the
-    store, which can only narrow the usable region against a timed design.
-    With packets sent with gaps its tokens equal the RTL's, except for a
-    pointer that lies less than the packet's length above the oldest byte of
-    a lapped store ring. The hooks
+    We resolve each packet as if it had closed before its first hit, so the
+    region end is always min(length, 2048), and every operation is issued
+    and answered in order. What depends on timing is left out: anchors
+    dropped at a full anchor queue, hits lost at a full hit FIFO or behind a
+    held close marker, and operations skipped because their bytes have left
+    the copies (no ops_skipped counter). The continuations counter holds only
+    the steps that decide the match, and the floor for a backward chain is
+    taken after the previous candidate's commit, so the RTL can issue more
+    steps. The owner's store write of a packet is taken as complete before
+    the packet's operations read the store, which can only narrow the usable
+    region against a timed design. With packets sent with gaps its tokens
+    equal the RTL's, except for a pointer that lies less than the packet's
+    length above the oldest byte of a lapped store ring. The hooks
     drop_anchor and lose_hit (packet number, anchor position) remove single
     lookups or hits to mimic a loaded system.
     """
@@ -493,8 +518,9 @@ class Encoder:
                        for index, partition in enumerate(self.partitions)]
             owner.insert(value, start_addresses[owner.index] + position)
             self.lookups.append((position, results))
-            counters['lookups'] += 1
-            counters['hits'] += sum(result.hit for result in results)
+            counters['anchors_issued'] += 1
+            counters['lookups'] += len(results)
+            counters['hits'] += any(result.hit for result in results)
             counters['stale_hits'] += sum(result.stale for result in results)
 
             best = None

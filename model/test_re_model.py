@@ -2,6 +2,7 @@
 
 import random
 import unittest
+from collections import Counter
 
 import make_cases
 import re_model as model
@@ -255,11 +256,11 @@ class HazardTest(unittest.TestCase):
         encoder.encode(repeated)
         self.assertEqual([match.part for match in encoder.matches], [0])
 
-        # after it the old entries and bytes are stale
+        # after it the cache is cleared and the old bytes are out of reach
         encoder.reset()
         encoder.encode(repeated)
         self.assertEqual(encoder.matches, [])
-        self.assertTrue(any(results[0].stale for _, results in encoder.lookups))
+        self.assertFalse(any(result.hit or result.stale for _, results in encoder.lookups for result in results))
 
     def test_backward_continuation_stops_at_reset_address(self):
         partition = model.Partition(0)
@@ -331,6 +332,158 @@ class HazardTest(unittest.TestCase):
         self.assertEqual(encoder.matches, [model.Match(0, 63, 0, 0)])
         per_copy = len(model.winnow(model.fingerprints(short)))
         self.assertEqual(encoder.counters['anchors_found'], 2 * per_copy)
+
+
+def candidate(start, end, back_full=False, end_full=False):
+    return model.Candidate(start, end, 0, 0, back_full, end_full)
+
+
+class ResolverTest(unittest.TestCase):
+    """Each chain step goes to empty partitions and counts 0, so every step shows in the counter."""
+
+    def resolver(self, last=None, pushed_end=-1, region_end=1000):
+        partitions = [model.Partition(index) for index in range(model.PARTITIONS)]
+        resolver = model.Resolver(bytes(region_end), region_end, partitions, [0] * model.PARTITIONS, Counter())
+        resolver.last = last
+        resolver.pushed_end = pushed_end
+        return resolver
+
+    def spans(self, resolver):
+        return [(match.start, match.end) for match in resolver.matches]
+
+    def test_loser_below_last_is_pushed_at_once(self):
+        resolver = self.resolver(candidate(300, 700))
+        resolver.commit(candidate(150, 420))
+        self.assertEqual(self.spans(resolver), [(150, 299)])
+        self.assertEqual((resolver.last.start, resolver.last.end), (300, 700))
+        self.assertEqual(resolver.floor, 300)
+        resolver.finish()
+        self.assertEqual(self.spans(resolver), [(150, 299), (300, 700)])
+
+    def test_commit_examples(self):
+        resolver = self.resolver(candidate(100, 300))
+        resolver.commit(candidate(250, 500))
+        self.assertEqual(self.spans(resolver), [(100, 249)])
+        self.assertEqual((resolver.last.start, resolver.last.end), (250, 500))
+
+        resolver = self.resolver(candidate(100, 400))
+        resolver.commit(candidate(350, 420))
+        self.assertEqual(self.spans(resolver), [])
+        self.assertEqual((resolver.last.start, resolver.last.end), (100, 400))
+
+        # the loser keeps 20 bytes below L, too few for a token
+        resolver = self.resolver(candidate(300, 700))
+        resolver.commit(candidate(280, 600))
+        self.assertEqual(self.spans(resolver), [])
+
+        # the floor cuts n first, so L wins the tie of 401 bytes
+        resolver = self.resolver(candidate(300, 700), pushed_end=199)
+        resolver.commit(candidate(150, 600))
+        self.assertEqual(self.spans(resolver), [(200, 299)])
+
+    def test_equal_ends_keep_either_forward_flag(self):
+        for first, second in ((True, False), (False, True)):
+            resolver = self.resolver()
+            resolver.take(candidate(100, 200, end_full=first))
+            resolver.take(candidate(150, 200, end_full=second))
+            self.assertTrue(resolver.open.end_full)
+            resolver.finish()
+            self.assertEqual(resolver.counters['continuations'], 1)
+
+        resolver = self.resolver()
+        resolver.take(candidate(100, 200))
+        resolver.take(candidate(150, 200))
+        resolver.finish()
+        self.assertEqual(resolver.counters['continuations'], 0)
+
+    def test_backward_chain_only_above_floor(self):
+        for pushed_end, start, steps in ((-1, 0, 0), (-1, 1, 1), (99, 100, 0), (99, 101, 1)):
+            resolver = self.resolver(pushed_end=pushed_end)
+            resolver.take(candidate(start, start + 40, back_full=True))
+            self.assertEqual(resolver.counters['continuations'], steps, (pushed_end, start))
+
+    def test_covered_packet_drops_later_candidates(self):
+        for last, pushed_end in ((candidate(0, 999), -1), (candidate(300, 999), 299)):
+            resolver = self.resolver(last, pushed_end)
+            resolver.take(candidate(500, 560, back_full=True, end_full=True))
+            self.assertIsNone(resolver.open)
+            self.assertEqual(resolver.finish(), [model.Match(last.start, 999, 0, last.start)])
+            self.assertEqual(resolver.counters['continuations'], 0)
+
+        # one byte short of the region end still takes the candidate and its chain
+        resolver = self.resolver(candidate(0, 998))
+        resolver.take(candidate(500, 560, back_full=True))
+        self.assertIsNotNone(resolver.open)
+        self.assertEqual(resolver.counters['continuations'], 1)
+
+
+class CacheResetTest(unittest.TestCase):
+    def test_cleared_way_hits_address_zero(self):
+        # every window of the zero packet has fingerprint 0, so set 0 and partial tag 0
+        rng = random.Random(61)
+        stored = random_bytes(rng, 100)
+        encoder = model.Encoder()
+        encoder.encode(stored)
+        encoder.encode(bytes(200))
+        position, results = encoder.lookups[0]
+        self.assertEqual(position, 62)
+
+        # partition 0 holds byte 0 already, the others have written nothing yet
+        self.assertTrue(results[0].hit)
+        self.assertEqual(results[0].address, 0)
+        for result in results[1:]:
+            self.assertEqual(result, model.Result(False, True, 0, 0, 0))
+
+    def test_lowest_equal_way_decides(self):
+        rng = random.Random(63)
+        packets = [random_bytes(rng, 100), b'\x01', b'\x02', b'\x03', bytes(200)]
+        encoder = model.Encoder()
+        for packet in packets:
+            encoder.encode(packet)
+        (first, first_results), (second, second_results) = encoder.lookups[:2]
+        self.assertEqual((first, second), (62, 94))
+        self.assertTrue(first_results[0].hit)
+
+        # the insert at 62 refreshes way 0 only, so ways 1 to 3 still name address 0
+        self.assertEqual(second_results[0], model.Result(False, True, 112 + 62, 0, 0))
+        self.assertEqual(encoder.partitions[0].cache[0][1:], [(0, 0)] * 3)
+
+    def test_reset_clears_every_way(self):
+        rng = random.Random(62)
+        block = random_bytes(rng, 600)
+        encoder = model.Encoder()
+        encoder.encode(block)
+        self.assertNotEqual(encoder.partitions[0].cache, model.Partition(0).cache)
+        encoder.reset()
+        for partition in encoder.partitions:
+            self.assertTrue(all(way == (0, 0) for ways in partition.cache for way in ways))
+
+
+class CounterTest(unittest.TestCase):
+    def test_lookup_counters(self):
+        rng = random.Random(71)
+        block = random_bytes(rng, 600)
+        _, encoder = model.encode([block, block])
+        counters = encoder.counters
+        issued = counters['anchors_issued']
+        self.assertGreater(issued, 0)
+        self.assertEqual(counters['lookups'], 4 * issued)
+        self.assertEqual(counters['anchors_found'], issued + counters['anchors_dropped'])
+
+        # the second copy hits in partition 0, the third in partitions 0 and 1
+        _, encoder = model.encode([block, block, block])
+        counters = encoder.counters
+        self.assertEqual(counters['hits'], 2 * counters['anchors_issued'] // 3)
+
+    def test_dropped_anchors_are_not_issued(self):
+        rng = random.Random(72)
+        block = random_bytes(rng, 600)
+        _, full = model.encode([block, block])
+        _, loaded = model.encode([block, block], drop_anchor=lambda number, position: position % 3 == 0)
+        dropped = loaded.counters['anchors_dropped'] - full.counters['anchors_dropped']
+        self.assertGreater(dropped, 0)
+        self.assertEqual(loaded.counters['anchors_issued'], full.counters['anchors_issued'] - dropped)
+        self.assertEqual(loaded.counters['lookups'], 4 * loaded.counters['anchors_issued'])
 
 
 class DecoderCheckTest(unittest.TestCase):
