@@ -11,6 +11,7 @@ module re_collect
   input  logic                        slot_q,
 
   input  logic [OP_BITS-1:0]          op_q,
+  input  logic [STREAM_BITS-1:0]      op_span_q,
   input  logic                        marker_q,
   input  logic                        marker_pair_q,
   input  logic                        orphan_q,
@@ -47,6 +48,15 @@ module re_collect
   output logic [STORE_ADDR_BITS-1:0]  ahead_delta,
   output logic [OFFSET_BITS-1:0]      ahead_start,
   output logic                        ahead_back_full,
+  output logic                        single_hit,
+
+  output logic                        hit_written,
+  output logic                        launch_valid,
+  output logic [TAG_BITS-1:0]         launch_tag,
+  output logic [1:0]                  launch_part,
+  output logic [STORE_ADDR_BITS-1:0]  launch_delta,
+  output logic [OFFSET_BITS-1:0]      launch_start,
+  output logic [STREAM_BITS-1:0]      launch_position,
 
   output logic [2:0]                  results_received,
   output logic                        hits,
@@ -58,6 +68,7 @@ module re_collect
   localparam int KEEP_BITS = RES_BITS - KEEP_LSB;
   localparam int SIDE_STAGES = (OP_LATENCY + 1) / 2;
   localparam int SIDE_BITS = 4 + OFFSET_BITS;
+  localparam int PACKET_BITS = TAG_BITS + STREAM_BITS;
   localparam int HALF_COUNT = COUNT_BITS - 1;
   localparam logic [HALF_COUNT-1:0] LOOKUP_FULL = HALF_COUNT'(EXT_BYTES);
   localparam logic [COUNT_BITS-1:0] MATCH_MIN = COUNT_BITS'(MIN_MATCH);
@@ -128,6 +139,7 @@ module re_collect
   logic [SIDE_STAGES-1:0]       side_pair_q;
   logic [SIDE_STAGES-1:0]       side_orphan_q;
   logic [SIDE_BITS-1:0]         side [SIDE_STAGES];
+  logic [PACKET_BITS-1:0]       side_packet [SIDE_STAGES];
   logic                         side_clk;
   logic                         side_valid;
   logic                         side_kind;
@@ -161,8 +173,11 @@ module re_collect
 
   always_ff @(posedge side_clk) begin
     side[0] <= {op_q[OP_KIND], op_q[OP_DIR], op_q[OP_PART_LSB +: 2], op_q[OP_OFFSET_LSB +: OFFSET_BITS]};
-    for (int stage = 1; stage < SIDE_STAGES; stage++)
+    side_packet[0] <= {op_q[OP_TAG_LSB +: TAG_BITS], op_span_q};
+    for (int stage = 1; stage < SIDE_STAGES; stage++) begin
       side[stage] <= side[stage-1];
+      side_packet[stage] <= side_packet[stage-1];
+    end
   end
 
   assign side_valid = side_valid_q[SIDE_STAGES-1] & !slot_q;
@@ -183,6 +198,7 @@ module re_collect
   logic                         orphan_1;
   logic [1:0]                   pair_hit_1;
   logic [OFFSET_BITS-1:0]       offset_1;
+  logic [PACKET_BITS-1:0]       packet_1;
   logic [1:0]                   pair_part_1;
   logic [COUNT_BITS-1:0]        pair_sum_1 [2];
   logic [HALF_COUNT-1:0]        pair_back_1 [2];
@@ -224,6 +240,7 @@ module re_collect
 
   always_ff @(posedge clk) begin
     offset_1 <= side_offset;
+    packet_1 <= side_packet[SIDE_STAGES-1];
     cont_count <= side_dir ? res_fwd[side_part] : res_back[side_part];
     cont_offset <= side_offset;
     for (int pair = 0; pair < 2; pair++) begin
@@ -244,6 +261,8 @@ module re_collect
   logic                         pair_2;
   logic                         lookup_2;
   logic [OFFSET_BITS-1:0]       offset_2;
+  logic [TAG_BITS-1:0]          tag_2;
+  logic [STREAM_BITS-1:0]       span_2;
   logic [1:0]                   part_2;
   logic [HALF_COUNT-1:0]        back_2;
   logic [HALF_COUNT-1:0]        fwd_2;
@@ -272,6 +291,7 @@ module re_collect
 
   always_ff @(posedge clk) begin
     offset_2 <= offset_1;
+    {tag_2, span_2} <= packet_1;
     part_2 <= west_wins ? {1'b0, pair_part_1[0]} : {1'b1, pair_part_1[1]};
     back_2 <= west_wins ? pair_back_1[0] : pair_back_1[1];
     fwd_2 <= west_wins ? pair_fwd_1[0] : pair_fwd_1[1];
@@ -330,8 +350,20 @@ module re_collect
     .ahead_part      (ahead_part),
     .ahead_delta     (ahead_delta),
     .ahead_start     (ahead_start),
-    .ahead_back_full (ahead_back_full)
+    .ahead_back_full (ahead_back_full),
+    .single_hit      (single_hit)
   );
+
+  // A hit whose lookup reached its span start offers its backward chain to the
+  // resolver at once. Such a hit starts at p - 31, and its stream position is
+  // taken from the start of the anchor window (span_2).
+  assign hit_written = keep_2 & !orphan_2 & !cand_lost;
+  assign launch_valid = hit_written & (back_2 == LOOKUP_FULL) & (offset_2 != OFFSET_BITS'(EXT_BYTES - 1));
+  assign launch_tag = tag_2;
+  assign launch_part = part_2;
+  assign launch_delta = cand_delta;
+  assign launch_start = cand_start;
+  assign launch_position = span_2 + STREAM_BITS'(WINDOW_BYTES - EXT_BYTES);
 
   always_ff @(posedge clk) begin
     if (rst)

@@ -152,8 +152,10 @@ module re_ingress
   end
 
   // A one-beat packet that also cuts an open packet closes two packets in one cycle.
-  // The cut packet is reported at once and the new one in the next cycle, in which
-  // ready_q is held low so that no other close can meet it.
+  // The cut packet is reported at once and the new one a cycle later. A close that
+  // meets a deferred one is deferred in turn, which keeps in_ready high. A deferred
+  // close always follows a packet end, so the next transfer cannot cut and one
+  // register is enough.
   always_ff @(posedge clk) begin
     if (rst) begin
       deferred_q <= 1'b0;
@@ -161,9 +163,9 @@ module re_ingress
       deferred_len_q <= '0;
       deferred_end_q <= '0;
     end else begin
-      deferred_q <= double_close;
-      deferred_tag_q <= next_tag_q;
-      deferred_len_q <= 16'(bytes);
+      deferred_q <= double_close | (deferred_q & ends);
+      deferred_tag_q <= tag;
+      deferred_len_q <= length_saturated;
       deferred_end_q <= end_pos;
     end
   end
@@ -218,8 +220,7 @@ module re_ingress
   assign flight_hold = in_flight_q - 7'(packet_done);
   assign flight_hold_ok = flight_hold < DESCRIPTORS;
   assign flight_open_ok = flight_hold < DESCRIPTORS - 7'd1;
-  assign ready_next = ~double_close
-                    & (accept ? ring_advance_ok : ring_hold_ok)
+  assign ready_next = (accept ? ring_advance_ok : ring_hold_ok)
                     & (opens ? flight_open_ok : flight_hold_ok);
 
   // Cache clear

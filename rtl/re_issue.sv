@@ -28,6 +28,7 @@ module re_issue
   input  logic [63:0]                  anchor_fp,
 
   output logic [OP_BITS-1:0]           op_q,
+  output logic [STREAM_BITS-1:0]       op_span_q,
   output logic                         marker_q,
   output logic                         marker_pair_q,
   output logic                         orphan_q,
@@ -226,6 +227,7 @@ module re_issue
   always_ff @(posedge clk) begin
     if (rst) begin
       op_q <= '0;
+      op_span_q <= '0;
       marker_q <= 1'b0;
       marker_pair_q <= 1'b0;
       orphan_q <= 1'b0;
@@ -236,6 +238,7 @@ module re_issue
         op_q <= lookup_op;
       else
         op_q <= '0;
+      op_span_q <= queue_span_pos;
       marker_q <= marker_go;
       marker_pair_q <= marker_pair;
       orphan_q <= anchor_go & anchor_orphan;

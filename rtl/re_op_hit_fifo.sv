@@ -38,7 +38,8 @@ module re_op_hit_fifo
   output logic [1:0]                  ahead_part,
   output logic [STORE_ADDR_BITS-1:0]  ahead_delta,
   output logic [OFFSET_BITS-1:0]      ahead_start,
-  output logic                        ahead_back_full
+  output logic                        ahead_back_full,
+  output logic                        single_hit
 );
 
   localparam int DEPTH = 16;
@@ -52,6 +53,7 @@ module re_op_hit_fifo
   logic [INDEX_BITS-1:0]   read_index;
   logic [LEVEL_BITS-1:0]   count;
   logic [LEVEL_BITS-1:0]   reserved;
+  logic [LEVEL_BITS-1:0]   hits_held;
   logic [LEVEL_BITS:0]     booked;
   logic                    hit_push;
   logic                    marker_write;
@@ -105,11 +107,13 @@ module re_op_hit_fifo
       read_index <= '0;
       count <= '0;
       reserved <= '0;
+      hits_held <= '0;
     end else begin
       write_index <= write_index + INDEX_BITS'(marker_write) + INDEX_BITS'(hit_push);
       read_index <= read_index + INDEX_BITS'(pop);
       count <= count + LEVEL_BITS'(marker_write) + LEVEL_BITS'(hit_push) - LEVEL_BITS'(pop);
       reserved <= reserved + LEVEL_BITS'(reserve) - LEVEL_BITS'(marker_in);
+      hits_held <= hits_held + LEVEL_BITS'(hit_push) - LEVEL_BITS'(pop & !head_marker);
     end
   end
 
@@ -152,5 +156,6 @@ module re_op_hit_fifo
   assign ahead_delta = next_entry[2*OFFSET_BITS+2 +: STORE_ADDR_BITS];
   assign ahead_start = next_entry[OFFSET_BITS+2 +: OFFSET_BITS];
   assign ahead_back_full = next_entry[1];
+  assign single_hit = hits_held == LEVEL_BITS'(1);
 
 endmodule

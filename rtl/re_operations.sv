@@ -60,6 +60,7 @@ module re_operations
 );
 
   logic [OP_BITS-1:0]          op_q;
+  logic [STREAM_BITS-1:0]      op_span_q;
   logic                        marker_q;
   logic                        marker_pair_q;
   logic                        orphan_q;
@@ -103,6 +104,14 @@ module re_operations
   logic [STORE_ADDR_BITS-1:0]  ahead_delta;
   logic [OFFSET_BITS-1:0]      ahead_start;
   logic                        ahead_back_full;
+  logic                        single_hit;
+  logic                        hit_written;
+  logic                        launch_valid;
+  logic [TAG_BITS-1:0]         launch_tag;
+  logic [1:0]                  launch_part;
+  logic [STORE_ADDR_BITS-1:0]  launch_delta;
+  logic [OFFSET_BITS-1:0]      launch_start;
+  logic [STREAM_BITS-1:0]      launch_position;
 
   logic                        mq_full;
   logic                        push_valid;
@@ -134,6 +143,7 @@ module re_operations
     .anchor_tag           (anchor_tag),
     .anchor_fp            (anchor_fp),
     .op_q                 (op_q),
+    .op_span_q            (op_span_q),
     .marker_q             (marker_q),
     .marker_pair_q        (marker_pair_q),
     .orphan_q             (orphan_q),
@@ -165,6 +175,7 @@ module re_operations
     .scan_en          (scan_en),
     .slot_q           (slot_q),
     .op_q             (op_q),
+    .op_span_q        (op_span_q),
     .marker_q         (marker_q),
     .marker_pair_q    (marker_pair_q),
     .orphan_q         (orphan_q),
@@ -193,6 +204,14 @@ module re_operations
     .ahead_delta      (ahead_delta),
     .ahead_start      (ahead_start),
     .ahead_back_full  (ahead_back_full),
+    .single_hit       (single_hit),
+    .hit_written      (hit_written),
+    .launch_valid     (launch_valid),
+    .launch_tag       (launch_tag),
+    .launch_part      (launch_part),
+    .launch_delta     (launch_delta),
+    .launch_start     (launch_start),
+    .launch_position  (launch_position),
     .results_received (results_received),
     .hits             (hits),
     .stale            (stale),
@@ -219,6 +238,14 @@ module re_operations
     .ahead_delta    (ahead_delta),
     .ahead_start    (ahead_start),
     .ahead_back_full (ahead_back_full),
+    .single_hit     (single_hit),
+    .hit_written    (hit_written),
+    .launch_valid   (launch_valid),
+    .launch_tag     (launch_tag),
+    .launch_part    (launch_part),
+    .launch_delta   (launch_delta),
+    .launch_start   (launch_start),
+    .launch_position (launch_position),
     .cont_valid     (cont_valid),
     .cont_count     (cont_count),
     .cont_offset    (cont_offset),

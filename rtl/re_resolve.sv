@@ -28,6 +28,15 @@ module re_resolve
   input  logic [STORE_ADDR_BITS-1:0]  ahead_delta,
   input  logic [OFFSET_BITS-1:0]      ahead_start,
   input  logic                        ahead_back_full,
+  input  logic                        single_hit,
+
+  input  logic                        hit_written,
+  input  logic                        launch_valid,
+  input  logic [TAG_BITS-1:0]         launch_tag,
+  input  logic [1:0]                  launch_part,
+  input  logic [STORE_ADDR_BITS-1:0]  launch_delta,
+  input  logic [OFFSET_BITS-1:0]      launch_start,
+  input  logic [STREAM_BITS-1:0]      launch_position,
 
   input  logic                        cont_valid,
   input  logic [COUNT_BITS-1:0]       cont_count,
@@ -85,6 +94,9 @@ module re_resolve
   state_t                       state;
   commit_t                      commit_step;
   logic                         commit_start;
+  logic                         forward_due;
+  logic                         idle_marker;
+  logic                         marker_commit;
   logic                         commit_busy;
   logic                         flush_now;
 
@@ -123,6 +135,7 @@ module re_resolve
   logic                         new_right;
   logic                         new_first;
   logic                         new_before;
+  logic                         new_final;
   logic [11:0]                  new_length;
   logic [11:0]                  last_length;
   logic [11:0]                  right_length;
@@ -150,6 +163,14 @@ module re_resolve
   logic [1:0]                   ahead_seen_part;
   logic [STORE_ADDR_BITS-1:0]   ahead_seen_delta;
   logic [OFFSET_BITS-1:0]       ahead_seen_start;
+  logic                         held_valid;
+  logic [TAG_BITS-1:0]          held_tag;
+  logic [1:0]                   held_part;
+  logic [STORE_ADDR_BITS-1:0]   held_delta;
+  logic [OFFSET_BITS-1:0]       held_start;
+  logic [STREAM_BITS-1:0]       held_position;
+  logic [STREAM_BITS-1:0]       held_base;
+  logic                         launch_go;
 
   // packet ends
   logic                         covered;
@@ -233,6 +254,32 @@ module re_resolve
   assign early_go = !slot_q & ahead_seen & start_is_next & !chain_active & !open_valid & !fifo_empty & fifo_marker
                     & end_last & (state != CLOSE) & (state != FORWARD_SETUP) & (state != BACKWARD_SETUP);
 
+  // A backward chain of a hit deeper in the FIFO can also start early, as long
+  // as that hit is the only one held and only close markers are ahead of it. It
+  // then opens the next candidate, with floor 0, like the entry taken above.
+  always_ff @(posedge clk) begin
+    if (rst)
+      held_valid <= 1'b0;
+    else if (launch_valid)
+      held_valid <= 1'b1;
+    else if (hit_written || launch_go || early_go || (fifo_pop && !fifo_marker))
+      held_valid <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_valid) begin
+      held_tag <= launch_tag;
+      held_part <= launch_part;
+      held_delta <= launch_delta;
+      held_start <= launch_start;
+      held_position <= launch_position;
+    end
+  end
+
+  assign held_base = held_position - STREAM_BITS'(held_start);
+  assign launch_go = !slot_q & held_valid & single_hit & !fifo_empty & fifo_marker & !open_valid
+                     & (state == IDLE) & !chain_active & !step_valid & (outstanding == '0) & !early_go;
+
   // steps in flight
   always_ff @(posedge clk) begin
     if (rst)
@@ -249,6 +296,9 @@ module re_resolve
     end else if (early_go) begin
       chain_stop <= 1'b0;
       chain_extent <= ahead_seen_start;
+    end else if (launch_go) begin
+      chain_stop <= 1'b0;
+      chain_extent <= held_start;
     end else if (state == FORWARD_SETUP) begin
       chain_stop <= 1'b0;
       chain_extent <= open_end;
@@ -290,6 +340,19 @@ module re_resolve
           step_span_pos <= head_start;
         else
           step_span_pos <= head_start + STREAM_BITS'(ahead_seen_start) - STREAM_BITS'(SPAN_BYTES);
+      end else if (launch_go) begin
+        step_valid <= 1'b1;
+        step_tag <= held_tag;
+        step_dir <= 1'b0;
+        step_part <= held_part;
+        step_offset <= held_start;
+        step_ptr <= held_delta + STORE_ADDR_BITS'(held_start);
+        step_ready_at <= '0;
+        chain_base <= held_base;
+        if ({1'b0, held_start} <= SPAN)
+          step_span_pos <= held_base;
+        else
+          step_span_pos <= held_position - STREAM_BITS'(SPAN_BYTES);
       end else if (state == FORWARD_SETUP) begin
         step_valid <= 1'b1;
         step_tag <= head_tag;
@@ -335,7 +398,7 @@ module re_resolve
   end
 
   // match queue source
-  assign push_new = (commit_step == COMMIT_PUSH) & last_valid & new_before;
+  assign push_new = (commit_step == COMMIT_PUSH) & ((last_valid & new_before) | (!last_valid & new_final));
   assign push_from = push_new ? new_start : {1'b0, last_start};
   assign push_to = push_new ? new_end : {1'b0, last_end};
   assign push_delta = push_new ? new_delta : last_delta;
@@ -345,7 +408,7 @@ module re_resolve
 
   always_comb begin
     if (commit_step == COMMIT_PUSH)
-      push_valid = new_keep & last_valid & !mq_full;
+      push_valid = new_keep & (last_valid | new_final) & !mq_full;
     else
       push_valid = (flush_now & last_valid) | end_now;
   end
@@ -377,7 +440,7 @@ module re_resolve
       open_delta <= '0;
       open_fwd_full <= 1'b0;
     end else begin
-      if (early_go) begin
+      if (early_go || launch_go) begin
         chain_active <= 1'b1;
         chain_early <= 1'b1;
       end
@@ -414,7 +477,9 @@ module re_resolve
             end else if (chain_waits) begin
               state <= IDLE;
             end else if (fifo_marker) begin
-              if (open_valid)
+              if (marker_commit)
+                open_valid <= 1'b0;
+              else if (open_valid)
                 state <= CLOSE;
               else if (last_valid && !commit_busy)
                 state <= FLUSH;
@@ -426,6 +491,12 @@ module re_resolve
               open_delta <= fifo_delta;
               open_fwd_full <= fifo_fwd_full;
               chain_early <= 1'b0;
+              // early chain already done
+              if (chain_early && chain_done) begin
+                chain_active <= 1'b0;
+                if (chain_extent < fifo_start)
+                  open_start <= chain_extent;
+              end
               if (head_backward && !chain_early && !covered)
                 state <= BACKWARD_SETUP;
             end else begin
@@ -436,7 +507,7 @@ module re_resolve
 
         // The commit runs on its own, so the next hit can open a candidate at once.
         CLOSE: begin
-          if (open_fwd_full && ({1'b0, open_end} + 12'd1) < head_region) begin
+          if (forward_due) begin
             state <= FORWARD_SETUP;
           end else if (!commit_busy) begin
             open_valid <= 1'b0;
@@ -469,8 +540,12 @@ module re_resolve
   end
 
   // commit engine, owner of L and the floor
-  assign commit_start = (state == CLOSE) & !(open_fwd_full && ({1'b0, open_end} + 12'd1) < head_region)
-                        & !commit_busy;
+  // A candidate closed by its packet's marker is committed straight from IDLE.
+  assign forward_due = open_fwd_full & (({1'b0, open_end} + 12'd1) < head_region);
+  assign idle_marker = (state == IDLE) & !chain_finish & !(covered & open_valid & !chain_active) & !fifo_empty
+                       & fifo_marker & !chain_waits;
+  assign marker_commit = idle_marker & open_valid & !forward_due & !commit_busy;
+  assign commit_start = (((state == CLOSE) & !forward_due) | marker_commit) & !commit_busy;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -492,6 +567,7 @@ module re_resolve
       new_right <= 1'b0;
       new_first <= 1'b0;
       new_before <= 1'b0;
+      new_final <= 1'b0;
       new_length <= '0;
       last_length <= '0;
       right_length <= '0;
@@ -510,6 +586,7 @@ module re_resolve
             new_end <= {1'b0, open_end};
             new_part <= open_part;
             new_delta <= open_delta;
+            new_final <= !fifo_empty & fifo_marker;
             commit_step <= COMMIT_COMPARE;
           end
         end
@@ -526,7 +603,12 @@ module re_resolve
           right_length <= new_end - {1'b0, last_end} - 12'd1;
           left_length <= {1'b0, last_start} - new_start - 12'd1;
           cut_length <= new_start - {1'b0, last_start} - 12'd1;
-          commit_step <= COMMIT_TRIM;
+          if (last_valid) begin
+            commit_step <= COMMIT_TRIM;
+          end else begin
+            new_keep <= (new_end >= new_start) & ((new_end - new_start) >= MIN_LAST);
+            commit_step <= COMMIT_PUSH;
+          end
         end
 
         // Longest first, ties to L. The loser keeps its part outside the other
@@ -559,9 +641,13 @@ module re_resolve
         end
 
         // An n below L is pushed at once, otherwise L goes out and n takes its place.
+        // The last candidate of a packet without L goes straight out as well.
         COMMIT_PUSH: begin
           if (!new_keep) begin
             commit_step <= COMMIT_IDLE;
+          end else if (!last_valid && new_final) begin
+            if (!mq_full)
+              commit_step <= COMMIT_IDLE;
           end else if (last_valid && new_before) begin
             if (!mq_full) begin
               floor_pos <= new_end + 12'd1;
