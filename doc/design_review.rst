@@ -197,9 +197,10 @@ Findings
        of tags and descriptors before its end marker returns (S6 case).
      - A 6-bit tag on operation bus bits 42:37 and 64 per-tag entries and
        descriptors. The result bus echoes the tag's low 5 bits.
-     - ``test=short``, still a listed miss at 0.812 beats a cycle (89 of 473
-       cycles stalled), because 64 one-beat packets do not cover the
-       matched packet's lag
+     - ``test=short``: 384 beats in 384 cycles once the resolver starts a
+       lone hit's backward chain as soon as the hit is written (lag from 45
+       to 100 cycles down to 45, at most 42 descriptors in use). With the
+       wider tag alone the run still stalled 89 of 473 cycles.
    * - D2
      - medium
      - After a core reset the cache kept its old entries, and ways never

@@ -195,11 +195,12 @@ taken, and the classifier may hold it or change it.
 ``in_ready`` is low while the core is in reset and for a while after it (see
 Resets), and it falls a cycle ahead when the staging ring or the 64 packet
 descriptors could fill. With ``out_ready`` high the encoder takes a beat
-every cycle, packet boundaries included. The one exception is a one-beat
-packet that also cuts an open packet. It closes two packets at once, and
-``in_ready`` is low in the cycle after it. Note that a long run of one-beat packets right behind
-a matched packet can still use up the descriptors before the matched
-packet's end marker returns, and ingress then slows below a beat a cycle.
+every cycle, packet boundaries included, and that also holds for a one-beat
+packet that cuts an open packet. Note that egress keeps packets in order, so
+a matched packet's resolution lag is carried by the packets behind it. In the
+``short`` run a matched 64-byte packet followed by forty one-beat packets
+leaves its end marker 45 cycles after its close, and at most 42 of the 64
+descriptors are in use.
 
 Egress
 ======
