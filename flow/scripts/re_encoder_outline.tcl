@@ -41,9 +41,18 @@ foreach inst [$block getInsts] {
 set margin $::env(EDGE_MARGIN)
 set height [expr {ceil(($::env(SOUTH_CHANNEL) + $partition_height + $margin) / $row_height) * $row_height}]
 
-# The spine column loses a halo on each side to the inner partitions.
+# The spine column loses a halo on each side to the inner partitions, and the
+# utilization counts over the core's height with the taps included.
 set utilization [expr {$::env(SPINE_UTILIZATION) / 100.0}]
-set spine_width [expr {($cell_area / $utilization + $memory_area) / $height + 2 * $halo}]
+set core_height [expr {$height - 2 * $margin}]
+set spine_width [expr {($cell_area / $utilization + $memory_area) / $core_height + 2 * $halo}]
+
+# Taps: one at each end of every row of the column and one every 25 um between
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_width [expr {[$tap_master getWidth] / double($dbu)}]
+set rows [expr {floor($core_height / $row_height)}]
+set tap_area [expr {$rows * (ceil($spine_width / 25.0) + 1) * $tap_width * $row_height}]
+set spine_width [expr {(($cell_area + $tap_area) / $utilization + $memory_area) / $core_height + 2 * $halo}]
 if {$spine_width < $::env(SPINE_MIN_WIDTH)} {
   set spine_width $::env(SPINE_MIN_WIDTH)
 }
