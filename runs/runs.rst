@@ -50,5 +50,25 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - 39,146 (7,123.5 um2)
+   * - r2
+     - ``ccb4f39``
+     - re_match
+     - placement
+     - +73.3
+     - 0
+     - n.a.
+     - n.a.
+     - n.a.
+     - 24,745 (4,472.7 um2)
+   * - r2
+     - ``ccb4f39``
+     - re_encoder
+     - placement
+     - +37.2
+     - 0
+     - n.a.
+     - n.a.
+     - n.a.
+     - 40,061 (7,261.7 um2)
 
-Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``.
+Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``, ``r2-resolver-and-spine-column.rst``.
