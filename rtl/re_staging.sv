@@ -72,13 +72,19 @@ module re_staging
       .gclk        (gclk)
     );
 
-    // assembly
+    // Each word is written through a decoder with constant slices. A variable slice turns
+    // into a 256-bit select of the 64-bit beat at a negative offset in the flattened netlist,
+    // which Verilator evaluates wrongly, so words 1 to 3 would be stored as zeros.
     always_ff @(posedge gclk) begin
       if (rst) begin
         data_q <= '0;
         row_q <= '0;
       end else begin
-        data_q[64 * beat_word +: 64] <= beat_data;
+        for (int w = 0; w < 4; w++) begin
+          if (beat_word == 2'(w)) begin
+            data_q[64 * w +: 64] <= beat_data;
+          end
+        end
         row_q <= beat_pos[STREAM_BITS-1:5];
       end
     end
