@@ -206,9 +206,18 @@ module re_match
   assign op_forward = anc_q[OP_DIR];
   assign op_pointer = anc_q[OP_PTR_LSB +: STORE_ADDR_BITS];
 
+  // Position strap
+  // part_id is tied at the top. It is registered once here so that the tie-off
+  // reaches a single flop per bit and never a path of its own.
+  logic [1:0] part_id_q;
+
+  always_ff @(posedge clk) begin
+    part_id_q <= part_id;
+  end
+
   assign lookup1 = op_valid & ~op_continue;
-  assign addressed1 = op_valid & op_continue & (op_part == part_id);
-  assign insert1 = lookup1 & (op_tag[1:0] == part_id);
+  assign addressed1 = op_valid & op_continue & (op_part == part_id_q);
+  assign insert1 = lookup1 & (op_tag[1:0] == part_id_q);
 
   // Span start in the packet: p - 31 for a lookup, s - 64 backward, e + 1 forward
   function automatic logic signed [SPAN_OFFSET_BITS-1:0] span_first(
@@ -234,7 +243,7 @@ module re_match
     .clk           (clk),
     .rst           (rst),
     .scan_en       (scan_en),
-    .part_id       (part_id),
+    .part_id       (part_id_q),
     .beat_valid    (beat_valid),
     .beat_start    (beat_start),
     .beat_end      (beat_end),
