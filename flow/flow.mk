@@ -24,7 +24,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN*
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1) \
 	OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(TOOL_THREADS) \
-	SDC_FILE=$(2) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+	SDC_FILE=$(2) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(PNR_FLOW_VARS) $(PNR_FLOW_VARS_$(1))
 
 # A stage runs again when the content of its inputs changes. Its stamp holds the
 # hash of its input files $(2) and settings $(3), and is rewritten only when that
@@ -101,27 +101,26 @@ $(MATCH)/%.png: $(MATCH_RESULTS)/%.def $(LAYOUT_SCRIPTS)/layout_image.tcl
 		OPENROAD_EXE=$(LAYOUT_VIEWER) RUN_SCRIPT=$(LAYOUT_SCRIPTS)/layout_image.tcl \
 		DEF_FILE=$< IMAGE_FILE=$@ RUN_LOG_NAME_STEM=$*_image
 
-# Abstract of the placed partition, one session a corner
+# Abstract of the routed partition, one session a corner
 MATCH_ABSTRACT_SDC := $(MATCH)/abstract/re_match_abstract.sdc
 
-$(MATCH_ABSTRACT_SDC): $(MATCH_RESULTS)/3_place.odb
+$(MATCH_ABSTRACT_SDC): $(MATCH_RESULTS)/6_final.sdc
 	mkdir -p $(@D)
-	grep -v '^\s*set_driving_cell' $(MATCH_RESULTS)/3_place.sdc > $@
+	grep -v '^\s*set_driving_cell' $< > $@
 
-$(MATCH_RESULTS)/re_match_%.lib: $(MATCH_RESULTS)/3_place.odb $(MATCH_ABSTRACT_SDC) $(LAYOUT_SCRIPTS)/write_abstract.tcl
+$(MATCH_RESULTS)/re_match_%.lib: $(MATCH_RESULTS)/6_final.odb $(MATCH_ABSTRACT_SDC) $(LAYOUT_SCRIPTS)/write_abstract.tcl
 	$(call orfs,re_match,$(MATCH_SDC)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/write_abstract.tcl CORNERS=$* \
 		ODB_FILE=$< ABSTRACT_SDC=$(MATCH_ABSTRACT_SDC) ABSTRACT_CORNER=$* RUN_LOG_NAME_STEM=abstract_$*
-
-$(MATCH_RESULTS)/re_match.lef: $(MATCH_RESULTS)/re_match_slow.lib
 
 # Copies under the names that sign-off and the top read
 $(MATCH)/place/re_match.def: $(MATCH_RESULTS)/3_place.def
 	mkdir -p $(@D)
 	cp $< $@
 
-$(MATCH)/views/re_match.lef: $(MATCH_RESULTS)/re_match.lef
+# The slow corner's session also writes the LEF.
+$(MATCH)/views/re_match.lef: $(MATCH_RESULTS)/re_match_slow.lib
 	mkdir -p $(@D)
-	cp $< $@
+	cp $(MATCH_RESULTS)/re_match.lef $@
 
 $(MATCH)/views/re_match_SS.lib: $(MATCH_RESULTS)/re_match_slow.lib
 	mkdir -p $(@D)
@@ -207,3 +206,84 @@ $(ENCODER)/%.png: $(ENCODER_RESULTS)/%.def $(LAYOUT_SCRIPTS)/layout_image.tcl
 check-re_encoder: $(ENCODER_RESULTS)/2_floorplan.def $(ENCODER_RESULTS)/3_place.def
 	$(call floorplan_check,re_encoder,$(ENCODER_SDC)) DEF_FILE=$(ENCODER_RESULTS)/2_floorplan.def RUN_LOG_NAME_STEM=check_2_floorplan
 	$(call floorplan_check,re_encoder,$(ENCODER_SDC)) DEF_FILE=$(ENCODER_RESULTS)/3_place.def RUN_LOG_NAME_STEM=check_3_place
+
+# ---------------------------------------------------------------------------
+# Clock tree to GDS, the same steps at both levels
+#
+# $(call layout_finish,LEVEL,SDC,CLOCK_TREE_SCRIPTS,ROUTE_SCRIPTS,GDS_INPUTS)
+#
+# Each stage has a content stamp over the stage before it, the level's config and
+# its own hooks. Every saved database also gets a DEF and a short report.
+
+STAGE_REPORT_SCRIPT := $(LAYOUT_SCRIPTS)/stage_report.tcl
+
+define layout_finish
+$(1)_BUILD := $(FLOW_BUILD)/$(1)
+$(1)_RESULTS := $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+$(1)_CONFIG := $(ROOT)/flow/$(1)/config.mk
+
+.PHONY: cts-$(1) grt-$(1) route-$(1) final-$(1)
+
+cts-$(1): $$($(1)_RESULTS)/4_cts.def $$($(1)_BUILD)/reports/4_cts.txt $$($(1)_BUILD)/4_cts.png
+grt-$(1): $$($(1)_RESULTS)/5_1_grt.def $$($(1)_BUILD)/reports/5_1_grt.txt
+route-$(1): $$($(1)_RESULTS)/5_2_route.def $$($(1)_BUILD)/reports/5_2_route.txt
+final-$(1): $$(addprefix $$($(1)_BUILD)/final/$(1).,def gds v) \
+	$$(foreach stage,3_place 4_cts 5_1_grt 5_2_route 6_final,$$($(1)_BUILD)/reports/$$(stage).txt) \
+	$$(foreach stage,4_cts 5_1_grt 5_2_route,$$($(1)_RESULTS)/$$(stage).def) \
+	$$($(1)_BUILD)/4_cts.png $$($(1)_BUILD)/6_final.png
+
+# Clock tree and the timing repair behind it
+$$($(1)_BUILD)/stamps/cts: FORCE | $$($(1)_RESULTS)/3_place.odb
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/3_place.odb $$($(1)_CONFIG) $(3),$$(FLOW_DONT_USE)$$(subst ",',$$(PNR_FLOW_VARS_$(1))))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_BUILD)/stamps/cts
+	$$(call orfs,$(1),$(2)) do-cts
+
+# Global route, with repair on its wires
+$$($(1)_BUILD)/stamps/grt: FORCE | $$($(1)_RESULTS)/4_cts.odb
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/4_cts.odb $$($(1)_CONFIG) $(4),$$(FLOW_DONT_USE))
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_BUILD)/stamps/grt
+	$$(call orfs,$(1),$(2)) do-5_1_grt
+
+# Detailed route, antenna repair and timing repair on extracted wires
+$$($(1)_BUILD)/stamps/route: FORCE | $$($(1)_RESULTS)/5_1_grt.odb
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_1_grt.odb $$($(1)_CONFIG) $(4) $$(PNR_ROUTE_HOOKS) $$(PNR_ROUTE_HOOKS_$(1)),$$(FLOW_DONT_USE))
+
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_BUILD)/stamps/route
+	$$(call orfs,$(1),$(2)) do-5_2_route
+
+# Filler cells and the final database, DEF and netlist
+$$($(1)_BUILD)/stamps/final: FORCE | $$($(1)_RESULTS)/5_2_route.odb
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_2_route.odb $$($(1)_CONFIG),$$(FLOW_DONT_USE))
+
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_BUILD)/stamps/final
+	$$(call orfs,$(1),$(2)) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc \
+		do-6_final.sdc do-6_report
+
+$$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.sdc: $$($(1)_RESULTS)/6_final.odb ;
+
+# GDS merge
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(5)
+	$$(call orfs,$(1),$(2)) do-gds
+
+$$($(1)_BUILD)/final/$(1).%: $$($(1)_RESULTS)/6_final.%
+	mkdir -p $$(@D)
+	cp $$< $$@
+
+# Stage summaries
+$$($(1)_BUILD)/reports/%.txt: $$($(1)_RESULTS)/%.odb $$(STAGE_REPORT_SCRIPT)
+	mkdir -p $$(@D)
+	$$(call orfs,$(1),$(2)) run RUN_SCRIPT=$$(STAGE_REPORT_SCRIPT) \
+		STAGE_NAME=$$* STAGE_REPORT=$$@ RUN_LOG_NAME_STEM=$$*_report
+endef
+
+MATCH_CLOCK_TREE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,cts_setup.tcl cts_finish.tcl stage_timing.tcl)
+MATCH_ROUTE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_match_route.tcl stage_timing.tcl)
+$(eval $(call layout_finish,re_match,$(MATCH_SDC),$(MATCH_CLOCK_TREE_SCRIPTS),$(MATCH_ROUTE_SCRIPTS)))
+
+ENCODER_CLOCK_TREE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,cts_setup.tcl cts_finish.tcl re_encoder_timing.tcl stage_timing.tcl)
+ENCODER_ROUTE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_blockages.tcl re_encoder_timing.tcl stage_timing.tcl)
+$(eval $(call layout_finish,re_encoder,$(ENCODER_SDC),$(ENCODER_CLOCK_TREE_SCRIPTS),$(ENCODER_ROUTE_SCRIPTS),$(MATCH)/final/re_match.gds))
+
+final-re_match: abstract-re_match

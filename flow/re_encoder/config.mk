@@ -63,3 +63,18 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+
+# Route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/re_encoder_blockages.tcl
+# The route stage drops the clock tree's margins, so its repair after detailed
+# route takes them under names of its own.
+export ROUTED_SETUP_MARGIN = 0
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Fill
+# Decap cells are left out, because placed after detailed routing their M1 can
+# break spacing to the wires already there.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+
+# GDS
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/re_match/final/re_match.gds

@@ -26,14 +26,16 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
 
 # Floorplan
 # outline.tcl sizes the outline from the netlist, 180 um tall, with the standard
-# cells and taps at 52% of the core less the memories and their halos. It is never
+# cells and taps at 44% of the core less the memories and their halos. It is never
 # narrower than the row of six memory columns needs: 109.1 um of memories, 14 um
 # of halos, five logic strips of 3.5 um and the core margins make about 142 um.
 # DIE_AREA and CORE_AREA hold the plan's outline until outline.tcl replaces them.
 export OUTLINE_HEIGHT = 180
 export OUTLINE_MIN_WIDTH = 142
 export OUTLINE_MEMORY_COLUMNS = 6
-export OUTLINE_UTILIZATION = 52
+# At 52% the strips beside the copies and the inner store columns overflowed in
+# global route (a third of the die over what detailed routing can fill).
+export OUTLINE_UTILIZATION = 44
 export DIE_AREA = 0 0 142 180
 export CORE_AREA = 0.864 1.08 141.136 178.92
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl
@@ -63,3 +65,15 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/re_match_route.tcl
+# The route stage drops the clock tree's margins, so its repair after detailed
+# route takes them under names of its own.
+export ROUTED_SETUP_MARGIN = 0
+export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+
+# Fill
+# Decap cells are left out, because placed after detailed routing their M1 can
+# break spacing to the wires already there.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R

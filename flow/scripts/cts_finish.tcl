@@ -1,31 +1,8 @@
-# Clock tree finish: memories onto the register tree, then timing repair
+# Clock tree finish: timing repair with the tree built
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-
-foreach entry $::memory_clocks {
-  lassign $entry name flops
-  set memory [$block findInst $name]
-  lassign [[$memory findITerm clk] getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach flop_name $flops {
-    set flop [$block findInst $flop_name]
-    if {$flop eq "NULL"} {
-      continue
-    }
-    lassign [$flop getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $flop
-      set best_distance $distance
-    }
-  }
-  set leaf [[$best findITerm CLK] getNet]
-  [$memory findITerm clk] connect $leaf
-  puts [format "cts_finish: %s on %s, %.1f um from %s" $name [$leaf getName] \
-    [expr {$best_distance / double($dbu)}] [$best getName]]
-}
+# The memory clock buffers of cts_setup.tcl stay as they are, to keep the memories
+# balanced with the registers through the later repairs.
+set_dont_touch [get_cells clkbuf_memory_*]
 
 # Port budgets follow the tree, so the constraints are read again with the tree built.
 set ::clock_tree_built 1

@@ -14,9 +14,11 @@ foreach inst [$block getInsts] {
 }
 
 # The tree builder would put the memories on a macro tree of their own, whose
-# arrivals spread far from the registers'. Their clock pins leave the net here and
-# join the register tree in cts_finish.tcl, at the leaf of the nearest register.
-set ::memory_clocks {}
+# arrivals spread far from the registers'. Each memory clock pin gets its own
+# buffer at the pin instead, so the tree sees a plain cell input there and
+# balances it with the registers.
+set buffer_master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+set memory_buffers 0
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} {
     continue
@@ -26,7 +28,19 @@ foreach inst [$block getInsts] {
   if {$net eq "NULL" || ![dict exists $flops_on_net [$net getName]]} {
     continue
   }
-  lappend ::memory_clocks [list [$inst getName] [dict get $flops_on_net [$net getName]]]
+  set suffix [regsub -all {[^A-Za-z0-9]+} [$inst getName] _]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_memory_$suffix]
+  set memory_net [odb::dbNet_create $block clknet_memory_$suffix]
+  $memory_net setSigType CLOCK
   $pin disconnect
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $memory_net
+  $pin connect $memory_net
+  lassign [$pin getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  incr memory_buffers
 }
-puts "cts_setup: [llength $::memory_clocks] memory clock pins set aside"
+global_connect
+detailed_placement
+puts "cts_setup: $memory_buffers memory clock pins behind their own buffers"

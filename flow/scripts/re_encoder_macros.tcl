@@ -15,17 +15,19 @@ set margin $::env(EDGE_MARGIN)
 set spine_width [expr {$die_width - 4 * $partition_width - 2 * $channel - 2 * $margin}]
 
 # The master's near edge is its west edge, so the west pair is mirrored (MY) to
-# face the spine column.
+# face the spine column. The partitions are left for place_macro to snap, which
+# puts their edge pins on the top's tracks; placed exactly at the south channel
+# height, a pin of the west inner partition had no access point.
 set x $margin
 foreach name {u_match_west_outer u_match_west_inner} {
-  place_macro -macro_name $name -location [list $x $south] -orientation MY -exact
+  place_macro -macro_name $name -location [list $x $south] -orientation MY
   set x [expr {$x + $partition_width + $channel}]
 }
 set spine_x0 [expr {$x - $channel}]
 set spine_x1 [expr {$spine_x0 + $spine_width}]
 set x $spine_x1
 foreach name {u_match_east_inner u_match_east_outer} {
-  place_macro -macro_name $name -location [list $x $south] -orientation R0 -exact
+  place_macro -macro_name $name -location [list $x $south] -orientation R0
   set x [expr {$x + $partition_width + $channel}]
 }
 
@@ -53,4 +55,15 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     $inst setPlacementStatus FIRM
   }
+}
+
+# South channel beside the spine
+# Left open, the placer spread about 7,500 spine cells along the channel under the
+# inner partitions, and the nets back to the spine overflowed it. Soft blockages
+# keep global placement out and leave room for clock and repair buffers.
+set channel_top [expr {round($south * $dbu)}]
+foreach {x0 x1} [list 0 $spine_x0 $spine_x1 $die_width] {
+  set blockage [odb::dbBlockage_create $block [expr {round($x0 * $dbu)}] 0 \
+    [expr {round($x1 * $dbu)}] $channel_top]
+  $blockage setSoft
 }

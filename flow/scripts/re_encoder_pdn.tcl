@@ -24,8 +24,10 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 pins take via stacks from the M9 straps above
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells re_match -halo {0 0 0 0}
+# Partitions: their M6 pins take via stacks from the M9 straps above. The halo
+# stops the spine's M5 and M6 straps 1 um short of them: ending at the edge, two
+# straps broke M6 spacing to the partitions' own metal.
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells re_match -halo {1 1 1 1}
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
 
 # Staging memories
