@@ -17,6 +17,16 @@ SYNTH_CMD = SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(
 PNR ?= laypnr
 OPENROAD_EXE ?= $(shell command -v $(PNR))
 
+# Hooks of the layout flow that use the router's own commands
+PNR_ROUTE_HOOKS := $(TOOLS_DIR)/route_repair.tcl
+PNR_FLOW_VARS = POST_DETAIL_ROUTE_TCL=$(TOOLS_DIR)/route_repair.tcl
+
+# The tree builder spends skew on timing unless it is bounded. At the top that
+# left the outer partitions' clock pins 110 ps before the inner ones.
+PNR_FLOW_VARS_re_encoder = CTS_ARGS="-max_skew 40 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}" \
+	POST_DETAIL_ROUTE_TCL=$(TOOLS_DIR)/route_finish_top.tcl
+PNR_ROUTE_HOOKS_re_encoder := $(TOOLS_DIR)/route_finish_top.tcl
+
 # Simulation and equivalence
 SIM ?= poppy
 EQUIV ?= eqcheck
