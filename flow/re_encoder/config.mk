@@ -78,3 +78,6 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t
 
 # GDS
 export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/re_match/final/re_match.gds
+
+# Repair slew with room for the routed wires, as in the partition
+export SLEW_MARGIN = 20

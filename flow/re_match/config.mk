@@ -64,6 +64,10 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
+
+# Repair slew with room for the routed wires: the scan enable tree came out
+# at 0.354 ns against the 0.32 ns limit after routing without a margin.
+export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Route

@@ -156,11 +156,23 @@ foreach entry $::env(SCAN_CHAINS) {
         }
       }
     }
-    $out_port connect $net
+
+    # A buffer drives the port, so that the pin never loads the last flop's own fan-out.
+    set last_flop [lindex $order end]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$bit"]
+    set port_net [odb::dbNet_create $block "scan_out_port_$bit"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+    $out_port connect $port_net
+    $buffer setLocation {*}[$last_flop getLocation]
+    $buffer setPlacementStatus PLACED
 
     puts $report "chain $bit clock $clock flops [llength $order] first [[lindex $order 0] getName] last [[lindex $order end] getName]"
   }
 }
+
+# supplies of the port buffers
+global_connect
 
 close $report
 puts "scan_stitch: chains written to $::env(REPORTS_DIR)/scan_chains.txt"
