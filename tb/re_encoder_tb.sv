@@ -110,6 +110,10 @@ module re_encoder_tb;
   int last_length = 0;
   int last_tokens = 0;
   int last_token_bytes = 0;
+  int last_token_part = -1;
+  int last_token_address = -1;
+  int egress_first_part = -1;
+  int egress_first_address = -1;
 
   // ingress rate
   bit rate_started = 1'b0;
@@ -166,6 +170,7 @@ module re_encoder_tb;
 
   // packet content
   tb_packet history[$];
+  tb_packet delivered;
 
   // test case files, with generated stand-ins where a file is missing
   logic [15:0] case_words[CASE_WORDS];
@@ -281,6 +286,8 @@ module re_encoder_tb;
       part = decoder_count % 4;
       region = (packet.length() < MATCHABLE_BYTES) ? packet.length() : MATCHABLE_BYTES;
       padded = (region + 15) / 16 * 16;
+      packet.store_part = part;
+      packet.store_address = decoder_write[part];
       for (int index = 0; index < padded; index++) begin
         address = (decoder_write[part] + index) % STORE_BYTES;
         decoder_store[part][address] = (index < region) ? packet.data[index] : 8'h00;
@@ -341,6 +348,10 @@ module re_encoder_tb;
           missing = 1'b1;
         end
         egress_byte(decoder_store[part][position], 1'b1);
+      end
+      if (egress_tokens == 0) begin
+        egress_first_part = part;
+        egress_first_address = address;
       end
       egress_tokens++;
       egress_token_bytes += length;
@@ -422,10 +433,13 @@ module re_encoder_tb;
           fail($sformatf("packet %0d after reset left in %0d beats, arrived in %0d", packets_since_reset,
                          egress_beats, packet.beats));
         decoder_keep(packet);
+        delivered = packet;
         bench_count[PACKETS_OUT]++;
         last_length = packet.length();
         last_tokens = egress_tokens;
         last_token_bytes = egress_token_bytes;
+        last_token_part = (egress_tokens > 0) ? egress_first_part : -1;
+        last_token_address = (egress_tokens > 0) ? egress_first_address : -1;
         packets_since_reset++;
         void'(inflight.pop_front());
         egress_open = 1'b0;
@@ -1171,16 +1185,15 @@ module re_encoder_tb;
     // Each partition's write address passes seven laps, and the kept packets land at store address
     // 2048 of epoch 7. After the reset their cache entries point less than 32 KB behind address 0,
     // and their old bytes survive until the second round of repeats overwrites them.
-    // The laps run with match_enable low, which still stores every packet and shortens the run.
+    // The laps use one-beat packets, which take a 16-byte chunk each in one cycle, twice the store
+    // rate of full packets.
     static task test_epoch();
       tb_packet kept[$];
       tb_packet packet;
       power_on(40.0, 40.0);
-      write_ctrl(32'h0);
-      for (int count = 0; count < 7 * 64 + 4; count++)
-        send(random_packet(2048));
+      for (int count = 0; count < 4 * (7 * STORE_BYTES + MATCHABLE_BYTES) / 16; count++)
+        send(random_packet(8));
       wait_idle();
-      write_ctrl(32'h1);
       for (int count = 0; count < 4; count++) begin
         packet = random_packet(2048);
         kept.push_back(packet);
@@ -1197,6 +1210,223 @@ module re_encoder_tb;
         send(slice(kept[index], 0, 2048));
       wait_idle();
       check_counters("epoch");
+      end_of_run();
+    endtask
+
+    // partitions, caches and store banks
+    static task read_tracked(output int unsigned values[4]);
+      int indices[4] = '{ANCHORS_ISSUED, HITS, STALE_HITS, CONTINUATIONS};
+      logic [31:0] value;
+      foreach (indices[slot]) begin
+        reg_read(REG_COUNTER_BASE + 12'(4 * indices[slot]), value);
+        values[slot] = value;
+      end
+    endtask
+
+    // In a quiet system an exact repeat leaves as one copy token that names where the decoder stored
+    // the original.
+    static task expect_single_token(string label, tb_packet original);
+      send(slice(original, 0, original.length()));
+      wait_idle(16);
+      if (last_tokens != 1 || last_token_bytes != last_length || last_token_part != original.store_part ||
+          last_token_address != original.store_address)
+        fail($sformatf("%s: repeat of %0d bytes stored in partition %0d at %0d left as %0d tokens for %0d bytes, the first naming partition %0d at %0d",
+                       label, last_length, original.store_part, original.store_address, last_tokens,
+                       last_token_bytes, last_token_part, last_token_address));
+    endtask
+
+    static function bit contains(int values[$], int value);
+      foreach (values[index])
+        if (values[index] == value)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Sets of the hand-placed anchors. Inserts four apart take the same way, so the first four go
+    // to sets whose partners (bit 0 flipped) follow four inserts later, set E is written at 8 and
+    // again at 12, which evicts the first entry, and set F is written twice in a row.
+    static function void forced_sets(int extra, output int sets[$]);
+      int bases[$];
+      int base;
+      while (bases.size() < 7 + extra) begin
+        base = 2 * $urandom_range(127, 0);
+        if (!contains(bases, base))
+          bases.push_back(base);
+      end
+      sets.delete();
+      for (int index = 0; index < 4; index++)
+        sets.push_back(bases[index] + $urandom_range(1, 0));
+      for (int index = 0; index < 4; index++)
+        sets.push_back(sets[index] ^ 1);
+      sets.push_back(bases[4]);
+      sets.push_back(bases[5]);
+      sets.push_back(bases[5]);
+      sets.push_back(bases[6]);
+      sets.push_back(bases[4]);
+      for (int index = 0; index < extra; index++)
+        sets.push_back(bases[7 + index] + 1);
+    endfunction
+
+    // Anchor i sits at first + 16 * i with a fingerprint below 2^20 that falls with i and partial tag
+    // top_tag - i, which the caller uses nowhere else. A random window now and then undercuts one, so such packets are drawn again.
+    // The first window (62) always selects an anchor, so first must be 62.
+    static function tb_packet forced_packet(int first, int sets[$], int top_tag);
+      tb_packet packet;
+      int positions[$];
+      int tag;
+      bit exact;
+      exact = 1'b0;
+      while (!exact) begin
+        packet = random_packet(first + 16 * (sets.size() - 1) + 32);
+        tag = top_tag;
+        foreach (sets[index]) begin
+          packet.set_fingerprint(first + 16 * index, {12'h000, 12'(tag), 8'(sets[index])});
+          tag--;
+        end
+        packet.anchor_positions(positions);
+        exact = (positions.size() == sets.size());
+        foreach (positions[index])
+          if (positions[index] != first + 16 * index)
+            exact = 1'b0;
+      end
+      return packet;
+    endfunction
+
+    // Three new minima whose fingerprints differ only in bits 4:0, so the second and third win
+    // their comparisons only through bit 4 of the held minimum. The partial tag is the caller's and
+    // must be unused, so that these lookups never hit.
+    static function tb_packet winnow_packet(bit variant, int tag);
+      tb_packet packet;
+      logic [31:0] high;
+      high = {12'h000, 12'(tag), 8'h00};
+      packet = random_packet(160);
+      packet.set_fingerprint(100, high | (variant ? 32'h30 : 32'h10));
+      packet.set_fingerprint(108, high | (variant ? 32'h25 : 32'h0F));
+      packet.set_fingerprint(116, high | (variant ? 32'h21 : 32'h05));
+      return packet;
+    endfunction
+
+    // The last anchor gets fingerprint 1. At length - 32 its lookup span starts at store address
+    // W + length - 63, which is placed 3 to 6 bytes into a chunk whose fifth chunk lies in the given
+    // bank, so that bank alone holds the last few bytes. At the padded length - 32 the anchor byte
+    // lies exactly 32 bytes below the next packet's write address instead.
+    static function tb_packet tail_packet(int write, int bank, int size, bit at_store_end);
+      tb_packet packet;
+      int positions[$];
+      int start;
+      int length;
+      int anchor;
+      anchor = -1;
+      positions.push_back(0);
+      while (positions[positions.size() - 1] != anchor) begin
+        start = 16 * ((bank + 4) % 8) + $urandom_range(6, 3);
+        length = size + ((start + 63 - write - size) % 128 + 256) % 128;
+        anchor = at_store_end ? (length + 15) / 16 * 16 - 32 : length - 32;
+        packet = random_packet(length);
+        packet.set_fingerprint(anchor, 32'h1);
+        packet.anchor_positions(positions);
+        if (positions.size() == 0)
+          positions.push_back(0);
+      end
+      return packet;
+    endfunction
+
+    static task send_until_owner(int part);
+      while (packets_since_reset % 4 != part) begin
+        send(winnow_packet(packets_since_reset % 2, 12'h100 + packets_since_reset));
+        wait_idle(16);
+      end
+    endtask
+
+    static task test_partitions();
+      tb_packet second_packet;
+      tb_packet third_packet;
+      tb_packet packet;
+      int sets[$];
+      int unsigned earlier[4];
+      int unsigned after[4];
+      int part;
+      int hits;
+      int length;
+      int cut;
+      int top_tag;
+      string label;
+      power_on(40.0, 40.0);
+      top_tag = 12'hFFF;
+
+      // packet 5 repeats packet 3 while partition 3 writes at 1504
+      send(random_packet(600));
+      wait_idle(16);
+      expect_single_token("packet 1", delivered);
+      send(random_packet(1000));
+      wait_idle(16);
+      second_packet = delivered;
+      send(random_packet(1504));
+      wait_idle(16);
+      third_packet = delivered;
+      expect_single_token("packet 4", second_packet);
+      expect_single_token("packet 5", third_packet);
+
+      // hand-placed anchors in every partition across a wrap of the 64 tags
+      read_tracked(earlier);
+      for (int unit = 0; unit < 36; unit++) begin
+        if (unit % 2 == 1) begin
+          send(winnow_packet(unit % 4 == 1, 12'h080 + unit));
+          wait_idle(16);
+        end
+        part = packets_since_reset % 4;
+        forced_sets(unit % 4, sets);
+        send(forced_packet(62, sets, top_tag));
+        top_tag -= sets.size();
+        wait_idle(16);
+        label = $sformatf("hand-placed anchors, packet %0d", packets_since_reset);
+        expect_single_token(label, delivered);
+        read_tracked(after);
+        hits = sets.size() - 1;
+        if (after[0] - earlier[0] < 2 * sets.size() || after[1] - earlier[1] != hits || after[2] != earlier[2] ||
+            after[3] - earlier[3] != 1)
+          fail($sformatf("%s, owner %0d: %0d lookups issued, %0d hits, %0d stale, %0d continuations (expected %0d hits of %0d anchors, one evicted, no stale result and one backward step)",
+                         label, part, after[0] - earlier[0], after[1] - earlier[1], after[2] - earlier[2],
+                         after[3] - earlier[3], hits, sets.size()));
+        earlier = after;
+      end
+
+      // last lookup of a packet on each store bank, anchor 32 bytes below the write address
+      for (int round = 0; round < 12; round++) begin
+        part = round % 4;
+        send_until_owner(part);
+        packet = tail_packet(decoder_write[part], (part == 3 && round < 8) ? 4 : (round + part) % 8,
+                             $urandom_range(1400, 200), part == 1);
+        send(packet);
+        wait_idle(16);
+        expect_single_token($sformatf("last anchor on a chosen bank, owner %0d", part), delivered);
+      end
+      read_tracked(after);
+      if (after[2] != earlier[2] || after[1] - earlier[1] > after[0] - earlier[0])
+        fail($sformatf("repeats with a late anchor: %0d stale results, %0d hits for %0d lookups",
+                       after[2] - earlier[2], after[1] - earlier[1], after[0] - earlier[0]));
+      earlier = after;
+
+      // forward chains to the packet end, the cache holding only the first anchors
+      for (int trial = 0; trial < 12; trial++) begin
+        part = trial % 4;
+        send_until_owner(part);
+        length = $urandom_range(2040, 900);
+        cut = $urandom_range(length - 600, 150);
+        packet = random_packet(length);
+        send(packet);
+        while (!(ingress_open && ingress_packet.length() >= cut))
+          @(posedge clk);
+        write_ctrl(32'h0);
+        wait_idle(16);
+        write_ctrl(32'h1);
+        expect_single_token($sformatf("forward chain, owner %0d", part), delivered);
+      end
+      read_tracked(after);
+      if (after[2] != earlier[2] || after[3] - earlier[3] < 12 * 5)
+        fail($sformatf("forward chains: %0d stale results, %0d continuation steps for 12 chains of 300 bytes or more",
+                       after[2] - earlier[2], after[3] - earlier[3]));
+      check_counters("partitions");
       end_of_run();
     endtask
 
@@ -1746,6 +1976,7 @@ module re_encoder_tb;
       "resets_min": bench::test_resets_min();
       "stalls": bench::test_stalls();
       "epoch": bench::test_epoch();
+      "partitions": bench::test_partitions();
       default: begin
         bench::fail({"unknown test '", test_name, "'"});
         bench::finish_run();

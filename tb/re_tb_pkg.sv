@@ -93,6 +93,8 @@ package re_tb_pkg;
     byte unsigned data[$];
     int beats;
     bit closed;
+    int store_part;
+    int store_address;
 
     static logic [31:0] leave_table[256];
     static bit table_ready = 1'b0;
@@ -112,6 +114,8 @@ package re_tb_pkg;
     function new();
       beats = 0;
       closed = 1'b0;
+      store_part = -1;
+      store_address = -1;
     endfunction
 
     function int length();
@@ -135,19 +139,38 @@ package re_tb_pkg;
       end
     endfunction
 
-    // Robust winnowing over 32 fingerprints, counting positions selected for the first time
+    // The last four bytes of a window enter its remainder unreduced, so they can set it to any value.
+    // Later windows change, earlier ones keep their fingerprints.
+    function void set_fingerprint(int position, logic [31:0] value);
+      byte unsigned window[32];
+      logic [31:0] word;
+      for (int index = position - 3; index <= position; index++)
+        data[index] = 8'h00;
+      for (int index = 0; index < WINDOW_BYTES; index++)
+        window[index] = data[position - 31 + index];
+      word = fp_direct(window) ^ value;
+      for (int index = 0; index < 4; index++)
+        data[position - index] = word[8 * index +: 8];
+    endfunction
+
     function int count_anchors();
+      int positions[$];
+      anchor_positions(positions);
+      return positions.size();
+    endfunction
+
+    // Robust winnowing over 32 fingerprints, listing positions selected for the first time
+    function void anchor_positions(output int positions[$]);
       logic [31:0] values[];
       int region;
       int first_q;
       int selected;
       int previous;
       int best;
-      int count;
       fingerprints(values);
       region = values.size();
       first_q = WINDOW_BYTES - 1 + WINNOW_SPAN - 1;
-      count = 0;
+      positions.delete();
       previous = -1;
       selected = -1;
       for (int q = first_q; q < region; q++) begin
@@ -162,10 +185,9 @@ package re_tb_pkg;
           selected = best;
         end
         if (selected != previous)
-          count++;
+          positions.push_back(selected);
         previous = selected;
       end
-      return count;
     endfunction
   endclass
 
