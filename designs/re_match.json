@@ -72,7 +72,8 @@
       "+test=apb_reset +seed=8",
       "+test=resets_min +seed=9",
       "+test=stalls +seed=10",
-      "+test=epoch +seed=11"
+      "+test=epoch +seed=11",
+      "+test=partitions +seed=12"
     ],
     "instance": "dut.u_match_east_outer"
   },
