@@ -78,6 +78,11 @@ set_input_delay {*}$core -max 500 [get_ports {scan_en scan_mode scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
 set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+if {$mode eq "func"} {
+  # The tester reads scan_out only while shifting, and in functional mode the
+  # ports carry the last flop of each chain, whose value nobody samples.
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # Resets
 # Both resets assert asynchronously into their synchronizers, so they get a bound
