@@ -23,9 +23,9 @@ module re_match
   input  logic                   clk,
   input  logic [1:0]             part_id,
   input  logic                   scan_en,
-  // Chains are stitched in layout, so these two reach no logic here.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   scan_mode,
+  // Chains are stitched in layout, so scan_in reaches no logic here.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PART_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [PART_CHAINS-1:0] scan_out
@@ -38,6 +38,11 @@ module re_match
 
   logic                        rst;
   logic [BC_BITS-1:0]          bc_q;
+  logic                        test_enable;
+
+  // Clock gates open while shifting and in every scan mode capture.
+  assign test_enable = scan_en | scan_mode;
+
   logic [OP_BITS-1:0]          anc_q;
 
   // Broadcast beat
@@ -242,7 +247,7 @@ module re_match
   re_match_table u_table (
     .clk           (clk),
     .rst           (rst),
-    .scan_en       (scan_en),
+    .scan_en       (test_enable),
     .part_id       (part_id_q),
     .beat_valid    (beat_valid),
     .beat_start    (beat_start),
@@ -274,7 +279,7 @@ module re_match
     end
   end
 
-  re_clock_gate u_gate2 (.clk(clk), .enable(op_valid), .test_enable(scan_en), .gclk(clock2));
+  re_clock_gate u_gate2 (.clk(clk), .enable(op_valid), .test_enable(test_enable), .gclk(clock2));
 
   always_ff @(posedge clock2) begin
     forward2 <= op_forward;
@@ -301,7 +306,7 @@ module re_match
   re_match_cache u_cache (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (scan_en),
+    .scan_en        (test_enable),
     .lookup         (lookup1),
     .lookup_set     (op_set),
     .compare        (lookup2),
@@ -326,7 +331,7 @@ module re_match
     end
   end
 
-  re_clock_gate u_gate3 (.clk(clk), .enable(valid2), .test_enable(scan_en), .gclk(clock3));
+  re_clock_gate u_gate3 (.clk(clk), .enable(valid2), .test_enable(test_enable), .gclk(clock3));
 
   always_ff @(posedge clock3) begin
     forward3 <= forward2;
@@ -356,7 +361,7 @@ module re_match
   re_match_store u_store (
     .clk           (clk),
     .rst           (rst),
-    .scan_en       (scan_en),
+    .scan_en       (test_enable),
     .second        (second),
     .beat_valid    (beat_valid),
     .beat_start    (beat_start),
@@ -376,7 +381,7 @@ module re_match
   re_match_copy u_copy (
     .clk        (clk),
     .rst        (rst),
-    .scan_en    (scan_en),
+    .scan_en    (test_enable),
     .second     (second),
     .beat_valid (beat_valid),
     .beat_data  (beat_data),
@@ -394,7 +399,7 @@ module re_match
   re_match_bounds u_bounds (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (scan_en),
+    .scan_en        (test_enable),
     .valid          (valid2),
     .valid3         (valid3),
     .valid4         (valid4),
@@ -430,7 +435,7 @@ module re_match
     end
   end
 
-  re_clock_gate u_gate4 (.clk(clk), .enable(valid3), .test_enable(scan_en), .gclk(clock4));
+  re_clock_gate u_gate4 (.clk(clk), .enable(valid3), .test_enable(test_enable), .gclk(clock4));
 
   always_ff @(posedge clock4) begin
     lookup4 <= lookup3;
@@ -453,7 +458,7 @@ module re_match
     end
   end
 
-  re_clock_gate u_gate5 (.clk(clk), .enable(valid4), .test_enable(scan_en), .gclk(clock5));
+  re_clock_gate u_gate5 (.clk(clk), .enable(valid4), .test_enable(test_enable), .gclk(clock5));
 
   always_ff @(posedge clock5) begin
     lookup5 <= lookup4;
@@ -474,7 +479,7 @@ module re_match
     end
   end
 
-  re_clock_gate u_gate6 (.clk(clk), .enable(valid5), .test_enable(scan_en), .gclk(clock6));
+  re_clock_gate u_gate6 (.clk(clk), .enable(valid5), .test_enable(test_enable), .gclk(clock6));
 
   always_ff @(posedge clock6) begin
     lookup6 <= lookup5;
@@ -490,7 +495,7 @@ module re_match
   re_match_compare u_compare (
     .clk           (clk),
     .rst           (rst),
-    .scan_en       (scan_en),
+    .scan_en       (test_enable),
     .valid         (read5),
     .bank_data     (bank_data),
     .rows          (rows),
@@ -513,7 +518,7 @@ module re_match
     end
   end
 
-  re_clock_gate u_gate7 (.clk(clk), .enable(valid6), .test_enable(scan_en), .gclk(clock7));
+  re_clock_gate u_gate7 (.clk(clk), .enable(valid6), .test_enable(test_enable), .gclk(clock7));
 
   always_ff @(posedge clock7) begin
     tag7 <= tag6;

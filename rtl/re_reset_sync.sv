@@ -1,9 +1,9 @@
 // Reset synchronizer: asserts at once, releases after two clock edges.
-// In scan mode the raw reset pin drives the output, so the tester controls it.
+// The output comes straight from the second stage, so that the raw reset reaches
+// nothing but the two flops. In scan mode the tester pulses rst_n and waits two edges.
 module re_reset_sync (
   input  logic clk,
   input  logic rst_n_in,
-  input  logic scan_mode,
   output logic rst_n_out
 );
 
@@ -20,6 +20,6 @@ module re_reset_sync (
     end
   end
 
-  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+  assign rst_n_out = stage2;
 
 endmodule

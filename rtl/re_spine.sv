@@ -42,6 +42,11 @@ module re_spine
   input  logic [RES_BITS-1:0] res_east_outer
 );
 
+  // Clock gates open while shifting and in every scan mode capture.
+  logic test_enable;
+
+  assign test_enable = scan_en | scan_mode;
+
   // resets
   logic core_reset_n;
   logic apb_reset_n;
@@ -51,14 +56,12 @@ module re_spine
   re_reset_sync u_core_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
     .rst_n_out (core_reset_n)
   );
 
   re_reset_sync u_apb_reset_sync (
     .clk       (pclk),
     .rst_n_in  (presetn),
-    .scan_mode (scan_mode),
     .rst_n_out (apb_reset_n)
   );
 
@@ -168,7 +171,6 @@ module re_spine
   re_reset_sync u_ready_reset_sync (
     .clk       (clk),
     .rst_n_in  (rst_n),
-    .scan_mode (scan_mode),
     .rst_n_out (ready_reset_n)
   );
 
@@ -185,7 +187,7 @@ module re_spine
   re_clock_gate u_bc_gate (
     .clk         (clk),
     .enable      (beat_valid | rst),
-    .test_enable (scan_en),
+    .test_enable (test_enable),
     .gclk        (bc_gclk)
   );
 
@@ -230,7 +232,7 @@ module re_spine
   re_fingerprint u_fingerprint (
     .clk             (clk),
     .rst             (rst),
-    .scan_en         (scan_en),
+    .scan_en         (test_enable),
     .beat_valid      (beat_valid),
     .beat_start      (beat_start),
     .beat_bytes      (beat_bytes),
@@ -259,7 +261,7 @@ module re_spine
   re_operations u_operations (
     .clk                  (clk),
     .rst                  (rst),
-    .scan_en              (scan_en),
+    .scan_en              (test_enable),
     .match_enable         (match_enable),
     .slot_q               (slot_q),
     .beat_valid           (beat_valid),
@@ -319,7 +321,7 @@ module re_spine
   re_staging u_staging (
     .clk          (clk),
     .rst          (rst),
-    .scan_en      (scan_en),
+    .scan_en      (test_enable),
     .beat_valid   (beat_valid),
     .beat_start   (beat_start),
     .beat_end     (beat_end),
@@ -346,7 +348,7 @@ module re_spine
   re_egress u_egress (
     .clk            (clk),
     .rst            (rst),
-    .scan_en        (scan_en),
+    .scan_en        (test_enable),
     .mq_valid       (mq_valid),
     .mq_ready       (mq_ready),
     .mq_end         (mq_end),
@@ -385,7 +387,7 @@ module re_spine
   re_counters u_counters (
     .clk                  (clk),
     .rst                  (rst),
-    .scan_en              (scan_en),
+    .scan_en              (test_enable),
     .clear                (counter_clear),
     .packets_in           (packets_in),
     .bytes_in             (bytes_in),
