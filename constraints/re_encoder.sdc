@@ -74,10 +74,21 @@ set_output_delay {*}$apb -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslv
 set_output_delay {*}$apb -min 0 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan
-set_input_delay {*}$core -max 500 [get_ports {scan_en scan_mode scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode scan_in[*]}]
-set_output_delay {*}$core -max 500 [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# The last chain holds the pclk flops, so its two ports are timed against pclk.
+set core_scan_in [get_ports {scan_in[*]}]
+set core_scan_out [get_ports {scan_out[*]}]
+set pclk_scan_in [get_ports {scan_in[40]}]
+set pclk_scan_out [get_ports {scan_out[40]}]
+set core_scan_in [lsearch -all -inline -not -exact $core_scan_in $pclk_scan_in]
+set core_scan_out [lsearch -all -inline -not -exact $core_scan_out $pclk_scan_out]
+set_input_delay {*}$core -max 500 [concat [get_ports {scan_en scan_mode}] $core_scan_in]
+set_input_delay {*}$core -min 0 [concat [get_ports {scan_en scan_mode}] $core_scan_in]
+set_output_delay {*}$core -max 500 $core_scan_out
+set_output_delay {*}$core -min 0 $core_scan_out
+set_input_delay {*}$apb -max 500 $pclk_scan_in
+set_input_delay {*}$apb -min 0 $pclk_scan_in
+set_output_delay {*}$apb -max 500 $pclk_scan_out
+set_output_delay {*}$apb -min 0 $pclk_scan_out
 if {$mode eq "func"} {
   # The tester reads scan_out only while shifting, and in functional mode the
   # ports carry the last flop of each chain, whose value nobody samples.

@@ -51,3 +51,25 @@ scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "both resets assert asynchronously and release through their own two-flop synchronizers"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[1]", "apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[8]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are 32-bit words, so the byte address bits are ignored, and the writable registers (CTRL, CLEAR) use only data bit 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_spine.u_apb.request_q", "u_spine.u_apb.acknowledge_q", "u_spine.u_apb.ctrl_match_q", "u_spine.u_core_reset_sync.stage2"]
+reason = "the APB request and acknowledge, CTRL's match enable and the core reset state each cross through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb.index_q", "u_spine.u_apb.clear_q"]
+to = ["u_spine.u_apb.core_data_q", "u_spine.u_apb.clear_pulse_q"]
+reason = "the register index and clear flag are held in pclk from the request's rise until its acknowledge, and clk samples them only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_spine.u_apb.core_data_q"]
+to = ["u_spine.u_apb.rdata_q"]
+reason = "the read word is held in clk from the acknowledge's rise until the request falls, and pclk samples it only once the synchronized acknowledge is seen"

@@ -42,7 +42,3 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
-[[allow]]
-what = "unread_input"
-names = ["scan_mode"]
-reason = "the partition's reset arrives registered from the spine, so scan mode needs no reset bypass inside it; the port stays for the interface that the top drives"
