@@ -55,3 +55,7 @@ doc-check:
 		[ -f $$file ] || continue; \
 		python3 -m docutils --halt=warning $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
 	done
+
+# Bump feed points of the top for the IR-drop check, from its routed DEF
+bumps: $(BUILD)/flow/re_encoder/final/re_encoder.def
+	python3 scripts/bump_sources.py $< signoff/re_encoder_bumps.toml

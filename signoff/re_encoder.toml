@@ -1,4 +1,4 @@
-include = "signoff/re_encoder.limits.toml"
+include = ["signoff/re_encoder.limits.toml", "signoff/re_encoder_bumps.toml"]
 design = "designs/re_encoder.json"
 
 [files]
