@@ -106,6 +106,10 @@ module re_encoder_tb;
   longint unsigned progress_cycle = 0;
   int discarded_beats = 0;
 
+  // packet number and stream position of the next packet, counted from the last core reset
+  int ingress_number = 0;
+  int stream_position = 0;
+
   // last completed egress packet
   int last_length = 0;
   int last_tokens = 0;
@@ -142,6 +146,7 @@ module re_encoder_tb;
     logic [63:0] data;
   } beat_t;
   beat_t send_beats[$];
+  tb_packet sent_packets[$];
 
   // egress ready pattern and beat checks
   int ready_percent = 100;
@@ -221,6 +226,8 @@ module re_encoder_tb;
       egress_open = 1'b0;
       expect_reset_token = 1'b1;
       packets_since_reset = 0;
+      ingress_number = 0;
+      stream_position = 0;
       match_off_since_clear = (ctrl_value[0] == 1'b0);
       ready_seen = 1'b0;
       egress_held_back = 1'b0;
@@ -244,6 +251,14 @@ module re_encoder_tb;
         if (ingress_open)
           close_ingress();
         ingress_packet = new();
+        ingress_packet.number = ingress_number;
+        ingress_packet.position = stream_position;
+        ingress_number++;
+        if (sent_packets.size() > 0) begin
+          ingress_packet.sent = sent_packets.pop_front();
+          ingress_packet.sent.number = ingress_packet.number;
+          ingress_packet.sent.position = ingress_packet.position;
+        end
         inflight.push_back(ingress_packet);
         ingress_open = 1'b1;
       end else if (!ingress_open) begin
@@ -253,6 +268,7 @@ module re_encoder_tb;
       for (int lane = 0; lane < bytes; lane++)
         ingress_packet.data.push_back(data[8 * lane +: 8]);
       ingress_packet.beats++;
+      stream_position = (stream_position + 8) % 65536;
       bench_count[BYTES_IN] += bytes;
       if (!rate_started) begin
         rate_started = 1'b1;
@@ -432,7 +448,19 @@ module re_encoder_tb;
         if (egress_beats > packet.beats)
           fail($sformatf("packet %0d after reset left in %0d beats, arrived in %0d", packets_since_reset,
                          egress_beats, packet.beats));
+        packet.tokens = egress_tokens;
+        packet.token_bytes = egress_token_bytes;
+        packet.token_part = (egress_tokens > 0) ? egress_first_part : -1;
+        packet.token_address = (egress_tokens > 0) ? egress_first_address : -1;
         decoder_keep(packet);
+        if (packet.sent != null) begin
+          packet.sent.tokens = packet.tokens;
+          packet.sent.token_bytes = packet.token_bytes;
+          packet.sent.token_part = packet.token_part;
+          packet.sent.token_address = packet.token_address;
+          packet.sent.store_part = packet.store_part;
+          packet.sent.store_address = packet.store_address;
+        end
         delivered = packet;
         bench_count[PACKETS_OUT]++;
         last_length = packet.length();
@@ -733,6 +761,7 @@ module re_encoder_tb;
           beat.data[8 * lane +: 8] = packet.data[offset + lane];
         send_beats.push_back(beat);
       end
+      sent_packets.push_back(packet);
       history.push_back(packet);
       if (history.size() > HISTORY_DEPTH)
         void'(history.pop_front());
@@ -904,6 +933,64 @@ module re_encoder_tb;
                        last_length, last_token_bytes, last_tokens));
     endtask
 
+    // The copy's own egress record, so that packets sent behind it do not hide a partial match
+    static function void check_single_token(string label, tb_packet original, tb_packet copy, int expected_bytes);
+      if (copy.tokens != 1 || copy.token_bytes != expected_bytes || copy.token_part != original.store_part ||
+          copy.token_address != original.store_address)
+        fail($sformatf("%s: repeat of %0d bytes (packet %0d, stream position %0d) stored in partition %0d at %0d left as %0d tokens for %0d bytes, the first naming partition %0d at %0d (expected one token for %0d bytes)",
+                       label, copy.length(), copy.number, copy.position, original.store_part,
+                       original.store_address, copy.tokens, copy.token_bytes, copy.token_part, copy.token_address,
+                       expected_bytes));
+    endfunction
+
+    // Packet number tag repeats a packet of partition 3 and two one-beat packets follow it at once, so
+    // their closes come while the repeat's last operations are still in flight. The repeat starts in
+    // the given half of an 8 KB stretch of the stream (bit 12 of its start position).
+    // The original is a multiple of 16 bytes long and the first packet behind the repeat equals the
+    // next one stored in partition 3, so a bound that reaches past the repeat's end shows as a longer token.
+    static task tag_repeat(int tag, int half);
+      tb_packet original;
+      tb_packet neighbour;
+      tb_packet filler;
+      tb_packet copy;
+      int number;
+      int position;
+      int fillers;
+      int length;
+      wait_idle(16);
+      number = ingress_number;
+      while (number % 4 != 3 || ((tag - number) % 64 + 64) % 64 < 6) begin
+        send(random_packet(8));
+        number++;
+      end
+      original = random_packet(16 * $urandom_range(87, 38));
+      send(original);
+      wait_idle(16);
+
+      // fillers up to the tag, the last one long enough to move the start into the chosen half
+      fillers = ((tag - ingress_number) % 64 + 64) % 64;
+      position = stream_position;
+      for (int count = 0; count < fillers; count++) begin
+        length = 8;
+        if (count == fillers - 1 && ((position + 8) / 4096) % 2 != half)
+          length = 8 + 4096 - (position + 8) % 4096;
+        filler = random_packet(length);
+        if (count == 3)
+          neighbour = filler;
+        send(filler);
+        position = (position + (length + 7) / 8 * 8) % 65536;
+      end
+      copy = slice(original, 0, original.length());
+      send(copy);
+      send(slice(neighbour, 0, 8));
+      send(random_packet(8));
+      wait_idle(16);
+      if (copy.number % 64 != tag || (copy.position / 4096) % 2 != half)
+        fail($sformatf("bench misuse: tag repeat landed on packet %0d at stream position %0d", copy.number,
+                       copy.position));
+      check_single_token($sformatf("tag %0d", tag), original, copy, copy.length());
+    endtask
+
     // latency registers and the end of every run
     static task report_latency();
       logic [31:0] value;
@@ -1056,6 +1143,18 @@ module re_encoder_tb;
       end
       wait_idle();
       check_counters("repeat");
+
+      // tags 33 and 61 on partition 3, from a core reset so that numbers and positions are known
+      at_clk_phase(0.3);
+      core_reset(CORE_RESET_MIN_NS + 5.0);
+      wait_core_ready();
+      wait_pclk(4);
+      tag_repeat(33, 1);
+      tag_repeat(61, 0);
+      tag_repeat(33, 0);
+      tag_repeat(61, 1);
+      wait_idle();
+      check_counters("tags");
       end_of_run();
     endtask
 
@@ -1106,6 +1205,8 @@ module re_encoder_tb;
 
     static task test_long();
       tb_packet base;
+      tb_packet copy;
+      int part;
       power_on(40.0, 40.0);
       run_case("long_9000");
       next_case("split_flows");
@@ -1118,6 +1219,24 @@ module re_encoder_tb;
       send(slice(base, 0, 3000));
       send(slice(base, 1500, 1500));
       wait_idle();
+
+      // Long repeats in every partition must be replaced up to byte 2047 exactly. Some close before
+      // their close marker falls due at 2080 bytes and some after it. The owner's next packet starts
+      // with the original's bytes from 2048 on, and it is stored right behind the original's first
+      // 2048 bytes, so only the region end stops the match there.
+      for (int round = 0; round < 8; round++) begin
+        part = (round + 3) % 4;
+        send_until_owner(part);
+        base = random_packet((round < 4) ? $urandom_range(2079, 2049) : $urandom_range(2600, 2080));
+        send(base);
+        repeat (3) send(random_packet(8));
+        send(joined(slice(base, MATCHABLE_BYTES, 32), random_packet(64)));
+        wait_idle(16);
+        copy = slice(base, 0, base.length());
+        send(copy);
+        wait_idle(16);
+        check_single_token($sformatf("long repeat, owner %0d", part), base, copy, MATCHABLE_BYTES);
+      end
       check_counters("long");
       end_of_run();
     endtask
@@ -1310,7 +1429,7 @@ module re_encoder_tb;
     // W + length - 63, which is placed 3 to 6 bytes into a chunk whose fifth chunk lies in the given
     // bank, so that bank alone holds the last few bytes. At the padded length - 32 the anchor byte
     // lies exactly 32 bytes below the next packet's write address instead.
-    static function tb_packet tail_packet(int write, int bank, int size, bit at_store_end);
+    static function tb_packet tail_packet(int write, int bank, int size, bit at_store_end, int lead = -1);
       tb_packet packet;
       int positions[$];
       int start;
@@ -1319,7 +1438,7 @@ module re_encoder_tb;
       anchor = -1;
       positions.push_back(0);
       while (positions[positions.size() - 1] != anchor) begin
-        start = 16 * ((bank + 4) % 8) + $urandom_range(6, 3);
+        start = 16 * ((bank + 4) % 8) + ((lead < 0) ? $urandom_range(6, 3) : lead);
         length = size + ((start + 63 - write - size) % 128 + 256) % 128;
         anchor = at_store_end ? (length + 15) / 16 * 16 - 32 : length - 32;
         packet = random_packet(length);
@@ -1339,6 +1458,7 @@ module re_encoder_tb;
     endtask
 
     static task test_partitions();
+      tb_packet copy;
       tb_packet second_packet;
       tb_packet third_packet;
       tb_packet packet;
@@ -1426,6 +1546,23 @@ module re_encoder_tb;
       if (after[2] != earlier[2] || after[3] - earlier[3] < 12 * 5)
         fail($sformatf("forward chains: %0d stale results, %0d continuation steps for 12 chains of 300 bytes or more",
                        after[2] - earlier[2], after[3] - earlier[3]));
+
+      // Repeats of partition 3 with short packets right behind them. The next packet completes the
+      // copy row that holds the repeat's last bytes just as the last lookup reads it. Even rounds
+      // start that lookup's span on a chunk boundary, so it ends on bank 6 and bank 7 is not needed.
+      for (int round = 0; round < 16; round++) begin
+        send_until_owner(3);
+        packet = tail_packet(decoder_write[3], 7, $urandom_range(900, 200), 1'b0, (round % 2 == 0) ? 0 : -1);
+        send(packet);
+        wait_idle(16);
+        copy = slice(packet, 0, packet.length());
+        send(copy);
+        for (int count = 0; count <= round % 4; count++)
+          send(random_packet(8 * $urandom_range(3, 1)), (count == 0) ? round / 8 : 0);
+        wait_idle(16);
+        check_single_token($sformatf("row completed behind a repeat, round %0d", round), packet, copy,
+                           copy.length());
+      end
       check_counters("partitions");
       end_of_run();
     endtask

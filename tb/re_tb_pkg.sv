@@ -96,6 +96,15 @@ package re_tb_pkg;
     int store_part;
     int store_address;
 
+    // ingress and egress record
+    int number;
+    int position;
+    int tokens;
+    int token_bytes;
+    int token_part;
+    int token_address;
+    tb_packet sent;
+
     static logic [31:0] leave_table[256];
     static bit table_ready = 1'b0;
 
@@ -116,6 +125,12 @@ package re_tb_pkg;
       closed = 1'b0;
       store_part = -1;
       store_address = -1;
+      number = -1;
+      position = -1;
+      tokens = 0;
+      token_bytes = 0;
+      token_part = -1;
+      token_address = -1;
     endfunction
 
     function int length();
