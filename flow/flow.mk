@@ -54,7 +54,7 @@ MATCH_NETLIST := $(MATCH)/synth/re_match.v
 
 MATCH_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,outline.tcl re_match_pins.tcl re_match_macros.tcl \
 	re_match_pdn.tcl scan_swap.tcl stage_timing.tcl)
-MATCH_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place_repair.tcl stage_timing.tcl)
+MATCH_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl stage_timing.tcl)
 
 .PHONY: synth-re_match floorplan-re_match place-re_match abstract-re_match check-re_match
 
@@ -157,7 +157,8 @@ MATCH_VIEWS := $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATC
 
 ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.tcl re_encoder_pins.tcl \
 	re_encoder_macros.tcl re_encoder_pdn.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)
-ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl place_repair.tcl re_encoder_timing.tcl stage_timing.tcl)
+ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl \
+	re_encoder_timing.tcl stage_timing.tcl)
 
 .PHONY: synth-re_encoder floorplan-re_encoder place-re_encoder check-re_encoder
 

@@ -55,6 +55,8 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = clk:0-7
+# scan_en gets its own placed buffer tree after the stitch (scan_enable_tree.tcl).
+export SCAN_ENABLE_TREE = 1
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -65,8 +67,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 
-# Repair slew with room for the routed wires: the scan enable tree came out
-# at 0.354 ns against the 0.32 ns limit after routing without a margin.
+# Repair slew with room for the routed wires. The scan enable tree is built
+# apart from this repair (scan_enable_tree.tcl), because the flow holds scan_en
+# constant and its repair never sees that net's slew.
 export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 

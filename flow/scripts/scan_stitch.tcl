@@ -176,3 +176,8 @@ global_connect
 
 close $report
 puts "scan_stitch: chains written to $::env(REPORTS_DIR)/scan_chains.txt"
+
+# Scan enable tree
+if {[info exists ::env(SCAN_ENABLE_TREE)] && $::env(SCAN_ENABLE_TREE)} {
+  source $::env(FLOW_SCRIPTS)/scan_enable_tree.tcl
+}

@@ -1,0 +1,215 @@
+# Buffer tree of scan_en, built after the chains are stitched
+
+# The flow's constraints hold scan_en at 0, so every repair sees a constant net.
+# Placement then left a deep, sprawling tree that broke the slew limit once routed
+# (0.48 ns against 0.32 at SS), and timing repair reshaped it for area. We take
+# that tree out and build a placed one, split by location into quarters down to
+# small leaves, and mark it dont_touch so that later repairs leave it alone.
+
+# The flow sources this inside a procedure, so what the procedures below share
+# lives in a namespace of its own.
+namespace eval scan_tree {
+  variable block [ord::get_db_block]
+  variable dbu [$block getDbUnitsPerMicron]
+  variable leaf_fanout 32
+  variable leaf_span [expr {40 * $dbu}]
+  variable leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  variable branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+  variable macro_boxes {}
+  variable core [$block getCoreArea]
+  variable margin [expr {2 * $dbu}]
+  variable tree_buffers {}
+  variable tree_nets {}
+}
+set block $scan_tree::block
+
+set enable_port [$block findBTerm scan_en]
+if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+  error "scan_enable_tree: the design has no scan_en net"
+}
+set root_net [$enable_port getNet]
+
+# Existing buffers and the loads behind them
+set old_buffers {}
+set old_nets {}
+set loads {}
+set pending [list $root_net]
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match INV* $master]} {
+      error "scan_enable_tree: inverter [$inst getName] on the scan_en tree"
+    }
+    if {[string match BUF* $master]} {
+      lappend old_buffers $inst
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend old_nets [$output getNet]
+          lappend pending [$output getNet]
+        }
+      }
+    } else {
+      lappend loads $iterm
+    }
+  }
+}
+
+foreach iterm $loads {
+  $iterm disconnect
+}
+foreach inst $old_buffers {
+  odb::dbInst_destroy $inst
+}
+foreach net $old_nets {
+  odb::dbNet_destroy $net
+}
+
+# Memory outlines, which no buffer may land on
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend scan_tree::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc scan_tree::legal_point {x y} {
+  variable macro_boxes
+  variable core
+  variable margin
+  set x [expr {max([$core xMin] + $margin, min([$core xMax] - $margin, $x))}]
+  set y [expr {max([$core yMin] + $margin, min([$core yMax] - $margin, $y))}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 - $margin && $x < $x1 + $margin && $y > $y0 - $margin && $y < $y1 + $margin} {
+      set x [expr {$x - $x0 < $x1 - $x ? $x0 - $margin : $x1 + $margin}]
+    }
+  }
+  return [list $x $y]
+}
+
+proc scan_tree::span_of {items} {
+  set xs {}
+  set ys {}
+  foreach item $items {
+    lappend xs [lindex $item 1]
+    lappend ys [lindex $item 2]
+  }
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Halves of equal count, cut across the longer side
+proc scan_tree::halves {items} {
+  lassign [span_of $items] width height
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $items]
+  set middle [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]]
+}
+
+# One buffer for a group of loads or of lower buffers, at their centroid.
+# Items are {iterm x y}. Returns the new buffer's input as an item.
+proc scan_tree::drive {items master level} {
+  variable block
+  variable tree_buffers
+  variable tree_nets
+  set index [llength $tree_buffers]
+  set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
+  set net [odb::dbNet_create $block scan_en_net_${level}_$index]
+  [$buffer findITerm Y] connect $net
+  set sum_x 0
+  set sum_y 0
+  foreach item $items {
+    lassign $item iterm x y
+    $iterm connect $net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  lassign [legal_point [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend tree_buffers $buffer
+  lappend tree_nets $net
+  return [list [$buffer findITerm A] $x $y]
+}
+
+proc scan_tree::build {items level} {
+  variable leaf_fanout
+  variable leaf_span
+  variable leaf_master
+  variable branch_master
+  lassign [span_of $items] width height
+  if {[llength $items] <= $leaf_fanout && ($width + $height <= $leaf_span || [llength $items] < 2)} {
+    return [drive $items $leaf_master $level]
+  }
+  set children {}
+  foreach half [halves $items] {
+    if {[llength $half] <= $leaf_fanout || [llength $half] < 2} {
+      lappend children [build $half [expr {$level + 1}]]
+      continue
+    }
+    foreach quarter [halves $half] {
+      lappend children [build $quarter [expr {$level + 1}]]
+    }
+  }
+  return [drive $children $branch_master $level]
+}
+
+set items {}
+foreach iterm $loads {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  lappend items [list $iterm $x $y]
+}
+set top [scan_tree::build $items 1]
+
+# The port buffer stands at the pin and drives the top of the tree.
+set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
+set port_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set port_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set port_buffer [odb::dbInst_create $block $scan_tree::branch_master scan_en_buffer_0]
+set port_net [odb::dbNet_create $block scan_en_net_0]
+[$port_buffer findITerm A] connect $root_net
+[$port_buffer findITerm Y] connect $port_net
+[lindex $top 0] connect $port_net
+$port_buffer setLocation {*}[scan_tree::legal_point $port_x $port_y]
+$port_buffer setPlacementStatus PLACED
+lappend scan_tree::tree_buffers $port_buffer
+lappend scan_tree::tree_nets $port_net
+
+foreach inst $scan_tree::tree_buffers {
+  $inst setDoNotTouch 1
+}
+foreach net [concat [list $root_net] $scan_tree::tree_nets] {
+  $net setDoNotTouch 1
+}
+global_connect
+
+# Every load must hang on the new tree, with no net above its bound.
+set reached 0
+foreach net $scan_tree::tree_nets {
+  set fanout 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr fanout
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr reached
+      }
+    }
+  }
+  if {$fanout > $scan_tree::leaf_fanout} {
+    error "scan_enable_tree: [$net getName] drives $fanout pins"
+  }
+}
+if {$reached != [llength $loads]} {
+  error "scan_enable_tree: [llength $loads] loads, $reached on the new tree"
+}
+puts "scan_enable_tree: [llength $old_buffers] buffers replaced by [llength $scan_tree::tree_buffers] for [llength $loads] loads"
