@@ -70,5 +70,48 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - 40,061 (7,261.7 um2)
+   * - f1
+     - ``ca518d9``
+     - re_match
+     - detailed route
+     - -62.4
+     - -637
+     - +43.0 / +15.1
+     - 118
+     - 0
+     - 4,866 um2
+   * - f1
+     - ``ca518d9``
+     - re_encoder
+     - detailed route
+     - -11.0
+     - -12.3
+     - +44.7 / +15.9
+     - 1
+     - 0
+     - 7,842 um2
+   * - r5
+     - ``bee30dc``
+     - re_match
+     - GDS, sign-off r6
+     - +33.7
+     - 0
+     - +11.2
+     - 137
+     - 0
+     - 30,595 (4,860 um2)
+   * - r5
+     - ``bee30dc``
+     - re_encoder
+     - GDS, sign-off r6
+     - slack passes
+     - 0
+     - passes
+     - n.a.
+     - 138 router markers
+     - 7,842 um2
 
-Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``, ``r2-resolver-and-spine-column.rst``.
+Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
+``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``.
+Slack and hold after routing come from the sign-off command where the stage
+says so, and from the flow's own extraction otherwise.
