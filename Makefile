@@ -40,7 +40,7 @@ CI_LEVELS = re_match re_encoder
 ci:
 	$(MAKE) refmodel
 	$(MAKE) doc-check
-	signoff run signoff/re_encoder.toml --only lock,design,bench,mutants
+	signoff run signoff/re_encoder.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/re_match.toml --only lock,design
 	$(MAKE) -f flow/flow.mk place-re_match check-re_match synth-re_encoder TOOL_THREADS=$(THREADS)
 	$(MAKE) -f tools/equiv.mk equiv-re_match
