@@ -29,13 +29,15 @@ if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
 }
 set root_net [$enable_port getNet]
 
-# Existing buffers and the loads behind them
+# Existing buffers and inverter pairs, and the loads behind them
+# Repair may have split the net with pairs of inverters, so each load's parity is
+# tracked and a load behind an odd number of them stops the script.
 set old_buffers {}
 set old_nets {}
 set loads {}
-set pending [list $root_net]
+set pending [list [list $root_net 0]]
 while {[llength $pending] > 0} {
-  set net [lindex $pending 0]
+  lassign [lindex $pending 0] net parity
   set pending [lrange $pending 1 end]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -43,17 +45,17 @@ while {[llength $pending] > 0} {
     }
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
-    if {[string match INV* $master]} {
-      error "scan_enable_tree: inverter [$inst getName] on the scan_en tree"
-    }
-    if {[string match BUF* $master]} {
+    if {[string match BUF* $master] || [string match INV* $master]} {
+      set next_parity [expr {[string match INV* $master] ? 1 - $parity : $parity}]
       lappend old_buffers $inst
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend old_nets [$output getNet]
-          lappend pending [$output getNet]
+          lappend pending [list [$output getNet] $next_parity]
         }
       }
+    } elseif {$parity} {
+      error "scan_enable_tree: [$inst getName] takes scan_en inverted"
     } else {
       lappend loads $iterm
     }
