@@ -110,8 +110,29 @@ are given once the clock tree and routing exist.
      - n.a.
      - 138 router markers
      - 7,842 um2
+   * - r9
+     - ``2434902``
+     - re_match
+     - GDS, sign-off
+     - +36.5
+     - 0
+     - +7.0
+     - n.a.
+     - 0
+     - 4,820.8 um2
+   * - r9
+     - ``2434902``
+     - re_encoder
+     - global route failed
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
-``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``.
+``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
+``r9-partition-signoff.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
