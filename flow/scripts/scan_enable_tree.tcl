@@ -1,4 +1,5 @@
-# Buffer tree of scan_en, built after the chains are stitched
+# Buffer trees of scan_en and of the clock gates' test enable, built after the
+# chains are stitched
 
 # The flow's constraints hold scan_en at 0, so every repair sees a constant net.
 # Placement then left a deep, sprawling tree that broke the slew limit once routed
@@ -23,53 +24,50 @@ namespace eval scan_tree {
 }
 set block $scan_tree::block
 
-set enable_port [$block findBTerm scan_en]
-if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
-  error "scan_enable_tree: the design has no scan_en net"
-}
-set root_net [$enable_port getNet]
-
-# Existing buffers and inverter pairs, and the loads behind them
-# Repair may have split the net with pairs of inverters, so each load's parity is
-# tracked and a load behind an odd number of them stops the script.
-set old_buffers {}
-set old_nets {}
-set loads {}
-set pending [list [list $root_net 0]]
-while {[llength $pending] > 0} {
-  lassign [lindex $pending 0] net parity
-  set pending [lrange $pending 1 end]
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match BUF* $master] || [string match INV* $master]} {
-      set next_parity [expr {[string match INV* $master] ? 1 - $parity : $parity}]
-      lappend old_buffers $inst
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend old_nets [$output getNet]
-          lappend pending [list [$output getNet] $next_parity]
-        }
+# Existing buffers and inverter pairs below a net, and the loads behind them.
+# Repair may have split a net with pairs of inverters, so each load's parity is
+# tracked and a load behind an odd number of them stops the script. The buffers
+# and their nets are removed and the loads left unconnected.
+proc scan_tree::take_loads {root_net} {
+  set old_buffers {}
+  set old_nets {}
+  set loads {}
+  set pending [list [list $root_net 0]]
+  while {[llength $pending] > 0} {
+    lassign [lindex $pending 0] net parity
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
       }
-    } elseif {$parity} {
-      error "scan_enable_tree: [$inst getName] takes scan_en inverted"
-    } else {
-      lappend loads $iterm
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master] || [string match INV* $master]} {
+        set next_parity [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+        lappend old_buffers $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend old_nets [$output getNet]
+            lappend pending [list [$output getNet] $next_parity]
+          }
+        }
+      } elseif {$parity} {
+        error "scan_enable_tree: [$inst getName] takes [$root_net getName] inverted"
+      } else {
+        lappend loads $iterm
+      }
     }
   }
-}
-
-foreach iterm $loads {
-  $iterm disconnect
-}
-foreach inst $old_buffers {
-  odb::dbInst_destroy $inst
-}
-foreach net $old_nets {
-  odb::dbNet_destroy $net
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  foreach inst $old_buffers {
+    odb::dbInst_destroy $inst
+  }
+  foreach net $old_nets {
+    odb::dbNet_destroy $net
+  }
+  return [list $loads [llength $old_buffers]]
 }
 
 # Memory outlines, which no buffer may land on
@@ -163,15 +161,55 @@ proc scan_tree::build {items level} {
   return [drive $children $branch_master $level]
 }
 
-set items {}
-foreach iterm $loads {
-  lassign [$iterm getAvgXY] found x y
-  if {!$found} {
-    lassign [[$iterm getInst] getLocation] x y
+# A tree for the loads of a net; returns the input item of its top buffer.
+proc scan_tree::tree_for {loads} {
+  set items {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend items [list $iterm $x $y]
   }
-  lappend items [list $iterm $x $y]
+  return [build $items 1]
 }
-set top [scan_tree::build $items 1]
+
+# The test enable of the clock gates: the gates take scan_en OR scan_mode, so the
+# OR's output is a second high-fanout net that scan_en's tree does not reach. It
+# is found from the gates' SE pins, up through buffers and inverters.
+proc scan_tree::gate_enable_roots {} {
+  variable block
+  set roots {}
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm SE] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[[$driver getInst] getMaster] getName]
+      if {!([string match BUF* $master] || [string match INV* $master])} {
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net ne "NULL" && [lsearch -exact $roots $net] < 0} {
+      lappend roots $net
+    }
+  }
+  return $roots
+}
+
+set enable_port [$block findBTerm scan_en]
+if {$enable_port eq "NULL" || [$enable_port getNet] eq "NULL"} {
+  error "scan_enable_tree: the design has no scan_en net"
+}
+set root_net [$enable_port getNet]
+lassign [scan_tree::take_loads $root_net] loads old_count
+set top [scan_tree::tree_for $loads]
 
 # The port buffer stands at the pin and drives the top of the tree.
 set pin_box [[lindex [$enable_port getBPins] 0] getBBox]
@@ -186,18 +224,39 @@ $port_buffer setLocation {*}[scan_tree::legal_point $port_x $port_y]
 $port_buffer setPlacementStatus PLACED
 lappend scan_tree::tree_buffers $port_buffer
 lappend scan_tree::tree_nets $port_net
+set load_count [llength $loads]
+set root_nets [list $root_net]
+
+# The clock gates' test-enable nets, each driven straight by its gate into the
+# top of a tree of its own. A root that is a port or scan_en's own tree is left,
+# as the first tree already reached it.
+foreach gate_root [scan_tree::gate_enable_roots] {
+  if {[lsearch -exact $scan_tree::tree_nets $gate_root] >= 0 || [$gate_root getName] eq [$root_net getName]} {
+    continue
+  }
+  if {[$gate_root getFirstOutput] eq "NULL"} {
+    error "scan_enable_tree: the clock gates' test enable [$gate_root getName] has no driving cell"
+  }
+  lassign [scan_tree::take_loads $gate_root] gate_loads gate_old
+  set gate_top [scan_tree::tree_for $gate_loads]
+  [lindex $gate_top 0] connect $gate_root
+  lappend root_nets $gate_root
+  incr old_count $gate_old
+  incr load_count [llength $gate_loads]
+  puts "scan_enable_tree: [llength $gate_loads] loads of [$gate_root getName] on a tree of their own"
+}
 
 foreach inst $scan_tree::tree_buffers {
   $inst setDoNotTouch 1
 }
-foreach net [concat [list $root_net] $scan_tree::tree_nets] {
+foreach net [concat $root_nets $scan_tree::tree_nets] {
   $net setDoNotTouch 1
 }
 global_connect
 
-# Every load must hang on the new tree, with no net above its bound.
+# Every load must hang on a new tree, with no net above its bound.
 set reached 0
-foreach net $scan_tree::tree_nets {
+foreach net [concat $root_nets $scan_tree::tree_nets] {
   set fanout 0
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
@@ -211,7 +270,7 @@ foreach net $scan_tree::tree_nets {
     error "scan_enable_tree: [$net getName] drives $fanout pins"
   }
 }
-if {$reached != [llength $loads]} {
-  error "scan_enable_tree: [llength $loads] loads, $reached on the new tree"
+if {$reached != $load_count} {
+  error "scan_enable_tree: $load_count loads, $reached on the new trees"
 }
-puts "scan_enable_tree: [llength $old_buffers] buffers replaced by [llength $scan_tree::tree_buffers] for [llength $loads] loads"
+puts "scan_enable_tree: $old_count buffers replaced by [llength $scan_tree::tree_buffers] for $load_count loads"
