@@ -19,6 +19,7 @@ OPENROAD_EXE ?= $(shell command -v $(PNR))
 
 # Hooks of the layout flow that use the router's own commands
 PNR_ROUTE_HOOKS := $(TOOLS_DIR)/route_repair.tcl
+PNR_ABSTRACT_LEF := $(TOOLS_DIR)/abstract_lef.tcl
 PNR_FLOW_VARS = POST_DETAIL_ROUTE_TCL=$(TOOLS_DIR)/route_repair.tcl
 
 # The tree builder spends skew on timing unless it is bounded. At the top that
