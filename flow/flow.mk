@@ -108,19 +108,25 @@ $(MATCH_ABSTRACT_SDC): $(MATCH_RESULTS)/6_final.sdc
 	mkdir -p $(@D)
 	grep -v '^\s*set_driving_cell' $< > $@
 
-$(MATCH_RESULTS)/re_match_%.lib: $(MATCH_RESULTS)/6_final.odb $(MATCH_ABSTRACT_SDC) $(LAYOUT_SCRIPTS)/write_abstract.tcl
+$(MATCH_RESULTS)/re_match_%.lib: $(MATCH_RESULTS)/6_final.odb $(MATCH_ABSTRACT_SDC) $(LAYOUT_SCRIPTS)/write_abstract.tcl \
+		$(PNR_ABSTRACT_LEF)
 	$(call orfs,re_match,$(MATCH_SDC)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/write_abstract.tcl CORNERS=$* \
-		ODB_FILE=$< ABSTRACT_SDC=$(MATCH_ABSTRACT_SDC) ABSTRACT_CORNER=$* RUN_LOG_NAME_STEM=abstract_$*
+		ODB_FILE=$< ABSTRACT_SDC=$(MATCH_ABSTRACT_SDC) ABSTRACT_CORNER=$* RUN_LOG_NAME_STEM=abstract_$* \
+		ABSTRACT_LEF_TCL=$(PNR_ABSTRACT_LEF)
 
 # Copies under the names that sign-off and the top read
 $(MATCH)/place/re_match.def: $(MATCH_RESULTS)/3_place.def
 	mkdir -p $(@D)
 	cp $< $@
 
-# The slow corner's session also writes the LEF.
-$(MATCH)/views/re_match.lef: $(MATCH_RESULTS)/re_match_slow.lib
+# The slow corner's session also writes the LEF. Its edge pins then take the
+# wire stubs that it wrote as obstructions.
+$(MATCH)/views/re_match.lef: $(MATCH_RESULTS)/re_match_slow.lib $(MATCH_RESULTS)/6_final.gds \
+		$(LAYOUT_SCRIPTS)/abstract_pins.py
 	mkdir -p $(@D)
-	cp $(MATCH_RESULTS)/re_match.lef $@
+	klayout -zz -rd tech_file=$(MATCH)/objects/asap7/re_match/base/klayout.lyt \
+		-rd in_def=$(MATCH_RESULTS)/6_final.def -rd in_lef=$(MATCH_RESULTS)/re_match.lef -rd out_lef=$@ \
+		-r $(LAYOUT_SCRIPTS)/abstract_pins.py
 
 $(MATCH)/views/re_match_SS.lib: $(MATCH_RESULTS)/re_match_slow.lib
 	mkdir -p $(@D)
@@ -157,8 +163,8 @@ MATCH_VIEWS := $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATC
 
 ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.tcl re_encoder_pins.tcl \
 	re_encoder_macros.tcl re_encoder_pdn.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)
-ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl \
-	re_encoder_timing.tcl stage_timing.tcl)
+ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl re_encoder_place.tcl \
+	place_repair.tcl re_encoder_timing.tcl stage_timing.tcl)
 
 .PHONY: synth-re_encoder floorplan-re_encoder place-re_encoder check-re_encoder
 
@@ -217,6 +223,18 @@ check-re_encoder: $(ENCODER_RESULTS)/2_floorplan.def $(ENCODER_RESULTS)/3_place.
 # its own hooks. Every saved database also gets a DEF and a short report.
 
 STAGE_REPORT_SCRIPT := $(LAYOUT_SCRIPTS)/stage_report.tcl
+GDS_MERGE_SCRIPT := $(LAYOUT_SCRIPTS)/merge_gds.py
+
+# $(call gds_merge,LEVEL,SDC) streams the level's final DEF with the flow's
+# technology file and the stream files that the flow lists for it
+define gds_merge
+$(call orfs,$(1),$(2)) do-klayout_tech do-klayout
+objects=$$($(call orfs,$(1),$(2)) print-OBJECTS_DIR | sed -n 's/^OBJECTS_DIR: //p'); \
+streams=$$($(call orfs,$(1),$(2)) print-GDSOAS_FILES | sed -n 's/^GDSOAS_FILES: //p'); \
+klayout -zz -rd tech_file=$$objects/klayout.lyt -rd design_name=$(1) \
+	-rd in_def=$($(1)_RESULTS)/6_final.def -rd in_files="$$streams" -rd out_file=$@ \
+	-r $(GDS_MERGE_SCRIPT) 2>&1 | tee $($(1)_BUILD)/logs/asap7/$(1)/base/6_1_merge.log
+endef
 
 define layout_finish
 $(1)_BUILD := $(FLOW_BUILD)/$(1)
@@ -264,9 +282,10 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_BUILD)/stamps/final
 
 $$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v $$($(1)_RESULTS)/6_final.sdc: $$($(1)_RESULTS)/6_final.odb ;
 
-# GDS merge
-$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(5)
-	$$(call orfs,$(1),$(2)) do-gds
+# GDS merge. A level with partitions is merged by our own script, which keeps
+# each partition drawn exactly as in its own GDS.
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.def $(5) $(if $(5),$$(GDS_MERGE_SCRIPT))
+	$(if $(5),$$(call gds_merge,$(1),$(2)),$$(call orfs,$(1),$(2)) do-gds)
 
 $$($(1)_BUILD)/final/$(1).%: $$($(1)_RESULTS)/6_final.%
 	mkdir -p $$(@D)

@@ -35,6 +35,11 @@ export SPINE_MIN_WIDTH = 51
 export PARTITION_CHANNEL = 5.4
 export SOUTH_CHANNEL = 10
 export EDGE_MARGIN = 1.08
+# Rows between each outer partition and the die edge, for the tie cells of the
+# outer partitions' unused relay_res_in pins. With none there, the ties stood in
+# the south channel about 130 um from the pins, whose wires then broke the slew
+# limit (0.316 ns against 0.280 ns in run r6).
+export OUTER_STRIP = 4.32
 export DIE_AREA = 0 0 665 191.16
 export CORE_AREA = 1.08 1.08 663.92 190.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/re_encoder_outline.tcl
@@ -52,7 +57,7 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/re_encoder_place.tcl
 export SCAN_CHAINS = clk:32-39 pclk:40-40
 export TNS_END_PERCENT = 100
 

@@ -12,13 +12,14 @@ set partition_width [expr {[$partition getWidth] / double($dbu)}]
 set channel $::env(PARTITION_CHANNEL)
 set south $::env(SOUTH_CHANNEL)
 set margin $::env(EDGE_MARGIN)
-set spine_width [expr {$die_width - 4 * $partition_width - 2 * $channel - 2 * $margin}]
+set strip $::env(OUTER_STRIP)
+set spine_width [expr {$die_width - 4 * $partition_width - 2 * $channel - 2 * $margin - 2 * $strip}]
 
 # The master's near edge is its west edge, so the west pair is mirrored (MY) to
 # face the spine column. The partitions are left for place_macro to snap, which
 # puts their edge pins on the top's tracks; placed exactly at the south channel
 # height, a pin of the west inner partition had no access point.
-set x $margin
+set x [expr {$margin + $strip}]
 foreach name {u_match_west_outer u_match_west_inner} {
   place_macro -macro_name $name -location [list $x $south] -orientation MY
   set x [expr {$x + $partition_width + $channel}]

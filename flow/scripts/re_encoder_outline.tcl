@@ -57,7 +57,8 @@ if {$spine_width < $::env(SPINE_MIN_WIDTH)} {
   set spine_width $::env(SPINE_MIN_WIDTH)
 }
 set spine_width [expr {ceil($spine_width / (4 * $site_width)) * 4 * $site_width}]
-set width [expr {4 * $partition_width + 2 * $::env(PARTITION_CHANNEL) + $spine_width + 2 * $margin}]
+set width [expr {4 * $partition_width + 2 * $::env(PARTITION_CHANNEL) + $spine_width + 2 * $margin \
+  + 2 * $::env(OUTER_STRIP)}]
 
 puts [format "outline: spine cells %.0f um2, memories with halos %.0f um2, spine column %.3f um, die %.3f x %.3f um" \
   $cell_area $memory_area $spine_width $width $height]

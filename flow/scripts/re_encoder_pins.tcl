@@ -8,7 +8,7 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 
 set partition [[ord::get_db] findMaster re_match]
 set partition_width [expr {[$partition getWidth] / double($dbu)}]
-set spine_x0 [expr {$::env(EDGE_MARGIN) + 2 * $partition_width + $::env(PARTITION_CHANNEL)}]
+set spine_x0 [expr {$::env(EDGE_MARGIN) + $::env(OUTER_STRIP) + 2 * $partition_width + $::env(PARTITION_CHANNEL)}]
 set centre [expr {$die_width / 2.0}]
 
 set m5_pitch 0.048

@@ -12,9 +12,11 @@ write_spef $::env(RESULTS_DIR)/re_match_abstract_$corner.spef
 read_spef $::env(RESULTS_DIR)/re_match_abstract_$corner.spef
 
 write_timing_model -library_name re_match_$corner $::env(RESULTS_DIR)/re_match_$corner.lib
-# The obstructions follow the partition's own shapes, grown to merge. Blocking
-# whole layers also covered the edge pins, which the top could then reach only
-# through the obstruction. The top blocks the inside of M1 to M6 itself.
+# The LEF comes from the slow corner's session. The router's hook writes it with
+# the partition's own shapes exact within reach of the edge, where the top routes
+# to the pins, and the inside closed, since the top blocks M1 to M6 there itself.
+# Grown to merge, the shapes had covered the whole column of edge pins on M4, and
+# the top's router then found no access point on one of them (run r9).
 if {$corner eq "slow"} {
-  write_abstract_lef $::env(RESULTS_DIR)/re_match.lef
+  source $::env(ABSTRACT_LEF_TCL)
 }

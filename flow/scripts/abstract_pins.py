@@ -1,0 +1,139 @@
+# Edge pins of a partition abstract with their own wire stubs, run by KLayout (klayout -zz -r)
+#
+# Settings come as -rd values: tech_file, in_def, in_lef, out_lef.
+#
+# The abstract writes every routed shape as an obstruction, also the short wire
+# and via pad by which the partition's own net leaves an edge pin. To the top's
+# checker that metal is a foreign shape right at the pin, and each top wire ending
+# on the pin breaks the end-of-line keepout of M4 and M5 against it. We move the
+# pin net's own metal within reach of the pin from the obstructions into the pin.
+
+import re
+import sys
+
+import pya
+
+REACH_UM = 0.5
+
+
+def def_options(tech_file):
+    tech = pya.Technology()
+    tech.load(tech_file)
+    options = tech.load_layout_options
+    options.lefdef_config.net_property_name = "net"
+    options.lefdef_config.produce_pins = True
+    return options
+
+
+def rects_text(region, dbu, indent):
+    lines = []
+    for polygon in region.merged().each():
+        for piece in polygon.decompose_trapezoids():
+            b = piece.bbox()
+            lines.append(f"{indent}RECT {b.left * dbu:.4f} {b.bottom * dbu:.4f} {b.right * dbu:.4f} {b.top * dbu:.4f} ;")
+    return lines
+
+
+def main(tech_file, in_def, in_lef, out_lef):
+    layout = pya.Layout()
+    layout.read(in_def, def_options(tech_file))
+    top = layout.top_cell()
+    dbu = layout.dbu
+    reach = int(round(REACH_UM / dbu))
+
+    lef = open(in_lef).read()
+    to_dbu = lambda value: int(round(float(value) / dbu))
+
+    # Metal of each net by layer name, from the routed DEF
+    layer_names = {"M4": None, "M5": None}
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        if info.name in layer_names:
+            layer_names[info.name] = index
+    net_metal = {}
+    for name, index in layer_names.items():
+        if index is None:
+            raise SystemExit(f"abstract_pins: layer {name} not found in the DEF")
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            shape = shapes.shape()
+            net = shape.property("net")
+            if net is not None:
+                region = net_metal.setdefault((str(net), name), pya.Region())
+                region.insert(shape.polygon.transformed(shapes.trans()))
+            shapes.next()
+
+    # Via pads carry no net, so a pad joins the net whose wire it overlaps. Only
+    # pads near the edge can reach a pin.
+    die = top.bbox()
+    band = pya.Region(die) - pya.Region(die).sized(-2 * reach)
+    pads = {}
+    for name, index in layer_names.items():
+        region = pya.Region()
+        shapes = top.begin_shapes_rec(index)
+        while not shapes.at_end():
+            if shapes.shape().property("net") is None:
+                region.insert(shapes.shape().polygon.transformed(shapes.trans()))
+            shapes.next()
+        pads[name] = region & band
+
+    # Pins of the abstract
+    pin_pattern = re.compile(r"(  PIN (\S+)\n.*?    PORT\n)(.*?)(    END\n)", re.S)
+    obstruction = {name: pya.Region() for name in layer_names}
+    moved = {name: pya.Region() for name in layer_names}
+    new_ports = {}
+    for match in pin_pattern.finditer(lef):
+        pin = match.group(2)
+        layer = None
+        port = pya.Region()
+        for line in match.group(3).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            elif words[:1] == ["RECT"] and layer in layer_names:
+                port.insert(pya.Box(*[to_dbu(v) for v in words[1:5]]))
+        if port.is_empty():
+            continue
+        metal = net_metal.get((pin, layer))
+        if metal is None:
+            continue
+        window = port.sized(reach)
+        wires = metal & window
+        stub = (wires + pads[layer].interacting(wires)).merged().interacting(port) & window
+        moved[layer] += port + stub
+        stub -= port
+        if stub.is_empty():
+            continue
+        new_ports[pin] = (match.start(3), match.end(3), layer, port + stub)
+
+    # Obstructions less the moved metal
+    obs_match = re.search(r"  OBS\n(.*?)  END\n", lef, re.S)
+    kept_lines = []
+    layer = None
+    for line in obs_match.group(1).splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+            if layer in layer_names:
+                continue
+        if words[:1] == ["RECT"] and layer in layer_names:
+            obstruction[layer].insert(pya.Box(*[to_dbu(v) for v in words[1:5]]))
+            continue
+        kept_lines.append(line)
+    for name in layer_names:
+        kept_lines.append(f"    LAYER {name} ;")
+        kept_lines += rects_text(obstruction[name] - moved[name], dbu, "      ")
+
+    # Rewrite from the end so that earlier offsets stay valid
+    edits = [(obs_match.start(1), obs_match.end(1), "\n".join(kept_lines) + "\n")]
+    for pin, (start, end, layer, region) in new_ports.items():
+        text = [f"      LAYER {layer} ;"] + rects_text(region.merged(), dbu, "        ")
+        edits.append((start, end, "\n".join(text) + "\n"))
+    for start, end, text in sorted(edits, reverse=True):
+        lef = lef[:start] + text + lef[end:]
+    open(out_lef, "w").write(lef)
+    print(f"abstract_pins: {len(new_ports)} pins took their stubs")
+    return 0
+
+
+sys.exit(main(tech_file, in_def, in_lef, out_lef))  # noqa: F821
