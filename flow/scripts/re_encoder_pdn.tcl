@@ -20,15 +20,18 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# The default via arrays between these layers break the deck's cut spacing.
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08}
+# The default via arrays between these layers break the deck's cut spacing. A
+# stack as wide as the M9 strap leaves a 1.3 um pad on M7, against the deck's
+# 0.64 um limit on M7's horizontal width (817 markers in run r6), so each stack
+# is one cut column wide, which leaves a 0.29 um pad.
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Partitions: their M6 pins take via stacks from the M9 straps above. The halo
 # stops the spine's M5 and M6 straps 1 um short of them: ending at the edge, two
 # straps broke M6 spacing to the partitions' own metal.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells re_match -halo {1 1 1 1}
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
 
 # Staging memories
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1 1 1 1}
