@@ -33,9 +33,11 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
 export OUTLINE_HEIGHT = 180
 export OUTLINE_MIN_WIDTH = 142
 export OUTLINE_MEMORY_COLUMNS = 6
-# At 52% the strips beside the copies and the inner store columns overflowed in
-# global route (a third of the die over what detailed routing can fill).
-export OUTLINE_UTILIZATION = 44
+# The specification's starting utilization. With even strips it overflowed in
+# global route, 521 of 560 gcells in the strip between the west store pair and
+# the copies (run r11); re_match_macros.tcl now gives that strip the largest
+# share, and global route left 91 (run r12).
+export OUTLINE_UTILIZATION = 52
 export DIE_AREA = 0 0 142 180
 export CORE_AREA = 0.864 1.08 141.136 178.92
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/outline.tcl

@@ -47,8 +47,12 @@ lassign [master_size $block fakeram_256x128] bank_width bank_height
 lassign [master_size $block fakeram7_64x256] copy_width copy_height
 
 # Logic strips between the columns share the width that the memories leave.
-# The compare channel, on both sides of the copies, gets the larger shares.
-set strip_weights {near 1.0 west_pair 0.75 channel_west 1.25 channel_east 1.0 east_pair 0.75}
+# The compare channel, on both sides of the copies, gets the larger shares, and
+# its west side most: there the pins of the west store pair and of both copies
+# face each other, and at 52% with weights of 1.25 against 1 that strip held
+# 521 of the 560 overflowing gcells (run r11). The strips that hold only one
+# column's pins had none.
+set strip_weights {near 0.8 west_pair 0.6 channel_west 1.9 channel_east 1.1 east_pair 0.6}
 set memory_width [expr {$cache_width + 4 * $bank_width + $copy_width + 7 * $gap}]
 set spare [expr {$core_ux - $core_lx - $memory_width}]
 if {$spare < 5 * 2.0} {
