@@ -12,7 +12,7 @@ foreach port [$block getBTerms] {
   }
   set unbuffered 0
   foreach load [$net getITerms] {
-    if {![string match BUF* [[$load getInst] getMaster] getName]]} {
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
       set unbuffered 1
     }
   }

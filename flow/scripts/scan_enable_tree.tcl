@@ -148,9 +148,12 @@ proc scan_tree::build {items level} {
   if {[llength $items] <= $leaf_fanout && ($width + $height <= $leaf_span || [llength $items] < 2)} {
     return [drive $items $leaf_master $level]
   }
+  # Over a wide span a branch drives two halves, so that no branch net reaches
+  # far in four directions: a net to four quarters of the partition broke the
+  # slew limit at its far ends (0.347 ns against 0.32 in run r10).
   set children {}
   foreach half [halves $items] {
-    if {[llength $half] <= $leaf_fanout || [llength $half] < 2} {
+    if {[llength $half] <= $leaf_fanout || [llength $half] < 2 || $width + $height > 2 * $leaf_span} {
       lappend children [build $half [expr {$level + 1}]]
       continue
     }
