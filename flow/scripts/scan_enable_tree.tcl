@@ -230,8 +230,8 @@ lappend scan_tree::tree_nets $port_net
 set load_count [llength $loads]
 set root_nets [list $root_net]
 
-# The clock gates' test-enable nets, each driven straight by its gate into the
-# top of a tree of its own. A root that is a port or scan_en's own tree is left,
+# The clock gates' test-enable nets, each driven by its gate through a buffer
+# beside it into the top of a tree of its own. A root that is a port or scan_en's own tree is left,
 # as the first tree already reached it.
 foreach gate_root [scan_tree::gate_enable_roots] {
   if {[lsearch -exact $scan_tree::tree_nets $gate_root] >= 0 || [$gate_root getName] eq [$root_net getName]} {
@@ -242,7 +242,20 @@ foreach gate_root [scan_tree::gate_enable_roots] {
   }
   lassign [scan_tree::take_loads $gate_root] gate_loads gate_old
   set gate_top [scan_tree::tree_for $gate_loads]
-  [lindex $gate_top 0] connect $gate_root
+  # A buffer beside the driving gate takes the wire to the top of the tree: the
+  # OR2 alone, driving it across the partition, left 0.331 ns of slew at the
+  # top buffer's input (run r14).
+  set driver [[$gate_root getFirstOutput] getInst]
+  set index [llength $scan_tree::tree_buffers]
+  set root_buffer [odb::dbInst_create $block $scan_tree::branch_master scan_en_buffer_0_$index]
+  set root_net_out [odb::dbNet_create $block scan_en_net_0_$index]
+  [$root_buffer findITerm A] connect $gate_root
+  [$root_buffer findITerm Y] connect $root_net_out
+  [lindex $gate_top 0] connect $root_net_out
+  $root_buffer setLocation {*}[scan_tree::legal_point {*}[$driver getLocation]]
+  $root_buffer setPlacementStatus PLACED
+  lappend scan_tree::tree_buffers $root_buffer
+  lappend scan_tree::tree_nets $root_net_out
   lappend root_nets $gate_root
   incr old_count $gate_old
   incr load_count [llength $gate_loads]
