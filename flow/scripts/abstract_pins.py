@@ -1,12 +1,16 @@
-# Edge pins of a partition abstract with their own wire stubs, run by KLayout (klayout -zz -r)
+# Edge pins of a partition abstract cleared of their own wire stubs, run by KLayout (klayout -zz -r)
 #
 # Settings come as -rd values: tech_file, in_def, in_lef, out_lef.
 #
-# The abstract writes every routed shape as an obstruction, also the short wire
-# and via pad by which the partition's own net leaves an edge pin. To the top's
-# checker that metal is a foreign shape right at the pin, and each top wire ending
-# on the pin breaks the end-of-line keepout of M4 and M5 against it. We move the
-# pin net's own metal within reach of the pin from the obstructions into the pin.
+# The abstract writes every routed shape as an obstruction, also the pin shape
+# itself and the wire by which the partition's own net leaves an edge pin. To the
+# top's checker that metal is a foreign shape right at the pin, and each top wire
+# ending on the pin breaks the end-of-line keepout of M4 and M5 against it (138
+# markers in run r6). We take the pin and the pin net's own metal within a short
+# gap of it out of the obstructions. The pin keeps its own shape: grown by the
+# stub, it drew the top's wires 0.6 um into the partition, where their ends met
+# the partition's other shapes (753 markers in run r13). The gap is shorter than
+# any wire or via of the top, so nothing of the top fits into it.
 
 import re
 import sys
@@ -14,6 +18,8 @@ import sys
 import pya
 
 REACH_UM = 0.5
+# More than the keepout's reach ahead of a wire end on M4 and M5 (0.048 um)
+GAP_UM = 0.06
 
 
 def def_options(tech_file):
@@ -40,8 +46,17 @@ def main(tech_file, in_def, in_lef, out_lef):
     top = layout.top_cell()
     dbu = layout.dbu
     reach = int(round(REACH_UM / dbu))
+    gap = int(round(GAP_UM / dbu))
 
     lef = open(in_lef).read()
+
+    # The net on each pin, from the DEF's PINS section
+    def_text = open(in_def).read()
+    pins_section = re.search(r"^PINS \d+ ;\n(.*?)^END PINS", def_text, re.S | re.M)
+    if pins_section is None:
+        raise SystemExit(f"abstract_pins: no PINS section in {in_def}")
+    pin_nets = dict(re.findall(r"^\s*- (\S+) \+ NET (\S+)", pins_section.group(1), re.M))
+    pin_nets = {pin.replace("\\", ""): net.replace("\\", "") for pin, net in pin_nets.items()}
     to_dbu = lambda value: int(round(float(value) / dbu))
 
     # Metal of each net by layer name, from the routed DEF
@@ -59,7 +74,7 @@ def main(tech_file, in_def, in_lef, out_lef):
             shape = shapes.shape()
             net = shape.property("net")
             if net is not None:
-                region = net_metal.setdefault((str(net), name), pya.Region())
+                region = net_metal.setdefault((str(net).replace("\\", ""), name), pya.Region())
                 region.insert(shape.polygon.transformed(shapes.trans()))
             shapes.next()
 
@@ -81,7 +96,7 @@ def main(tech_file, in_def, in_lef, out_lef):
     pin_pattern = re.compile(r"(  PIN (\S+)\n.*?    PORT\n)(.*?)(    END\n)", re.S)
     obstruction = {name: pya.Region() for name in layer_names}
     moved = {name: pya.Region() for name in layer_names}
-    new_ports = {}
+    cleared = 0
     for match in pin_pattern.finditer(lef):
         pin = match.group(2)
         layer = None
@@ -94,17 +109,15 @@ def main(tech_file, in_def, in_lef, out_lef):
                 port.insert(pya.Box(*[to_dbu(v) for v in words[1:5]]))
         if port.is_empty():
             continue
-        metal = net_metal.get((pin, layer))
+        moved[layer] += port
+        cleared += 1
+        metal = net_metal.get((pin_nets.get(pin, pin), layer))
         if metal is None:
             continue
         window = port.sized(reach)
         wires = metal & window
         stub = (wires + pads[layer].interacting(wires)).merged().interacting(port) & window
-        moved[layer] += port + stub
-        stub -= port
-        if stub.is_empty():
-            continue
-        new_ports[pin] = (match.start(3), match.end(3), layer, port + stub)
+        moved[layer] += stub & port.sized(gap)
 
     # Obstructions less the moved metal
     obs_match = re.search(r"  OBS\n(.*?)  END\n", lef, re.S)
@@ -124,15 +137,9 @@ def main(tech_file, in_def, in_lef, out_lef):
         kept_lines.append(f"    LAYER {name} ;")
         kept_lines += rects_text(obstruction[name] - moved[name], dbu, "      ")
 
-    # Rewrite from the end so that earlier offsets stay valid
-    edits = [(obs_match.start(1), obs_match.end(1), "\n".join(kept_lines) + "\n")]
-    for pin, (start, end, layer, region) in new_ports.items():
-        text = [f"      LAYER {layer} ;"] + rects_text(region.merged(), dbu, "        ")
-        edits.append((start, end, "\n".join(text) + "\n"))
-    for start, end, text in sorted(edits, reverse=True):
-        lef = lef[:start] + text + lef[end:]
+    lef = lef[:obs_match.start(1)] + "\n".join(kept_lines) + "\n" + lef[obs_match.end(1):]
     open(out_lef, "w").write(lef)
-    print(f"abstract_pins: {len(new_ports)} pins took their stubs")
+    print(f"abstract_pins: {cleared} pins cleared of obstructions")
     return 0
 
 
