@@ -11,6 +11,10 @@
 # stub, it drew the top's wires 0.6 um into the partition, where their ends met
 # the partition's other shapes (753 markers in run r13). The gap is shorter than
 # any wire or via of the top, so nothing of the top fits into it.
+#
+# The abstract also leaves out the via cuts, so the top's router dropped vias
+# onto the pins beside the partition's own (57 V4 spacing markers in run r13).
+# The cuts of V3 to V5 within the band along the edge become obstructions.
 
 import re
 import sys
@@ -20,6 +24,11 @@ import pya
 REACH_UM = 0.5
 # More than the keepout's reach ahead of a wire end on M4 and M5 (0.048 um)
 GAP_UM = 0.06
+# The band along the edge in which the top may route: its blockages over the
+# partition stop 1 um inside the edge, and the LEF is exact for 1.5 um.
+BAND_UM = 1.5
+# Cut layers beside the pin layers M4 and M5
+CUT_LAYERS = ("V3", "V4", "V5")
 
 
 def def_options(tech_file):
@@ -137,9 +146,23 @@ def main(tech_file, in_def, in_lef, out_lef):
         kept_lines.append(f"    LAYER {name} ;")
         kept_lines += rects_text(obstruction[name] - moved[name], dbu, "      ")
 
+    # Via cuts along the edge
+    edge_band = pya.Region(die) - pya.Region(die).sized(-int(round(BAND_UM / dbu)))
+    cut_count = 0
+    for name in CUT_LAYERS:
+        index = next((i for i in layout.layer_indexes() if layout.get_info(i).name == name), None)
+        if index is None:
+            raise SystemExit(f"abstract_pins: layer {name} not found in the DEF")
+        cuts = pya.Region(top.begin_shapes_rec(index)) & edge_band
+        if cuts.is_empty():
+            continue
+        kept_lines.append(f"    LAYER {name} ;")
+        kept_lines += rects_text(cuts, dbu, "      ")
+        cut_count += cuts.count()
+
     lef = lef[:obs_match.start(1)] + "\n".join(kept_lines) + "\n" + lef[obs_match.end(1):]
     open(out_lef, "w").write(lef)
-    print(f"abstract_pins: {cleared} pins cleared of obstructions")
+    print(f"abstract_pins: {cleared} pins cleared of obstructions, {cut_count} via cuts along the edge")
     return 0
 
 
