@@ -38,8 +38,10 @@ export EDGE_MARGIN = 1.08
 # Rows between each outer partition and the die edge, for the tie cells of the
 # outer partitions' unused relay_res_in pins. With none there, the ties stood in
 # the south channel about 130 um from the pins, whose wires then broke the slew
-# limit (0.316 ns against 0.280 ns in run r6).
-export OUTER_STRIP = 4.32
+# limit (0.316 ns against 0.280 ns in run r6). Less the partition's 1 um halo,
+# 5.4 um leaves 4.4 um of rows, wider than the 3.4 um between M9 straps of one
+# net, so the strip's grid always reaches M9.
+export OUTER_STRIP = 5.4
 export DIE_AREA = 0 0 665 191.16
 export CORE_AREA = 1.08 1.08 663.92 190.08
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/re_encoder_outline.tcl
