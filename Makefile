@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases bench signoff-early ci signoff clean-build
+.PHONY: all lint refmodel cases bench signoff-early ci signoff clean-build script-tests nested-drc
 
 all: lint refmodel bench
 
@@ -39,6 +39,7 @@ signoff-early:
 CI_LEVELS = re_match re_encoder
 ci:
 	$(MAKE) refmodel
+	$(MAKE) script-tests
 	$(MAKE) doc-check
 	signoff run signoff/re_encoder.toml --only lock,design,bench,coverage,mutants
 	signoff run signoff/re_match.toml --only lock,design
@@ -59,3 +60,16 @@ doc-check:
 # Bump feed points of the top for the IR-drop check, from its routed DEF
 bumps: $(BUILD)/flow/re_encoder/final/re_encoder.def
 	python3 scripts/bump_sources.py $< signoff/re_encoder_bumps.toml
+
+# Tests of the project's own scripts on made-up inputs
+script-tests:
+	cd scripts && python3 -m unittest -v test_nested_memory_markers 2>&1 | tail -n 5
+
+# Stand-in for the top's DRC over the memories inside the partitions, which the
+# sign-off command leaves undrawn there (signoff/pending): every M4.W.3 marker of
+# the top's last sign-off run must lie over one of those memories.
+MEMORY_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x34.lef fakeram_256x128.lef fakeram7_64x256.lef)
+nested-drc:
+	python3 scripts/nested_memory_markers.py $(BUILD)/flow/re_encoder/final/re_encoder.def \
+		$(BUILD)/flow/re_match/final/re_match.def re_match $(BUILD)/signoff/re_encoder/drc/violations.txt M4.W.3 \
+		--lef $(MEMORY_LEFS) $(BUILD)/flow/re_match/views/re_match.lef
