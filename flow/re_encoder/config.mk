@@ -39,7 +39,7 @@ export EDGE_MARGIN = 1.08
 # outer partitions' unused relay_res_in pins. With none there, the ties stood in
 # the south channel about 130 um from the pins, whose wires then broke the slew
 # limit (0.316 ns against 0.280 ns in run r6). Less the partition's 1 um halo,
-# 5.4 um leaves 4.4 um of rows, wider than the 3.4 um between M9 straps of one
+# 5.4 um leaves 4.4 um of rows, wider than the 3.6 um between M9 straps of one
 # net, so the strip's grid always reaches M9.
 export OUTER_STRIP = 5.4
 export DIE_AREA = 0 0 665 191.16

@@ -16,12 +16,13 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.096 -pitch 4.32 -offset 0.6
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 0.6
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
-# M9 at half the pitch of M8: with 10 um, the 5.4 um channels between the
+# M9 at about half the pitch of M8: with 10 um, the 5.4 um channels between the
 # partitions and the row strips at the die's east and west edges could fall
 # between two straps of a net, and pdngen then fed their M6 with narrow M9
-# pieces whose ends broke M9 spacing (M9.S.5 in run r13). A 5 um pitch leaves
-# 3.4 um between straps of one net, less than any channel or strip is wide.
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.0 -offset 2.0
+# pieces whose ends broke M9 spacing (M9.S.5 in run r13). A 5.2 um pitch, the
+# least that a pair of straps allows, leaves 3.6 um between straps of one net,
+# less than any channel or strip is wide.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
