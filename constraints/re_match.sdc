@@ -48,6 +48,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]
 
 # Port environment
 set_load 4 [all_outputs]
+
+# The far-edge outputs end wires of about 150 um from the relay registers. At
+# 320 ps inside the partition, its timing view and the top's load read them 5 ps
+# over the 320 ps limit at the top (anc_out[6] in run r19), so the partition
+# holds its outputs to 250 ps.
+set_max_transition 250 [all_outputs]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk bc_in[*] anc_in[*] rst_n relay_res_in[*] part_id[*] scan_en scan_mode scan_in[*]}]
 
 # Near and far edge buses
