@@ -37,7 +37,12 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # stops the spine's M5 and M6 straps 1 um short of them: ending at the edge, two
 # straps broke M6 spacing to the partitions' own metal.
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells re_match -halo {1 1 1 1}
+# The core grid's M8 stops at every partition, so over them the M9 straps between
+# two bump pads were fed only through the partitions' own thin M6 (3.5% drop on
+# VDD and 4.8% on VSS at the bumps in run r19). M8 straps of their own cross them.
+add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
+add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
 
 # Staging memories
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1 1 1 1}
