@@ -14,11 +14,7 @@
 #
 # The abstract also leaves out the via cuts, so the top's router dropped vias
 # onto the pins beside the partition's own (57 V4 spacing markers in run r13).
-# The cuts of V3 to V5 within the band along the edge become obstructions,
-# except the pin net's own cuts on or right beside a pin: as obstructions they
-# shorted with every top wire that reached the pin (four V5 markers at the
-# south edge in run r19), and the metal around them still keeps the top's vias
-# away.
+# The cuts of V3 to V5 within the band along the edge become obstructions.
 
 import re
 import sys
@@ -110,7 +106,6 @@ def main(tech_file, in_def, in_lef, out_lef):
     obstruction = {name: pya.Region() for name in layer_names}
     moved = {name: pya.Region() for name in layer_names}
     cleared = 0
-    pin_area = pya.Region()
     for match in pin_pattern.finditer(lef):
         pin = match.group(2)
         layer = None
@@ -124,7 +119,6 @@ def main(tech_file, in_def, in_lef, out_lef):
         if port.is_empty():
             continue
         moved[layer] += port
-        pin_area += port
         cleared += 1
         metal = net_metal.get((pin_nets.get(pin, pin), layer))
         if metal is None:
@@ -160,7 +154,6 @@ def main(tech_file, in_def, in_lef, out_lef):
         if index is None:
             raise SystemExit(f"abstract_pins: layer {name} not found in the DEF")
         cuts = pya.Region(top.begin_shapes_rec(index)) & edge_band
-        cuts -= cuts.interacting(pin_area.sized(gap))
         if cuts.is_empty():
             continue
         kept_lines.append(f"    LAYER {name} ;")
