@@ -11,15 +11,15 @@ and cycle counts are those of the *Melilite-RE encoder specification*,
 section Bus plan and latency. The routed layouts add where each bus runs,
 how much wire it takes and how much slack it has.
 
-The measured figures come from run f1 (commit ``ca518d9``), from the final
+The measured figures come from run r22 (commit ``d07d42c``), from the final
 DEF, netlist and extracted SPEF of both levels.
 
 Floorplan as routed
 ===================
 
-The die is 739.6 x 191.2 um and each partition is 159.6 x 180 um, larger
+The die is 716.04 x 191.16 um and each partition is 150.984 x 180 um, larger
 than the first estimates in the specification. The partitions sit on one
-row at y = 10.0 um, above the south channel.
+row at y = 10.03 um, above the south channel.
 
 .. list-table::
    :header-rows: 1
@@ -30,24 +30,26 @@ row at y = 10.0 um, above the south channel.
      - orientation
      - neighbours
    * - ``u_match_west_outer``
-     - 1.1
+     - 6.48
      - MY
-     - 1.1 um to the die edge, 5.4 um channel to the west inner
+     - 5.4 um row strip and 1.08 um margin to the die edge, 5.4 um channel
+       to the west inner
    * - ``u_match_west_inner``
-     - 166.1
+     - 162.864
      - MY
-     - spine column (88.1 um with its channels) to the east
+     - spine column (88.344 um with its channels) to the east
    * - ``u_match_east_inner``
-     - 413.9
+     - 402.192
      - R0
      - spine column to the west
    * - ``u_match_east_outer``
-     - 578.9
+     - 558.576
      - R0
-     - 5.4 um channel to the east inner, 1.1 um to the die edge
+     - 5.4 um channel to the east inner, 5.4 um row strip and 1.08 um
+       margin to the die edge
 
 Inside the master the bus pins are on M4, on the near edge (x = 0) and the
-far edge (x = 159.6 um), stacked by bus from the south.
+far edge (x = 150.984 um), stacked by bus from the south.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +81,7 @@ far edge (x = 159.6 um), stacked by bus from the south.
      - 138.5 to 176.9
 
 The clock, ``part_id`` and the scan ports are on M5 at the centre of the
-south edge (x = 68.7 to 88.9 um).
+south edge (x = 64.4 to 84.6 um).
 
 Stations and latency
 ====================
@@ -87,7 +89,9 @@ Stations and latency
 Latency is in cycles of ``clk`` from the sending register to the receiving
 register named in the second column. We traced every hop in the routed
 netlists, and each one starts at the named register and ends at the next,
-with only buffers and inverters between them at the top.
+with only buffers and inverters between them at the top. The one exception
+is the valid bit of ``res``, which also passes the synchronous-reset gate of
+its spine register.
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +159,17 @@ given per placement as the earliest and latest sink in ps.
      - east outer
      - spine
    * - earliest sink
-     - 364.8
-     - 363.5
-     - 357.3
-     - 363.6
-     - 410.8
+     - 355.9
+     - 357.2
+     - 343.0
+     - 354.1
+     - 377.9
    * - latest sink
-     - 426.9
-     - 425.6
-     - 419.5
-     - 425.7
-     - 428.8
+     - 400.4
+     - 401.7
+     - 387.5
+     - 398.6
+     - 399.0
 
 Each partition chain holds 767 or 768 flops. The spine's ``clk`` chains
 hold 1,397 or 1,398 flops and its ``pclk`` chain 48.
@@ -182,7 +186,10 @@ because they share one layout.
 At the top, the feed from the spine to the inner partitions runs east-west
 on M6 with M4 and M5, and takes M7 for its north-south runs inside the
 spine column. The hop from an inner to an outer partition crosses the
-5.4 um channel on M4, pin to pin, with a buffer on some bits.
+5.4 um channel pin to pin, mostly on M4, although about a third of the
+``bc`` bits and a quarter to a third of the ``anc`` bits cross on M6. The
+channel holds buffers on one ``bc`` bit, four ``anc`` bits and 25 of the 48
+``res`` bits.
 
 .. list-table:: Top level, routed length in um
    :header-rows: 1
@@ -196,89 +203,94 @@ spine column. The hop from an inner to an outer partition crosses the
      - main layers
    * - ``bc``, spine to inner
      -
-     - 6,018
-     - 6,254
+     - 6,040
+     - 6,260
      -
-     - M6 (66%), M4, M5
+     - M6 (67%), M4, M5
    * - ``bc``, inner to outer
-     - 401
+     - 391
      -
      -
-     - 385
-     - M4 (about 75%), M2
+     - 391
+     - M4 (61 to 70%), M6
    * - ``anc``, spine to inner
      -
-     - 3,834
-     - 6,090
+     - 4,597
+     - 6,376
      -
-     - M6 (51%), M7, M4, M5
+     - M6 (41 to 51%), M7, M5, M4
    * - ``anc``, inner to outer
-     - 258
+     - 246
      -
      -
-     - 243
-     - M4 (about 70%), M2
+     - 244
+     - M4 (66 to 76%), M6
    * - ``res``, own result to the spine
      -
-     - 679
-     - 1,025
+     - 778
+     - 966
      -
-     - M5, M3, M4
+     - M5 (55%), M3, M4
    * - ``res``, relayed result to the spine
      -
-     - 718
-     - 769
+     - 667
+     - 656
      -
-     - M4, M3, M6
+     - M6, M4, M3
    * - ``res``, outer to inner
-     - 259
+     - 256
      -
      -
-     - 259
-     - M4 (85%)
+     - 258
+     - M4 (about 80%), M2
+   * - ``relay_res_in`` tie
+     - 59
+     -
+     -
+     - 60
+     - M2
    * - reset, spine to inner
      -
-     - 69
-     - 121
+     - 93
+     - 17
      -
-     - M6, M7
+     - M6, M4
    * - reset, inner to outer
-     - 6
+     - 5
      -
      -
      - 5
-     - M4, M2
+     - M4
    * - clock, root pin to the partition pin
-     - 454
-     - 454
-     - 440
-     - 440
-     - M6 (97%)
+     - 416
+     - 415
+     - 364
+     - 364
+     - M6 (about 94%)
    * - scan, ``scan_in``, ``scan_en`` and ``scan_mode`` in
-     - 3,462
-     - 1,881
-     - 1,768
-     - 3,347
-     - M6, M4, M5
+     - 3,298
+     - 1,795
+     - 1,606
+     - 3,107
+     - M6, M4, M7
    * - scan, ``scan_out`` back
-     - 2,618
-     - 1,333
-     - 866
-     - 2,155
-     - M6, M4
+     - 2,514
+     - 1,299
+     - 831
+     - 2,051
+     - M4, M6, M2
 
 The two inner partitions share much of their feed. Of the ``bc`` feed,
-4,441 um is common to both sides and 7,831 um is the whole tree. The ``anc``
-feed to the west is wholly part of the east tree (6,090 um in all), and the
-clock trunk to the four pins is 748 um in all. Some spine logic hangs on
-the first net of each feed (25 pins on ``bc`` and 31 on ``anc``), so these
-figures are a slight upper bound on the bus itself.
+4,779 um is common to both sides and 7,521 um is the whole tree. All but
+66 um of the ``anc`` feed to the west is part of the east tree (6,442 um in
+all), and the clock trunk to the four pins is 708 um in all. Some spine
+logic hangs on the first net of each feed (30 pins on ``bc`` and 19 on
+``anc``), so these figures are a slight upper bound on the bus itself.
 
-The outer partitions' ``relay_res_in`` pins are tied low by cells that were
-placed in the south channel near the die corners. Their wires run about
-100 um north along the 1.1 um strip beside the outer partition, about
-6.0 mm of tie wire at each outer placement. Tie cells beside the far edge
-would remove it.
+The outer partitions' ``relay_res_in`` pins are tied low by one tie cell a
+pin, placed in the row strip beside the outer partition's far edge and
+level with its pin. No tie wire is longer than 1.5 um, and each outer
+placement has about 60 um of it, nearly all on M2.
 
 Inside the partition the relay wires use M5 and M6 far more than M4. In
 the table, "in" runs from the near-edge pin to the input register (or the
@@ -294,58 +306,58 @@ gate in front of it) and "out" from the register to the far-edge pin.
      - other loads
      - layers
    * - ``bc`` in
-     - 6,841
-     - 95
+     - 3,162
+     - 44
      - 0
-     - M5 2,709, M6 2,546, M3 703, M4 682, M2 202
+     - M5 1,267, M6 948, M3 468, M4 330, M2 149
    * - ``bc`` out
-     - 14,326
-     - 199
-     - 341
-     - M6 7,127, M5 4,052, M3 1,483, M4 1,060, M2 604
+     - 15,112
+     - 210
+     - 371
+     - M6 8,956, M5 4,048, M4 963, M3 868, M2 277
    * - ``anc`` in
-     - 1,728
-     - 38
+     - 2,133
+     - 47
      - 0
-     - M6 707, M5 393, M4 278, M2 186, M3 164
+     - M6 901, M5 750, M3 272, M4 119, M2 91
    * - ``anc`` out
-     - 8,325
-     - 185
-     - 190
-     - M6 4,725, M5 1,520, M4 1,266, M3 425, M2 390
+     - 8,933
+     - 199
+     - 138
+     - M6 5,238, M5 2,323, M4 728, M3 504, M2 140
    * - ``relay_res_in`` to ``res_fields_q``
-     - 7,289
-     - 152
+     - 8,131
+     - 169
      - 0
-     - M6 2,819, M5 2,394, M4 1,192, M3 640, M2 244
+     - M6 5,027, M5 2,080, M4 532, M3 434, M2 59
    * - ``res_fields_q`` to ``relay_res_out``
-     - 5,523
-     - 115
+     - 3,612
+     - 75
      - 48
-     - M6 2,898, M5 1,738, M4 534, M3 186, M2 166
+     - M6 1,291, M5 1,245, M3 670, M4 250, M2 157
    * - own ``res_out``
-     - 1,111
-     - 23
+     - 2,642
+     - 55
      - 48
-     - M6 488, M3 192, M5 186, M2 135, M4 110
+     - M5 1,104, M3 696, M6 546, M4 201, M2 96
    * - reset in
-     - 60
-     - 60
+     - 24
+     - 24
      - 0
-     - M6, M4, M5
+     - M4, M2, M3
    * - reset out
-     - 136
-     - 136
-     - 4
-     - M6 115
+     - 138
+     - 138
+     - 3
+     - M6 62, M4 50
 
 "Other loads" counts the pins on those nets that are not part of the relay.
 The relay registers also feed the partition's own pipeline, so the "out"
 figures include that fan-out and overstate the crossing itself. Note that
 the relay registers are not kept at the near edge. The ``bc`` registers lie
-between x = 12 and 97 um over the whole height, and the ``res`` relay
-registers between x = 16 and 134 um, so each relayed bit crosses the
-partition in two legs of varying length.
+between x = 12 and 98 um, from y = 5 to 142 um, and the ``res`` relay
+registers between x = 12 and 143 um over the whole height, so each relayed
+bit crosses the partition in two legs of varying length.
 
 Slack
 =====
@@ -366,50 +378,52 @@ partition, so it is listed under the outer placement.
      - east inner
      - east outer
    * - ``bc``
-     - 368 / 249 / 117
-     - 405 / 207 / 94
-     - 388 / 199 / 89
-     - 374 / 244 / 113
+     - 451 / 253 / 120
+     - 427 / 202 / 80
+     - 401 / 200 / 89
+     - 463 / 242 / 108
    * - ``anc``
-     - 421 / 248 / 120
-     - 338 / 215 / 91
-     - 320 / 274 / 121
-     - 427 / 243 / 116
+     - 419 / 260 / 130
+     - 381 / 203 / 82
+     - 351 / 265 / 114
+     - 432 / 249 / 118
    * - ``res``, own result
-     - 463 / 176 / 78
-     - 522 / 240 / 98
-     - 479 / 245 / 97
-     - 458 / 181 / 83
+     - 423 / 168 / 77
+     - 586 / 96 / 47
+     - 522 / 107 / 45
+     - 412 / 180 / 90
    * - ``res``, relayed result
      -
-     - 530 / 134 / 54
-     - 490 / 152 / 61
+     - 586 / 109 / 42
+     - 522 / 123 / 45
      -
    * - reset
-     - 455 / 330 / 142
-     - 548 / 246 / 107
-     - 443 / 331 / 143
-     - 460 / 326 / 138
+     - 552 / 257 / 125
+     - 496 / 290 / 120
+     - 561 / 222 / 91
+     - 564 / 245 / 113
    * - ``scan_in``
-     - 93 / 149 / 74
-     - 150 / 111 / 48
-     - 149 / 112 / 50
-     - 90 / 145 / 76
+     - 112 / 154 / 74
+     - 133 / 104 / 37
+     - 138 / 111 / 50
+     - 105 / 138 / 68
    * - ``scan_out``
-     - -34 / 282 / 145
-     - -20 / 242 / 107
-     - 69 / 223 / 94
-     - -5 / 275 / 131
+     - n/a / 308 / 148
+     - n/a / 212 / 96
+     - n/a / 164 / 60
+     - n/a / 260 / 117
 
-Every bus between the levels meets setup by at least 320 ps and hold at FF
-by at least 54 ps. The worst of them is the relayed result from an inner
-partition to the spine's result register, with 54 ps of hold at FF. The
+Every bus between the levels meets setup by at least 351 ps and hold at FF
+by at least 42 ps. The worst of them is the relayed result from an inner
+partition to the spine's result register, with 42 ps of hold at FF. The
 relay hop across the inner partition, which the specification names as the
-longest bus path, keeps 368 ps of setup.
+longest bus path, keeps 419 ps of setup.
 
-The only failures are on ``scan_out`` in ``func``, where the last flop of
-each chain is timed to the port against the 500 ps output budget. In
-``shift`` at 100 MHz the same paths have about 9 ns of slack.
+Nothing fails. ``scan_out`` has no setup check in ``func``, because the
+tester reads it only while shifting, and in ``shift`` at 100 MHz its paths
+have about 8.9 ns of slack. Over the whole design the worst slacks are
+33 ps of setup at SS and 15 ps of hold at FF, both on paths within one
+level.
 
 Clock
 =====
@@ -422,31 +436,31 @@ Clock
      - measured (ps)
      - limit (ps)
      - result
-   * - insertion, latest sink (spine)
-     - 428.8
+   * - insertion, latest sink (west inner)
+     - 401.7
      - 590
      - met
    * - skew over both levels
-     - 71.5
+     - 58.7
      - 100
      - met
    * - spread inside each partition
-     - 62.2
+     - 44.5
      - 40 budgeted
      - over
    * - spread inside the spine
-     - 18.1
+     - 21.1
      - 40 budgeted
      - met
 
-The partition's spread is over its share of the budget. The total skew is
-set by the earliest partition sink against the latest spine sink, and it
-still meets its limit.
+The partition's spread is still over its share of the budget. The total
+skew is set by the earliest sink in the east inner partition against the
+latest in the west inner partition, and it meets its limit.
 
 Not measured
 ============
 
-The following were not measured on run f1:
+The following were not measured on run r22:
 
 * Crosstalk. Slack comes from one extracted RC corner with no coupling
   analysis.
