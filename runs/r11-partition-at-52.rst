@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 r11 and r12: the partition at 52% starting utilization
-=====================================================
+======================================================
 
 Runs r11 and r12 took the partition of commit ``1fea56a`` through global
 route at the specification's starting utilization of 52%, with four threads,

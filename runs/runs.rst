@@ -130,9 +130,110 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - n.a.
+   * - r10
+     - ``1fea56a``
+     - re_match
+     - GDS, 44%
+     - +44.0
+     - 0
+     - +15.1
+     - 378
+     - 0
+     - 29,481 (4,761.8 um2)
+   * - r11
+     - ``1fea56a``
+     - re_match
+     - global route, 52%, even strips
+     - +37.5
+     - 0
+     - n.a.
+     - 560
+     - n.a.
+     - 29,873 (4,791.6 um2)
+   * - r12
+     - ``1fea56a``
+     - re_match
+     - global route, 52%, wide compare strip
+     - -104.8
+     - -2,705
+     - +14.4
+     - 91
+     - n.a.
+     - 29,152 (4,727.3 um2)
+   * - r13
+     - ``6d5877c``
+     - re_encoder
+     - GDS, part of sign-off
+     - +10.9
+     - 0
+     - +16.5
+     - n.a.
+     - 753 end-of-line (sign-off)
+     - 47,451 (7,730.2 um2)
+   * - r14
+     - ``6d5877c``
+     - re_match
+     - GDS, sign-off
+     - +33.9
+     - 0
+     - +14.0
+     - 137
+     - 0
+     - 28,723 (4,715.4 um2)
+   * - r18
+     - ``ad55b5f``
+     - re_match
+     - GDS, SIGNOFF PASS
+     - +39.8
+     - 0
+     - +12.6
+     - n.a.
+     - 0
+     - 4,712.6 um2
+   * - r19
+     - ``8109cc5``
+     - re_encoder
+     - GDS, sign-off
+     - +29.2
+     - 0
+     - +15.4
+     - 4
+     - 4 router markers
+     - 47,813 (7,761.3 um2)
+   * - r21
+     - ``686b5f7``
+     - re_match
+     - GDS, SIGNOFF PASS
+     - +50.9
+     - 0
+     - +11.7
+     - 122
+     - 0
+     - 28,891 (4,728.8 um2)
+   * - r22
+     - ``d07d42c``
+     - re_encoder
+     - GDS, sign-off
+     - +33.2
+     - 0
+     - +15.9
+     - 1
+     - 0
+     - 47,178 (7,708.8 um2)
+   * - r23
+     - ``e45b0b1``
+     - re_encoder
+     - GDS, SIGNOFF OPEN
+     - +31.1
+     - 0
+     - +15.9
+     - 1
+     - 8 router markers
+     - 47,182 (7,708.9 um2)
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
-``r9-partition-signoff.rst``.
+``r9-partition-signoff.rst``, ``r11-partition-at-52.rst``, ``r13-top-layout.rst``,
+``r19-top-signoff.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
