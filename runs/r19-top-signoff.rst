@@ -79,7 +79,10 @@ worst node of every placement sits on that line. This suggests that the check dr
 partition's current from the middle of each of its M6 straps, not from
 along them as the partition's cells do, and the drop it reports is that of a
 line load through the partition's middle. No analysis of our own with the
-current spread over the straps has been run.
+current spread over the straps was kept: one with the router's power-grid
+solver, the platform's layer resistances and 0.01 on M8 and M9 read 15.8% on
+VDD for run r23's layout, with or without each strap cut into 2.88 um pieces
+in the partition's LEF, so it matched neither the check nor the intent.
 
 r23 (commit ``e45b0b1``, partition of run r21) is the top's last whole run.
 It ended SIGNOFF OPEN with 27 checks passed, the V4 markers gone and the
