@@ -68,6 +68,9 @@ deck's 0.64 um, and neither had a DRC run.
      - 3.57%
      - 3.98%
 
+Two further trials stopped in pdngen before any check: M8 straps of 3.2
+and 4.0 um (PDN-0107, M8 is at most 2 um wide), and M8 straps of 2 um at a
+5.2 um pitch over the whole die (PDN-0179, channels it could not repair).
 No variant comes near 2.5%, so the drop stays open, and the committed grid
 is that of r22 with one cut column, whose DRC showed no M7 marker.
 
