@@ -15,6 +15,15 @@
 # The abstract also leaves out the via cuts, so the top's router dropped vias
 # onto the pins beside the partition's own (57 V4 spacing markers in run r13).
 # The cuts of V3 to V5 within the band along the edge become obstructions.
+#
+# The partition's current enters its M6 supply straps where its own M5 straps
+# of the net cross them. The IR-drop analysis at the top draws a block's current
+# from the middle of each of its pin shapes, which put the four partitions' load
+# on their centre lines (runs r22 and r23). Each M6 supply pin therefore also
+# lists its strap in pieces, one around each such crossing, so that the load
+# lies along the straps as the cells draw it. The whole strap stays listed:
+# pdngen puts a via stack only where a crossing lies inside one pin shape, and
+# the pieces alone lost it half of the stacks onto the partitions (trial r24).
 
 import re
 import sys
@@ -29,6 +38,8 @@ GAP_UM = 0.06
 BAND_UM = 1.5
 # Cut layers beside the pin layers M4 and M5
 CUT_LAYERS = ("V3", "V4", "V5")
+SUPPLY_PIN_LAYER = "M6"
+SUPPLY_FEED_LAYER = "M5"
 
 
 def def_options(tech_file):
@@ -47,6 +58,50 @@ def rects_text(region, dbu, indent):
             b = piece.bbox()
             lines.append(f"{indent}RECT {b.left * dbu:.4f} {b.bottom * dbu:.4f} {b.right * dbu:.4f} {b.top * dbu:.4f} ;")
     return lines
+
+
+def strap_centres(def_text, net, layer, dbu_per_um):
+    """x of each upright strap of a supply net on a layer, from SPECIALNETS"""
+    section = re.search(r"^SPECIALNETS \d+ ;\n(.*?)^END SPECIALNETS", def_text, re.S | re.M)
+    if section is None:
+        raise SystemExit("abstract_pins: no SPECIALNETS section in the DEF")
+    entry = re.search(rf"^    - {net} (.*?)(?=^    - |\Z)", section.group(1), re.S | re.M)
+    if entry is None:
+        raise SystemExit(f"abstract_pins: supply net {net} not in the DEF")
+    stripe = re.compile(rf"\b{layer} \d+ \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)")
+    centres = sorted({int(x0) / dbu_per_um for x0, _, x1, _ in stripe.findall(entry.group(1)) if x0 == x1})
+    if not centres:
+        raise SystemExit(f"abstract_pins: no {layer} straps of {net} in the DEF")
+    return centres
+
+
+def split_supply_pins(lef, def_text, dbu_per_um):
+    """M6 supply pin rectangles, each followed by its pieces between the net's M5 straps"""
+    pieces = 0
+    for net in re.findall(r"^  PIN (\S+)\n(?:(?!  END).*\n)*?    USE (?:POWER|GROUND) ;", lef, re.M):
+        centres = strap_centres(def_text, net, SUPPLY_FEED_LAYER, dbu_per_um)
+        cuts = [(a + b) / 2 for a, b in zip(centres, centres[1:])]
+        block = re.search(rf"(^  PIN {re.escape(net)}\n.*?^  END {re.escape(net)}\n)", lef, re.S | re.M)
+        lines, layer = [], None
+        for line in block.group(1).splitlines():
+            words = line.split()
+            if words[:1] == ["LAYER"]:
+                layer = words[1]
+            if words[:1] == ["RECT"] and layer == SUPPLY_PIN_LAYER:
+                x0, y0, x1, y1 = (float(v) for v in words[1:5])
+                if x1 - x0 < y1 - y0:
+                    raise SystemExit(f"abstract_pins: upright {layer} supply pin of {net}")
+                edges = [x0] + [c for c in cuts if x0 < c < x1] + [x1]
+                lines.append(line)
+                for a, b in zip(edges, edges[1:]):
+                    lines.append(f"        RECT {a:.4f} {y0:.4f} {b:.4f} {y1:.4f} ;")
+                    pieces += 1
+                continue
+            lines.append(line)
+        lef = lef[:block.start(1)] + "\n".join(lines) + "\n" + lef[block.end(1):]
+    if pieces == 0:
+        raise SystemExit("abstract_pins: no supply pins on " + SUPPLY_PIN_LAYER)
+    return lef, pieces
 
 
 def main(tech_file, in_def, in_lef, out_lef):
@@ -161,8 +216,13 @@ def main(tech_file, in_def, in_lef, out_lef):
         cut_count += cuts.count()
 
     lef = lef[:obs_match.start(1)] + "\n".join(kept_lines) + "\n" + lef[obs_match.end(1):]
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", def_text, re.M)
+    if units is None:
+        raise SystemExit(f"abstract_pins: no UNITS in {in_def}")
+    lef, pieces = split_supply_pins(lef, def_text, int(units.group(1)))
     open(out_lef, "w").write(lef)
-    print(f"abstract_pins: {cleared} pins cleared of obstructions, {cut_count} via cuts along the edge")
+    print(f"abstract_pins: {cleared} pins cleared of obstructions, {cut_count} via cuts along the edge, "
+          f"{pieces} supply pin pieces")
     return 0
 
 
