@@ -92,15 +92,14 @@ if {![string match 3_* $stage]} {
 }
 
 # Global route congestion
-# Global route writes a report after each of its repairs, and the newest holds
-# the overflow that detailed routing starts from.
+# Global route writes a report after each of its repairs, and the last holds
+# the overflow that detailed routing starts from. They are taken in the order
+# that global route writes them, because their dates can fall in one second.
 set congestion ""
-foreach candidate [glob -nocomplain $::env(REPORTS_DIR)/congestion*.rpt] {
-  if {[regexp {congestion-\d+\.rpt$} $candidate]} {
-    continue
-  }
-  if {$congestion eq "" || [file mtime $candidate] > [file mtime $congestion]} {
-    set congestion $candidate
+foreach name {congestion congestion_post_repair_design congestion_post_repair_timing \
+    congestion_post_recover_power} {
+  if {[file exists $::env(REPORTS_DIR)/$name.rpt]} {
+    set congestion $::env(REPORTS_DIR)/$name.rpt
   }
 }
 if {[string match 5_* $stage] || [string match 6_* $stage]} {
