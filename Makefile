@@ -52,7 +52,7 @@ ci:
 # Documents build without warnings
 doc-check:
 	mkdir -p $(BUILD)/doc
-	for file in doc/*.rst README.rst; do \
+	for file in doc/*.rst runs/*.rst README.rst; do \
 		[ -f $$file ] || continue; \
 		python3 -m docutils --halt=warning $$file $(BUILD)/doc/$$(basename $$file .rst).html || exit 1; \
 	done
