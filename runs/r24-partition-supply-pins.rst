@@ -70,7 +70,10 @@ setup +31.1 ps, hold +15.9 ps and 207.0 mW as in r23::
 ``make nested-drc`` found all 12,821 markers over the partitions' memories
 again. The bump feed points that ``make bumps`` wrote from the rebuilt DEF
 equal the committed ones, and the figures recorded in ``runs/signoff.csv``
-did not change.
+did not change. The project's own checks (``make -f tools/checks.mk
+checks``) passed on r26 with the figures of r22: flat setup +33.3 ps at SS
+and hold +15.0 ps at FF, clock insertion 401.7 ps and skew 58.7 ps, and
+both scan shifts and the four-state check.
 
 The check still gives each partition one voltage, because it ties the
 partition's pins to one node with no resistance between them. The figure is

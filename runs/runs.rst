@@ -270,10 +270,41 @@ are given once the clock tree and routing exist.
      - 1
      - 8 router markers
      - 47,182 (7,708.9 um2)
+   * - r27
+     - ``732c015`` with ``-max_skew 30``
+     - re_match
+     - GDS, no sign-off
+     - +37.1
+     - 0
+     - +15.0
+     - n.a.
+     - 0
+     - n.a.
+   * - r28
+     - ``732c015`` with ``-max_skew 0``
+     - re_match
+     - GDS, no sign-off
+     - +37.1
+     - 0
+     - +15.0
+     - n.a.
+     - 0
+     - n.a.
+   * - r29
+     - ``732c015`` with ``-clone_clock_gates``
+     - re_match
+     - GDS, no sign-off
+     - +21.9
+     - 0
+     - +15.0
+     - n.a.
+     - 0
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
 ``r9-partition-signoff.rst``, ``r11-partition-at-52.rst``, ``r13-top-layout.rst``,
-``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``.
+``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
+``r27-partition-clock-spread.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
