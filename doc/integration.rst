@@ -184,6 +184,13 @@ block's own make targets from a clean checkout.
    * - SDC
      - one file per mode, ``func`` and ``shift``
 
+The partition's own LEF, which the top uses, gives each M6 supply strap as
+a pin twice: once whole, and once in pieces that end halfway between the
+partition's M5 straps of the same net. The whole strap lets the top's grid
+drop its via stacks anywhere along it. The pieces make an IR analysis that
+draws a block's current at the centre of each pin shape spread the load
+along the strap, as the partition's cells draw it.
+
 The SRAM views are abstract and typical only, so the timing and power
 figures that depend on them are estimates, and so are the Liberty models
 derived from them.
