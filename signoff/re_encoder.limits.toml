@@ -60,3 +60,8 @@ max = 12
 [[goal]]
 figure = "bench_max_anchor_latency_spread_cycles"
 max = 0
+
+# Outline at RTL freeze: 716.040 x 191.160 um, four partitions, channels and the spine column at 54%
+[[goal]]
+figure = "die_area_um2"
+max = 137000

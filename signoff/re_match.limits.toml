@@ -24,3 +24,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 150.984 x 180.000 um, the specification's 52% starting utilization on the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max = 27200
