@@ -24,6 +24,12 @@ sdc = ["constraints/re_match_func.sdc"]
 name = "shift"
 sdc = ["constraints/re_match_shift.sdc"]
 
+# Memory power beyond the Liberty's. The plan carries each memory at the larger of
+# the specification's assumption and the Liberty's 2.82 mW (internal and leakage
+# power as drawn in run r26). Only the 256x128's assumption of 3.0 mW is larger.
+[power.macro_mw]
+fakeram_256x128 = 0.18
+
 [[macro]]
 name = "fakeram7_256x34"
 model = ["rtl/models/fakeram7_256x34.v"]
