@@ -837,6 +837,17 @@ partition and 17,000 cells (3,100 um\ :sup:`2`) in the spine. Utilization
 is standard-cell area, taps included, over the core less the macros and
 their halos.
 
+After the first synthesis at ``EXT_BYTES`` = 32 the planned size is about
+22,100 cells in a partition and about 37,600 in the spine. The spine is more
+than twice its first estimate, mostly because of the exact 32-position
+winnowing at eight positions a cycle and the tables for 64 packets in
+flight, which the function needs. The sign-off configurations set their
+size check at twice the first estimates (42,000 and 34,000 cells), because
+synthesis settings alone move the count by half, and the check allows 1.5
+times that, so both levels are well inside it. The outlines below were
+derived from the first estimates and were then sized by the floorplan
+scripts from the synthesized netlists.
+
 Partition outline
 -----------------
 
