@@ -300,11 +300,21 @@ are given once the clock tree and routing exist.
      - n.a.
      - 0
      - n.a.
+   * - r30
+     - ``c9e8a1e`` with clock gates moved to their loads
+     - re_match
+     - GDS, no sign-off
+     - +8.1
+     - 0
+     - +15.1
+     - 76
+     - 0
+     - 29,176 (4,766.5 um2)
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
 ``r9-partition-signoff.rst``, ``r11-partition-at-52.rst``, ``r13-top-layout.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
-``r27-partition-clock-spread.rst``.
+``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
