@@ -26,7 +26,8 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
 
 # Floorplan
 # outline.tcl sizes the outline from the netlist, 180 um tall, with the standard
-# cells and taps at 44% of the core less the memories and their halos. It is never
+# cells and taps at OUTLINE_UTILIZATION of the core less the memories and their
+# halos. It is never
 # narrower than the row of six memory columns needs: 109.1 um of memories, 14 um
 # of halos, five logic strips of 3.5 um and the core margins make about 142 um.
 # DIE_AREA and CORE_AREA hold the plan's outline until outline.tcl replaces them.
