@@ -310,6 +310,16 @@ are given once the clock tree and routing exist.
      - 76
      - 0
      - 29,176 (4,766.5 um2)
+   * - r31
+     - ``22c7ae1`` with the memories' LEF named at the top
+     - re_encoder
+     - sign-off's drc alone, on r26's layout
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - 12,821 (M4.W.3)
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,

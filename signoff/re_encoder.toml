@@ -28,16 +28,21 @@ lef = "build/flow/re_match/views/re_match.lef"
 gds = "build/flow/re_match/final/re_match.gds"
 lib = { slow = "build/flow/re_match/views/re_match_SS.lib", typical = "build/flow/re_match/views/re_match_TT.lib", fast = "build/flow/re_match/views/re_match_FF.lib" }
 
+# The memories inside the partitions also name their LEF, as a memory inside a
+# hardened block needs its entry at both levels.
 [[macro]]
 name = "fakeram7_256x34"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
 model = ["rtl/models/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
 model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
 model = ["rtl/models/fakeram7_64x256.v"]
 
 [[inserted]]
