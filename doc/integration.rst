@@ -2,7 +2,7 @@
 Melilite-RE integration notes
 =============================
 
-``re_encoder`` is a hard block of about 665 x 190 um that holds one encoder
+``re_encoder`` is a hard block of 716.04 x 191.16 um that holds one encoder
 for one 50 GbE port. It is placed once per port. The spine column is in the
 middle of the block, and all signal pins are on the spine's part of the south
 and north edges. Ingress, clock, reset and scan come in from the south, and
