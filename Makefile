@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases bench signoff-early ci signoff clean-build script-tests nested-drc
+.PHONY: all lint refmodel cases bench signoff-early ci signoff views clean-build script-tests nested-drc
 
 all: lint refmodel bench
 
@@ -29,6 +29,16 @@ cases:
 # Testbench on the RTL, through the sign-off command
 bench:
 	signoff run signoff/re_encoder.toml --only lock,design,bench
+
+# Sign-off of record from a clean checkout: both levels to GDS, the sign-off
+# command on each, the project's own checks and the hand-off views, at a pinned
+# thread count (results repeat exactly only at the same count)
+signoff:
+	THREADS=$(THREADS) BUILD=$(BUILD) scripts/signoff_of_record.sh
+
+# Hand-off views of both levels under build/views
+views:
+	$(MAKE) -f flow/views.mk views VIEWS_THREADS=$(THREADS)
 
 # Constraints of every level before routing
 signoff-early:
