@@ -152,7 +152,9 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call encoder_timing,$(corner))))
 # The sessions load the flow's slow and fast corners with the extracted
 # parasitics, so that each port budget follows the routed tree's mean arrival at
 # both. The writer lists the libraries that it read in a comment line, which
-# names files outside the hand-off and is dropped.
+# names files outside the hand-off and is dropped. It also ties each port
+# driver to the slow corner's library by name, which a session at another
+# corner can't find, so the drivers name only their cell, as the constraints do.
 
 # Clock periods of each mode, in ps
 SDC_PERIODS_re_match_func := clk=1000
@@ -171,7 +173,7 @@ $(VIEWS_DIR)/$(1)_$(2).sdc: $(3)/6_final.odb $(VIEWS_ROOT)/constraints/$(1)_$(2)
 		ODB_FILE=$(3)/6_final.odb MODE_SDC=$(VIEWS_ROOT)/constraints/$(1)_$(2).sdc \
 		VIEW_SPEF_FILES='slow $(VIEWS_DIR)/$(1)_SS.spef fast $(VIEWS_DIR)/$(1)_FF.spef' \
 		VIEW_SDC=$(VIEWS_WORK)/$(1)/$(1)_$(2).sdc
-	sed '/^# libraries:/d' $(VIEWS_WORK)/$(1)/$(1)_$(2).sdc > $$@.part
+	sed -e '/^# libraries:/d' -e '/^set_driving_cell/s/ -library [^ ]*//' $(VIEWS_WORK)/$(1)/$(1)_$(2).sdc > $$@.part
 	mv $$@.part $$@
 
 $(VIEWS_CHECKS)/$(1)_$(2)_sdc.txt: $(VIEWS_DIR)/$(1)_$(2).sdc $(CHECK_VIEW_SCRIPTS)/check_views.py

@@ -422,6 +422,8 @@ def check_sdc(args):
                 continue
             for port in match.group(2).split():
                 cases[port] = match.group(1)
+        elif command == "set_driving_cell" and "-library" in text:
+            errors.append(f"line {number}: the driver names a library, which holds at one corner only")
         elif command in ("set_input_delay", "set_output_delay") and "-reference_pin" in text:
             reference_pins += 1
 
