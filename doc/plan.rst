@@ -1115,6 +1115,13 @@ five blocks the total is about 300 mW, or 2.4 W/mm\ :sup:`2` over the
 0.126 mm\ :sup:`2` die. The logic figure is replaced by the workload run's
 activity once that exists.
 
+The sign-off's power check carries the table's figures: the Liberty gives
+each memory 2.82 mW of internal and leakage power, and the partition's
+configuration adds 0.18 mW to each 256x128. On the ``workload`` activity at
+SS, run r32 gave 41.5 mW for a partition's fourteen memories and 48.1 mW
+for the whole partition, and 212.8 mW for the block with its four
+partitions, or 1.55 W/mm\ :sup:`2` over the 0.137 mm\ :sup:`2` die.
+
 Floorplan
 =========
 

@@ -11,7 +11,7 @@ re_encoder,exceptions,11
 re_encoder,hold_slack_ns,0.015919
 re_encoder,max_delays_ns,1
 re_encoder,period_ns,1
-re_encoder,power_mw,207.045
+re_encoder,power_mw,212.805
 re_encoder,setup_slack_ns,0.031115
 re_encoder,synth_cells,37569
 re_encoder,timed_endpoints,47527
@@ -27,7 +27,7 @@ re_match,excepted_endpoints,0
 re_match,exceptions,4
 re_match,hold_slack_ns,0.011689
 re_match,period_ns,1
-re_match,power_mw,46.6684
+re_match,power_mw,48.1084
 re_match,setup_slack_ns,0.050908
 re_match,synth_cells,22083
 re_match,timed_endpoints,28944
