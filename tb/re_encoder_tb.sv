@@ -138,6 +138,17 @@ module re_encoder_tb;
   bit egress_held_back = 1'b0;
   int ingress_stall_edges = 0;
 
+  // Between beats the ingress inputs carry noise, which the encoder must ignore while in_valid is
+  // low. It has a generator of its own, so that the tests still draw the same packets.
+  logic [63:0] idle_noise = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic logic [63:0] next_noise(logic [63:0] value);
+    value ^= value << 13;
+    value ^= value >> 7;
+    value ^= value << 17;
+    return value;
+  endfunction
+
   typedef struct {
     bit idle;
     bit start;
@@ -718,8 +729,9 @@ module re_encoder_tb;
     endfunction
 
     // Orphan beats go ahead of the packet without in_start, and the encoder must discard them.
+    // A stutter puts stutter_cycles idle cycles ahead of a beat.
     static function void send(tb_packet packet, int gap = 0, bit no_end = 1'b0, int orphans = 0,
-                                 int stutter_percent = 0);
+                                 int stutter_percent = 0, int stutter_cycles = 1);
       beat_t beat;
       int length;
       int count;
@@ -749,7 +761,7 @@ module re_encoder_tb;
           beat.last = 1'b0;
           beat.bytes = 4'd0;
           beat.data = '0;
-          send_beats.push_back(beat);
+          repeat (stutter_cycles) send_beats.push_back(beat);
         end
         count = (length - offset < 8) ? length - offset : 8;
         beat.idle = 1'b0;
@@ -925,8 +937,9 @@ module re_encoder_tb;
     endtask
 
     // An exact repeat of a packet stored while the encoder was quiet must leave as tokens only.
-    static task expect_full_repeat(string label, tb_packet packet);
-      send(slice(packet, 0, packet.length()));
+    static task expect_full_repeat(string label, tb_packet packet, int stutter_percent = 0,
+                                   int stutter_cycles = 1);
+      send(slice(packet, 0, packet.length()), 0, 1'b0, 0, stutter_percent, stutter_cycles);
       wait_idle();
       if (last_token_bytes != last_length)
         fail($sformatf("%s: repeat of a stored %0d-byte packet replaced only %0d bytes (%0d tokens)", label,
@@ -943,9 +956,11 @@ module re_encoder_tb;
                        expected_bytes));
     endfunction
 
-    // Packet number tag repeats a packet of partition 3 and two one-beat packets follow it at once, so
-    // their closes come while the repeat's last operations are still in flight. The repeat starts in
-    // the given half of an 8 KB stretch of the stream (bit 12 of its start position).
+    // Packet number tag repeats a packet of partition 3 and two short packets follow it at once, so
+    // their closes come while the repeat's last operations are still in flight. A one-beat packet
+    // is opened and closed by the same beat, so the second one takes two beats and closes the way
+    // a longer packet does. The repeat starts in the given half of an 8 KB stretch of the stream
+    // (bit 12 of its start position).
     // The original is a multiple of 16 bytes long and the first packet behind the repeat equals the
     // next one stored in partition 3, so a bound that reaches past the repeat's end shows as a longer token.
     static task tag_repeat(int tag, int half);
@@ -983,7 +998,7 @@ module re_encoder_tb;
       copy = slice(original, 0, original.length());
       send(copy);
       send(slice(neighbour, 0, 8));
-      send(random_packet(8));
+      send(random_packet(16));
       wait_idle(16);
       if (copy.number % 64 != tag || (copy.position / 4096) % 2 != half)
         fail($sformatf("bench misuse: tag repeat landed on packet %0d at stream position %0d", copy.number,
@@ -1205,6 +1220,7 @@ module re_encoder_tb;
 
     static task test_long();
       tb_packet base;
+      tb_packet other;
       tb_packet copy;
       int part;
       power_on(40.0, 40.0);
@@ -1237,6 +1253,24 @@ module re_encoder_tb;
         wait_idle(16);
         check_single_token($sformatf("long repeat, owner %0d", part), base, copy, MATCHABLE_BYTES);
       end
+
+      // Bytes 0 to 1399 repeat a packet of partition 3 and the rest repeats one of partition 0, so
+      // the first match ends while the packet is still arriving, more than 1024 bytes into it.
+      // Every byte must be replaced, by one token for each part.
+      send_until_owner(3);
+      base = random_packet(2000);
+      other = random_packet(2000);
+      send(base);
+      send(other);
+      wait_idle(16);
+      copy = joined(slice(base, 0, 1400), slice(other, 1400, 600));
+      send(copy);
+      wait_idle(16);
+      if (copy.tokens != 2 || copy.token_bytes != copy.length() || copy.token_part != base.store_part ||
+          copy.token_address != base.store_address)
+        fail($sformatf("two-part repeat of %0d bytes (partition %0d at %0d, then partition %0d) left as %0d tokens for %0d bytes, the first naming partition %0d at %0d",
+                       copy.length(), base.store_part, base.store_address, other.store_part, copy.tokens,
+                       copy.token_bytes, copy.token_part, copy.token_address));
       check_counters("long");
       end_of_run();
     endtask
@@ -1411,14 +1445,17 @@ module re_encoder_tb;
       return packet;
     endfunction
 
-    // Three new minima whose fingerprints differ only in bits 4:0, so the second and third win
-    // their comparisons only through bit 4 of the held minimum. The partial tag is the caller's and
-    // must be unused, so that these lookups never hit.
+    // New minima whose fingerprints differ only in bits 6:0. Those at 100, 108 and 116 (lane 4)
+    // win against the minimum of the window before them in the same beat, and the one at 88
+    // (lane 0) against the minimum that ended the beat before, in each case only through bit 4.
+    // The partial tag is the caller's and must be unused, so that these lookups never hit.
     static function tb_packet winnow_packet(bit variant, int tag);
       tb_packet packet;
       logic [31:0] high;
       high = {12'h000, 12'(tag), 8'h00};
       packet = random_packet(160);
+      packet.set_fingerprint(80, high | 32'h50);
+      packet.set_fingerprint(88, high | 32'h4F);
       packet.set_fingerprint(100, high | (variant ? 32'h30 : 32'h10));
       packet.set_fingerprint(108, high | (variant ? 32'h25 : 32'h0F));
       packet.set_fingerprint(116, high | (variant ? 32'h21 : 32'h05));
@@ -1450,6 +1487,20 @@ module re_encoder_tb;
       return packet;
     endfunction
 
+    // Anchors first selected by a window in the beat of the given position, that position aside.
+    // With two of them the anchor at the position is dropped.
+    static function int beat_rivals(tb_packet packet, int position);
+      int positions[$];
+      int windows[$];
+      int count;
+      packet.anchor_windows(positions, windows);
+      count = 0;
+      foreach (windows[index])
+        if (windows[index] / 8 == position / 8 && positions[index] != position)
+          count++;
+      return count;
+    endfunction
+
     static task send_until_owner(int part);
       while (packets_since_reset % 4 != part) begin
         send(winnow_packet(packets_since_reset % 2, 12'h100 + packets_since_reset));
@@ -1458,6 +1509,8 @@ module re_encoder_tb;
     endtask
 
     static task test_partitions();
+      int last;
+      int lane;
       tb_packet copy;
       tb_packet second_packet;
       tb_packet third_packet;
@@ -1562,6 +1615,41 @@ module re_encoder_tb;
         wait_idle(16);
         check_single_token($sformatf("row completed behind a repeat, round %0d", round), packet, copy,
                            copy.length());
+      end
+
+      // Repeats of partition 3 whose last anchor (fingerprint 1) is the last byte of a row, and
+      // which end in lanes 0 to 2 of the next row. The byte 32 before the anchor is changed in the
+      // repeat, so the last lookup starts a match of its own, and only its forward count covers the
+      // packet's last bytes. The next packet follows after 6 + lane idle cycles and completes their
+      // row about when that lookup reads it. Anchors before the changed byte may match too, and
+      // then the repeat leaves as two tokens that skip that byte.
+      for (int round = 0; round < 8; round++) begin
+        send_until_owner(3);
+        last = -1;
+        while (last < 0) begin
+          length = $urandom_range(118, 65);
+          last = 63 + ((-32 - stream_position - (length + 7) / 8 * 8) % 32 + 32) % 32;
+          if (last <= 93 && length - last - 2 <= 23 && length - last - 2 >= 0) begin
+            packet = random_packet(length);
+            packet.set_fingerprint(last, 32'h1);
+            copy = slice(packet, 0, length);
+            change_byte(copy, last - 32);
+            if (beat_rivals(packet, last) > 1 || beat_rivals(copy, last) > 1)
+              last = -1;
+          end else begin
+            last = -1;
+          end
+        end
+        send(packet);
+        wait_idle(16);
+        lane = (stream_position + length - 1) % 32 / 8;
+        send(copy);
+        send(random_packet(24), 6 + lane);
+        wait_idle(16);
+        if (!(copy.tokens == 1 && copy.token_bytes == length - last + 31) &&
+            !(copy.tokens == 2 && copy.token_bytes == length - 1))
+          fail($sformatf("repeat of %0d bytes ending in lane %0d, its byte %0d changed, left as %0d tokens for %0d bytes (expected the last %0d bytes in one token)",
+                         length, lane, last - 32, copy.tokens, copy.token_bytes, length - last + 31));
       end
       check_counters("partitions");
       end_of_run();
@@ -1865,6 +1953,15 @@ module re_encoder_tb;
       ready_percent = 100;
       ready_hold = 1'b0;
       check_counters("stalls");
+
+      // A repeat that arrives with gaps of four cycles, while in_start and the other inputs
+      // toggle between its beats. Its last anchor lies 30 bytes before the end, and its lookup
+      // must wait for the last byte, so that the repeat leaves as tokens only.
+      packet = random_packet(1200);
+      packet.set_fingerprint(1170, 32'h1);
+      send(packet);
+      wait_idle();
+      expect_full_repeat("repeat with gaps", packet, 100, 4);
       end_of_run();
     endtask
 
@@ -1988,11 +2085,12 @@ module re_encoder_tb;
       in_data <= send_beats[0].data;
     end else begin
       in_valid <= 1'b0;
-      in_start <= 1'b0;
-      in_end <= 1'b0;
-      in_bytes <= 4'd0;
-      in_data <= '0;
+      in_start <= idle_noise[0];
+      in_end <= idle_noise[1];
+      in_bytes <= idle_noise[5:2];
+      in_data <= idle_noise;
     end
+    idle_noise <= next_noise(idle_noise);
   end
 
   always @(posedge clk) begin

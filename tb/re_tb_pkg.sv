@@ -174,8 +174,14 @@ package re_tb_pkg;
       return positions.size();
     endfunction
 
-    // Robust winnowing over 32 fingerprints, listing positions selected for the first time
     function void anchor_positions(output int positions[$]);
+      int windows[$];
+      anchor_windows(positions, windows);
+    endfunction
+
+    // Robust winnowing over 32 fingerprints, listing positions selected for the first time and
+    // the window that first selected each of them
+    function void anchor_windows(output int positions[$], output int windows[$]);
       logic [31:0] values[];
       int region;
       int first_q;
@@ -186,6 +192,7 @@ package re_tb_pkg;
       region = values.size();
       first_q = WINDOW_BYTES - 1 + WINNOW_SPAN - 1;
       positions.delete();
+      windows.delete();
       previous = -1;
       selected = -1;
       for (int q = first_q; q < region; q++) begin
@@ -199,8 +206,10 @@ package re_tb_pkg;
               best = position;
           selected = best;
         end
-        if (selected != previous)
+        if (selected != previous) begin
           positions.push_back(selected);
+          windows.push_back(q);
+        end
         previous = selected;
       end
     endfunction
