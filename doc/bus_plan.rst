@@ -9,17 +9,18 @@ lands on a register, and the inner partition relays the outer partition's
 traffic through itself, so no bus path is longer than one hop. The stations
 and cycle counts are those of the *Melilite-RE encoder specification*,
 section Bus plan and latency. The routed layouts add where each bus runs,
-how much wire it takes and how much slack it has.
+how much wire it takes and how much margin each hop has.
 
-The measured figures come from run r22 (commit ``d07d42c``), from the final
-DEF, netlist and extracted SPEF of both levels.
+All figures come from run r26 (commit ``3507515``), from the routed DEF and
+netlists of both levels and from the project's own flat timing and clock
+tree checks on them (``make -f tools/checks.mk checks``).
 
 Floorplan as routed
 ===================
 
 The die is 716.04 x 191.16 um and each partition is 150.984 x 180 um, larger
 than the first estimates in the specification. The partitions sit on one
-row at y = 10.03 um, above the south channel.
+row at y = 10.032 um, above the south channel.
 
 .. list-table::
    :header-rows: 1
@@ -49,7 +50,9 @@ row at y = 10.03 um, above the south channel.
        margin to the die edge
 
 Inside the master the bus pins are on M4, on the near edge (x = 0) and the
-far edge (x = 150.984 um), stacked by bus from the south.
+far edge (x = 150.984 um), stacked by bus from the south at a pitch of
+0.816 um. A relayed bit leaves the far edge at the height at which it
+enters the near edge.
 
 .. list-table::
    :header-rows: 1
@@ -62,36 +65,39 @@ far edge (x = 150.984 um), stacked by bus from the south.
    * - reset
      - ``rst_n``
      - ``relay_rst_n``
-     - 3.1
+     - 3.084
    * - ``anc``
      - ``anc_in``
      - ``anc_out``
-     - 3.9 to 39.8
+     - 3.900 to 39.804
    * - ``bc``
      - ``bc_in``
      - ``bc_out``
-     - 40.6 to 98.6
+     - 40.620 to 98.556
    * - ``res``, own and relayed in
      - ``res_out``
      - ``relay_res_in``
-     - 99.4 to 137.7
+     - 99.372 to 137.724
    * - ``res``, relayed out
      - ``relay_res_out``
      -
-     - 138.5 to 176.9
+     - 138.540 to 176.892
 
 The clock, ``part_id`` and the scan ports are on M5 at the centre of the
-south edge (x = 64.4 to 84.6 um).
+south edge (x = 64.428 to 84.588 um, ``clk`` at 75.516 um).
 
 Stations and latency
 ====================
 
 Latency is in cycles of ``clk`` from the sending register to the receiving
-register named in the second column. We traced every hop in the routed
-netlists, and each one starts at the named register and ends at the next,
-with only buffers and inverters between them at the top. The one exception
-is the valid bit of ``res``, which also passes the synchronous-reset gate of
-its spine register.
+register named in the second column. The hops were traced in run r26's
+routed DEFs. At the top each one starts at the named register or partition
+pin and ends at the next, with only buffers and inverters between them. The
+one exception is the valid bit of ``res``, which also passes the
+synchronous-reset gate (an AND2) in front of its spine register. Inside the
+partition the four control bits of ``bc`` and the valid bits of ``anc`` and
+of the relayed ``res`` pass the same kind of gate in front of their input
+registers.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +110,9 @@ its spine register.
      - east inner
      - east outer
    * - ``bc`` (72)
-     - ``u_spine.bc_*_q``, inner ``u_relay.bc_data_q`` and
-       ``bc_control_q``, outer the same
+     - ``u_spine.bc_data_q``, ``bc_bytes_q``, ``bc_start_q``,
+       ``bc_end_q``, ``bc_valid_q`` and ``slot_q``, inner
+       ``u_relay.bc_data_q`` and ``bc_control_q``, outer the same
      - 2
      - 1
      - 1
@@ -145,8 +152,17 @@ its spine register.
      - 768
      - 768
 
+The anchor-to-result latency is the one that every run of the sign-off's
+bench measured in run r26, 11 cycles from every partition with no spread.
+The bench runs on the RTL, and the same runs pass on the synthesized and
+the routed netlists. Each partition's chains hold 767 or 768 flops, so a
+full load takes 768 shift cycles. The spine's ``clk`` chains hold 1,397 or
+1,398 flops and its ``pclk`` chain 48.
+
 The clock has no stations. Its insertion at SS, without OCV derates, is
-given per placement as the earliest and latest sink in ps.
+given per placement as the earliest and latest sink in ps. The top's tree
+reaches the four partition clock pins between 131.1 and 145.7 ps (the
+top's final stage report).
 
 .. list-table::
    :header-rows: 1
@@ -159,8 +175,8 @@ given per placement as the earliest and latest sink in ps.
      - east outer
      - spine
    * - earliest sink
-     - 355.9
-     - 357.2
+     - 355.8
+     - 357.1
      - 343.0
      - 354.1
      - 377.9
@@ -171,9 +187,6 @@ given per placement as the earliest and latest sink in ps.
      - 398.6
      - 399.0
 
-Each partition chain holds 767 or 768 flops. The spine's ``clk`` chains
-hold 1,397 or 1,398 flops and its ``pclk`` chain 48.
-
 Layers and routed length
 ========================
 
@@ -181,15 +194,17 @@ Lengths are routed wire summed per layer over the nets of each bus. A bus
 is followed from the partition pin back to its sending register, or
 forward to its receiving registers, through every buffer and inverter on
 the way. Wire inside a partition is the same in all four placements,
-because they share one layout.
+because they share one layout. The lengths were read from run r26's routed
+DEFs by a short script that is not part of the project. At the top they
+are within 1 um a segment of those of run r22.
 
 At the top, the feed from the spine to the inner partitions runs east-west
-on M6 with M4 and M5, and takes M7 for its north-south runs inside the
+on M6 with M4 and M5, and takes M7 for some north-south runs inside the
 spine column. The hop from an inner to an outer partition crosses the
-5.4 um channel pin to pin, mostly on M4, although about a third of the
-``bc`` bits and a quarter to a third of the ``anc`` bits cross on M6. The
-channel holds buffers on one ``bc`` bit, four ``anc`` bits and 25 of the 48
-``res`` bits.
+5.4 um channel pin to pin, mostly on M4, although 26 or 27 of the 72
+``bc`` bits and 10 to 13 of the 45 ``anc`` bits cross on M6. The
+channel holds buffers on one ``bc`` bit, four ``anc`` bits and 25 of the
+48 ``res`` bits, on both sides.
 
 .. list-table:: Top level, routed length in um
    :header-rows: 1
@@ -203,7 +218,7 @@ channel holds buffers on one ``bc`` bit, four ``anc`` bits and 25 of the 48
      - main layers
    * - ``bc``, spine to inner
      -
-     - 6,040
+     - 6,039
      - 6,260
      -
      - M6 (67%), M4, M5
@@ -212,10 +227,10 @@ channel holds buffers on one ``bc`` bit, four ``anc`` bits and 25 of the 48
      -
      -
      - 391
-     - M4 (61 to 70%), M6
+     - M4 (62 to 70%), M6
    * - ``anc``, spine to inner
      -
-     - 4,597
+     - 4,598
      - 6,376
      -
      - M6 (41 to 51%), M7, M5, M4
@@ -230,11 +245,11 @@ channel holds buffers on one ``bc`` bit, four ``anc`` bits and 25 of the 48
      - 778
      - 966
      -
-     - M5 (55%), M3, M4
+     - M5 (54 to 55%), M3, M4
    * - ``res``, relayed result to the spine
      -
      - 667
-     - 656
+     - 655
      -
      - M6, M4, M3
    * - ``res``, outer to inner
@@ -262,11 +277,11 @@ channel holds buffers on one ``bc`` bit, four ``anc`` bits and 25 of the 48
      - 5
      - M4
    * - clock, root pin to the partition pin
-     - 416
      - 415
+     - 415
+     - 363
      - 364
-     - 364
-     - M6 (about 94%)
+     - M6 (93 to 95%)
    * - scan, ``scan_in``, ``scan_en`` and ``scan_mode`` in
      - 3,298
      - 1,795
@@ -281,11 +296,11 @@ channel holds buffers on one ``bc`` bit, four ``anc`` bits and 25 of the 48
      - M4, M6, M2
 
 The two inner partitions share much of their feed. Of the ``bc`` feed,
-4,779 um is common to both sides and 7,521 um is the whole tree. All but
+4,778 um is common to both sides and 7,521 um is the whole tree. All but
 66 um of the ``anc`` feed to the west is part of the east tree (6,442 um in
-all), and the clock trunk to the four pins is 708 um in all. Some spine
-logic hangs on the first net of each feed (30 pins on ``bc`` and 19 on
-``anc``), so these figures are a slight upper bound on the bus itself.
+all), and the clock trunk to the four pins is 707 um in all. Some spine
+logic hangs on the first net of each feed, so these figures are a slight
+upper bound on the bus itself.
 
 The outer partitions' ``relay_res_in`` pins are tied low by one tie cell a
 pin, placed in the row strip beside the outer partition's far edge and
@@ -311,10 +326,10 @@ gate in front of it) and "out" from the register to the far-edge pin.
      - 0
      - M5 1,267, M6 948, M3 468, M4 330, M2 149
    * - ``bc`` out
-     - 15,112
-     - 210
-     - 371
-     - M6 8,956, M5 4,048, M4 963, M3 868, M2 277
+     - 15,212
+     - 211
+     - 253
+     - M6 9,015, M5 4,083, M4 966, M3 870, M2 278
    * - ``anc`` in
      - 2,133
      - 47
@@ -323,7 +338,7 @@ gate in front of it) and "out" from the register to the far-edge pin.
    * - ``anc`` out
      - 8,933
      - 199
-     - 138
+     - 62
      - M6 5,238, M5 2,323, M4 728, M3 504, M2 140
    * - ``relay_res_in`` to ``res_fields_q``
      - 8,131
@@ -333,12 +348,12 @@ gate in front of it) and "out" from the register to the far-edge pin.
    * - ``res_fields_q`` to ``relay_res_out``
      - 3,612
      - 75
-     - 48
+     - 24
      - M6 1,291, M5 1,245, M3 670, M4 250, M2 157
    * - own ``res_out``
      - 2,642
      - 55
-     - 48
+     - 21
      - M5 1,104, M3 696, M6 546, M4 201, M2 96
    * - reset in
      - 24
@@ -348,82 +363,108 @@ gate in front of it) and "out" from the register to the far-edge pin.
    * - reset out
      - 138
      - 138
-     - 3
+     - 0
      - M6 62, M4 50
 
-"Other loads" counts the pins on those nets that are not part of the relay.
-The relay registers also feed the partition's own pipeline, so the "out"
-figures include that fan-out and overstate the crossing itself. Note that
-the relay registers are not kept at the near edge. The ``bc`` registers lie
-between x = 12 and 98 um, from y = 5 to 142 um, and the ``res`` relay
-registers between x = 12 and 143 um over the whole height, so each relayed
-bit crosses the partition in two legs of varying length.
+"Other loads" counts the cell inputs on those nets that are neither a
+buffer or inverter of the relay nor its end. The relay registers also feed
+the partition's own pipeline, so the "out" figures include that fan-out and
+overstate the crossing itself. One ``bc`` bit leaves its register through
+an inverter, which the ``bc`` out figure includes. Note that the relay
+registers are not kept at the near edge. The ``bc`` registers lie between
+x = 12 and 98 um, from y = 5 to 142 um, and the ``res`` relay registers
+between x = 12 and 143 um over the whole height, so each relayed bit
+crosses the partition in two legs of varying length.
 
-Slack
-=====
+Margins
+=======
 
-Worst slack in ps through each placement's bus pins, in mode ``func``,
-from flat timing with both levels' extracted parasitics and propagated
-clocks. Setup is at SS with 5% OCV and hold at SS and FF. A path through
-the pins of an inner partition's far edge is the hop to the outer
-partition, so it is listed under the outer placement.
+The flat timing check times both levels as one netlist in mode ``func``,
+with the flow's own extracted parasitics of each level and propagated
+clocks. Setup is at SS with 5% OCV and hold at SS and FF. It reports the
+worst path through each placement's input pins and through its output
+pins, not each bus. A hop gets its own figure where that worst path lies
+on it. Elsewhere the table gives the worst figure of the pins that the hop
+passes, marked "at least", and the hop's own margin is at least that
+much. A hop from an inner to an outer partition passes the inner
+partition's outputs and the outer partition's inputs, and the larger of
+the two bounds is given.
 
-.. list-table::
+.. list-table:: Margin of each hop in ps, setup SS / hold SS / hold FF
    :header-rows: 1
-   :widths: 26 18 18 18 18
+   :widths: 24 19 19 19 19
 
-   * - bus, setup / hold SS / hold FF
+   * - hop
      - west outer
      - west inner
      - east inner
      - east outer
-   * - ``bc``
-     - 451 / 253 / 120
-     - 427 / 202 / 80
-     - 401 / 200 / 89
-     - 463 / 242 / 108
-   * - ``anc``
-     - 419 / 260 / 130
-     - 381 / 203 / 82
-     - 351 / 265 / 114
-     - 432 / 249 / 118
-   * - ``res``, own result
-     - 423 / 168 / 77
-     - 586 / 96 / 47
-     - 522 / 107 / 45
-     - 412 / 180 / 90
-   * - ``res``, relayed result
+   * - ``bc``, ``anc`` and reset, spine to inner
      -
-     - 586 / 109 / 42
-     - 522 / 123 / 45
+     - at least 132.7 / 103.9 / 37.4
+     - at least 138.0 / 111.1 / 49.7
      -
-   * - reset
-     - 552 / 257 / 125
-     - 496 / 290 / 120
-     - 561 / 222 / 91
-     - 564 / 245 / 113
-   * - ``scan_in``
-     - 112 / 154 / 74
-     - 133 / 104 / 37
-     - 138 / 111 / 50
-     - 105 / 138 / 68
-   * - ``scan_out``
-     - n/a / 308 / 148
-     - n/a / 212 / 96
-     - n/a / 164 / 60
-     - n/a / 260 / 117
+   * - ``bc`` and reset, inner to outer
+     - at least 419.3 / 159.0 / 74.6
+     -
+     -
+     - at least 431.7 / 140.6 / 69.5
+   * - ``anc``, inner to outer
+     - 419.3 / at least 159.0 / at least 74.6
+     -
+     -
+     - 431.7 / at least 140.6 / at least 69.5
+   * - ``res``, outer to inner
+     - 423.2 / 167.8 / 77.2
+     -
+     -
+     - 411.5 / 180.1 / 89.9
+   * - ``res``, own result to the spine
+     -
+     - at least 419.3 / 95.8 / at least 41.8
+     - at least 431.7 / 106.4 / 44.6
+     -
+   * - ``res``, relayed result to the spine
+     -
+     - at least 419.3 / at least 95.8 / 41.8
+     - at least 431.7 / at least 106.4 / at least 44.6
+     -
+   * - ``scan_in``, ``func``
+     - 112.1 / 159.0 / 74.6
+     - 132.7 / 103.9 / 37.4
+     - 138.0 / 111.1 / 49.7
+     - 103.9 / 140.6 / 69.5
+   * - ``scan_in``, setup in ``shift``
+     - 9,112.1
+     - 9,132.7
+     - 9,138.0
+     - 9,103.9
+   * - ``scan_out``, setup in ``shift``
+     - 8,930.3
+     - 9,024.0
+     - 9,092.0
+     - 8,967.2
+   * - ``scan_out``, ``func``
+     - none / at least 167.8 / at least 77.2
+     - none / at least 95.8 / at least 41.8
+     - none / at least 106.4 / at least 44.6
+     - none / at least 180.1 / at least 89.9
 
-Every bus between the levels meets setup by at least 351 ps and hold at FF
-by at least 42 ps. The worst of them is the relayed result from an inner
-partition to the spine's result register, with 42 ps of hold at FF. The
-relay hop across the inner partition, which the specification names as the
-longest bus path, keeps 419 ps of setup.
+Every bound in the spine-to-inner row is set by ``scan_in``, which has the
+worst paths into every placement. The setup bounds of the inner
+partitions' outputs are set by the ``anc`` hop to the outer partition, and
+the hold bounds of the outer partitions' inputs by ``scan_in``. Hold in
+``shift`` is the same as in ``func``.
 
-Nothing fails. ``scan_out`` has no setup check in ``func``, because the
-tester reads it only while shifting, and in ``shift`` at 100 MHz its paths
-have about 8.9 ns of slack. Over the whole design the worst slacks are
-33 ps of setup at SS and 15 ps of hold at FF, both on paths within one
-level.
+Nothing fails. The smallest hold margin between the levels is 37.4 ps at
+FF, from ``scan_in[12]`` into the west inner partition. The smallest of a
+functional bus is 41.8 ps, on the relayed result from the west inner
+partition to the spine's result register. The relay hop across the inner
+partition, which the specification names as the longest bus path, keeps
+419.3 ps of setup in the west and 431.7 ps in the east. ``scan_out`` has no
+setup check in ``func``, because the tester reads it only while shifting.
+Over the whole design the worst slacks are 33.3 ps of setup at SS and
+15.0 ps of hold at FF, both on paths within one level.
 
 Clock
 =====
@@ -453,20 +494,22 @@ Clock
      - 40 budgeted
      - met
 
-The partition's spread is still over its share of the budget. The total
-skew is set by the earliest sink in the east inner partition against the
-latest in the west inner partition, and it meets its limit.
+The partition's spread is over its share of the budget. The total skew is
+set by the earliest sink in the east inner partition against the latest in
+the west inner partition, and it meets its limit.
 
 Not measured
 ============
 
-The following were not measured on run r22:
+The following were not measured on run r26:
 
-* Crosstalk. Slack comes from one extracted RC corner with no coupling
+* The margin of each bus hop where the flat timing report names a path on
+  another bus (the "at least" figures above).
+* Crosstalk. Margins come from one extracted RC corner with no coupling
   analysis.
 * The memories, which have typical timing views only, so every path into
   or out of an SRAM is an estimate at SS and FF.
-* The latency in cycles, which was checked as register-to-register hops in
-  the routed netlists but not simulated end to end on them.
+* The latency in cycles on the routed netlists. The hops were traced
+  register to register there, and the latency was measured on the RTL.
 * The length of the clock tree inside the partition and of the wires
   beyond the first station of each bus.
