@@ -12,7 +12,12 @@ D1 and D2 are changes made during design, each caused by a failing case.
 Each fix below is in the specification, and where two rows touch the same
 rule the later one holds.
 
-Bench runs are named by their plusargs (``test=NAME``).
+Bench runs are named by their plusargs (``test=NAME``). The state column
+gives each row's outcome as of run r26. Every bench run named there passed
+in run r26's sign-off, on the RTL and, in its gate-level check, on the
+synthesized and routed netlists from four start states. The model tests are
+those of the reference model (``make refmodel``), and all 36 of them pass on
+commit ``52a6293``.
 
 Findings
 ========
@@ -25,7 +30,7 @@ Findings
      - severity
      - failing case
      - fix
-     - covered by
+     - state
    * - R1
      - high
      - With 64-byte packets back to back, a backward continuation for packet
@@ -35,7 +40,7 @@ Findings
      - Copies are 2048-byte rings by stream position. A per-tag table holds
        each packet's bounds, compares stop at the oldest byte held, and an
        operation whose bytes have left is skipped and counted.
-     - ``test=short`` (case ``short_alias``), decoded and compared
+     - Closed in run r26 by ``test=short`` (case ``short_alias``).
    * - R2
      - high
      - An exact repeat of a stored 1500-byte packet asks for two
@@ -44,8 +49,8 @@ Findings
      - Continuations only at the ends of a run. Chain steps go back to back,
        one a slot, and results after the first short step are discarded.
        Continuations go ahead of anchors.
-     - ``test=repeat``, ``test=workload`` (8 bytes a cycle, dropped anchors
-       read over APB)
+     - Closed in run r26 by ``test=repeat`` and ``test=workload``, which took
+       8.000 bytes a cycle and read 1,519 dropped anchors over APB.
    * - R3
      - high
      - A 9000-byte packet is known to be long only after byte 2048, when its
@@ -53,7 +58,7 @@ Findings
        matches bytes the decoder never stored.
      - A long packet is an ordinary packet for its first 2048 bytes, and
        the rest leaves as literals. The decoder does the same.
-     - ``test=long`` (case ``long_9000``)
+     - Closed in run r26 by ``test=long`` (case ``long_9000``).
    * - R4
      - high
      - A forward continuation for packet M runs from a stored packet into
@@ -61,7 +66,7 @@ Findings
        hold yet when it decodes M.
      - Each partition keeps its write address at every packet's start, and
        compares for that packet stop there.
-     - ``test=long`` (case ``split_flows``)
+     - Closed in run r26 by ``test=long`` (case ``split_flows``).
    * - R5
      - high
      - ``rst_n`` in mid-traffic resets the packet count and ring pointers
@@ -70,29 +75,31 @@ Findings
      - The first packet after a core reset opens with a reset token,
        ingress waits for ``in_start``, and a cut packet gets no
        ``out_end``.
-     - ``test=core_reset``
+     - Closed in run r26 by ``test=core_reset``.
    * - R6
      - high
      - The kit's SRAM models OR a write into the old word and start as X,
        and the 64x256 has none, so a store lap reads corrupt data.
      - Plain behavioural models behind the wrappers. The kit's files are
        used as views only.
-     - ``test=lap``
+     - Closed in run r26 by ``test=lap``. The sign-off's macro check found the
+       models' ports equal to the kit's LEF views.
    * - R7
      - medium
      - A lookup used all 45 operation bits, so a continuation decoded as a
        lookup and was inserted into the cache.
      - A kind bit. The lookup carries only the 24 fingerprint bits the cache
        uses.
-     - ``test=repeat`` (lookups and continuations in adjacent slots),
-       mutants on the kind decode
+     - Closed in run r26 by ``test=repeat``. No mutant of run r26's draw
+       touched the kind decode, so that part of the coverage is not
+       shown there.
    * - R8
      - medium
      - The 256x128 has no write mask, so a stored packet's last chunk holds
        undefined lanes that a forward compare can match.
      - Stored packets start 16-byte aligned and unused lanes are written as
        zero, in the decoder too.
-     - ``test=long`` (case ``odd_lengths``)
+     - Closed in run r26 by ``test=long`` (case ``odd_lengths``).
    * - R9
      - medium
      - A beat offered while ``rst_n`` falls is lost, and an APB read during
@@ -100,13 +107,15 @@ Findings
      - ``in_ready`` is forced low from the reset synchronizer. APB accesses
        to the ``clk`` domain complete at once with an error during a core
        reset. ``rst_n`` lasts at least three ``pclk`` periods.
-     - ``test=core_reset``, ``test=apb_reset``, ``test=resets_min``
+     - Closed in run r26 by ``test=core_reset``, ``test=apb_reset`` and
+       ``test=resets_min``.
    * - R10
      - medium
      - With the rightmost minimum, a 256-byte run of zero bytes makes every
        position an anchor, and the queue stays full for hundreds of cycles.
      - Robust winnowing, which keeps the selected position on a tie.
-     - ``test=equal``, anchor count read over APB
+     - Closed in run r26 by ``test=equal``, with the anchor count read over
+       APB.
    * - R11
      - high
      - At about 2.4 W/mm\ :sup:`2`, bumps 50 um apart given as single feed
@@ -114,13 +123,21 @@ Findings
      - Separate interleaved VDD and VSS bump arrays, each bump given as the
        feed points under its pad. Dense M8 and M9 straps. 3% split as 0.5%
        in the partition and 2.5% at the top.
-     - IR drop check of both levels at sign-off
+     - Closed in run r26 by the IR check of both levels at sign-off: 0.85% on
+       VDD and 1.15% on VSS at the top against 2.5%, and 0.33% and 0.27%
+       in the partition against 0.5%. The sign-off of record r32, with the
+       partition at 48.1 mW, read the same. Not covered: the top's check
+       ties each partition's pins to one node, and no analysis of both
+       levels as one grid was run.
    * - R12
      - medium
      - Four 141 um partitions, a 48 um spine and four channels need 652 um
        in a 640 um die, and the spine starts near 60% utilization.
      - Partition 142 x 180 um, spine column 51 um, die 665 x 190 um.
-     - floorplan check on the placed design
+     - Closed in run r26 with the outlines that the floorplan scripts derive
+       from the netlists: partition 150.984 x 180 um, spine column
+       88.344 um, die 716.04 x 191.16 um, starting at 51.0% and 53.7%
+       (project utilization check, run record r24 to r26).
    * - R13
      - medium
      - The stock tree puts the SRAM clock pins on a macro tree with 150 ps
@@ -128,13 +145,16 @@ Findings
        so 590 ps and 100 ps do not close.
      - SRAM clock pins on the register tree, clock wires estimated on M5,
        large tree buffers.
-     - partition clock-tree run, flat insertion and skew check at the top
+     - Closed in run r26 on the limits by the project's clock tree check:
+       latest sink 401.7 ps against 590 ps and skew 58.7 ps against 100
+       ps. Open: the spread inside each partition is 44.5 ps against its
+       40 ps share, and trials r27 to r30 did not reduce it.
    * - R14
      - medium
      - A staging ring that holds whole packets passes 64-byte traffic at
        about 3 bytes a cycle.
      - The ring is kept by byte position with packet descriptors.
-     - ``test=workload``, ``test=short``
+     - Closed in run r26 by ``test=workload`` and ``test=short``.
    * - S1
      - high
      - All packets are 2048 bytes, so 16 fill a partition's ring. Packet N
@@ -143,7 +163,8 @@ Findings
        start. N compares against its own bytes and the decoder restores O.
      - The usable region is judged per byte when the store is read, against
        the current write address as well as the one at the packet's start.
-     - ``test=lap``, model test ``test_overwritten_region_is_stale``
+     - Closed in run r26 by ``test=lap``, and by the model test
+       ``test_overwritten_region_is_stale``.
    * - S2
      - high
      - Anchors 100 and 190 hit with the same delta but anchor 160 misses,
@@ -151,8 +172,8 @@ Findings
        one run. A changed byte 145 is restored from the old packet.
      - Results join only when their matched bytes touch or overlap. A gap is
        two run ends, and chains extend across it before a join.
-     - ``test=repeat`` (repeats with one byte changed), model test
-       ``test_gap_inside_a_run_is_compared``
+     - Closed in run r26 by ``test=repeat`` (repeats with one byte changed),
+       and by the model test ``test_gap_inside_a_run_is_compared``.
    * - S3
      - high
      - After a core reset the write address returns to 0 but the cache and
@@ -161,10 +182,10 @@ Findings
      - The ``lapped`` flag. Until the ring has filled once after reset only
        addresses written since the reset are usable, for lookups and
        continuations.
-     - model tests ``test_reset_after_seven_laps`` and
-       ``test_backward_continuation_stops_at_reset_address``. The bench's
-       ``test=core_reset`` decodes across resets but does not reach seven
-       laps.
+     - Closed in run r26 by ``test=epoch``, which fills the store seven times,
+       resets the core and sends the same packets again, and by the
+       model tests ``test_reset_after_seven_laps`` and
+       ``test_backward_continuation_stops_at_reset_address``.
    * - S4
      - high
      - Early bytes of a packet leave as literals, then a later anchor hits
@@ -172,8 +193,9 @@ Findings
        bytes.
      - Egress sends a packet's bytes only up to the next final match, and
        the rest after the packet's end marker.
-     - ``test=repeat`` (early anchors kept out of the cache), model test
-       ``test_backward_chain_reaches_released_bytes``
+     - Closed in run r26 by ``test=repeat`` (early anchors kept out of the
+       cache), and by the model test
+       ``test_backward_chain_reaches_released_bytes``.
    * - S5
      - high
      - Even and odd staging rows still collide when egress is an even
@@ -181,7 +203,7 @@ Findings
        depending on traffic.
      - A holding register for each completed ingress row, written when
        egress does not use that memory.
-     - ``test=stalls``
+     - Closed in run r26 by ``test=stalls``.
    * - S6
      - medium
      - One-beat packets behind a 64-byte packet use up eight tags and
@@ -189,25 +211,29 @@ Findings
        8 bytes a cycle.
      - A 5-bit tag in the lookup payload's spare bits, 32 per-tag entries
        and 32 descriptors. The operation bus stays at 45 bits.
-     - ``test=short`` (one-beat packets, and 8-byte packets behind a
-       64-byte one), model test ``test_one_beat_packets_behind_a_short_one``
+     - Replaced by D1. The case runs in ``test=short`` (one-beat packets, and
+       8-byte packets behind a 64-byte one), and in the model test
+       ``test_one_beat_packets_behind_a_short_one``.
    * - D1
      - medium
      - With 32 tags, one-beat packets behind a matched packet still run out
        of tags and descriptors before its end marker returns (S6 case).
      - A 6-bit tag on operation bus bits 42:37 and 64 per-tag entries and
        descriptors. The result bus echoes the tag's low 5 bits.
-     - ``test=short``: 384 beats in 384 cycles once the resolver starts a
-       lone hit's backward chain as soon as the hit is written (lag from 45
-       to 100 cycles down to 45, at most 42 descriptors in use). With the
-       wider tag alone the run still stalled 89 of 473 cycles.
+     - Closed in run r26 by ``test=short``, 384 beats in 384 cycles with no
+       stall. The wider tag alone still stalled 89 of 473 cycles. Run r2
+       added the resolver's early start of a lone hit's backward chain and
+       found at most 42 descriptors in use, a figure the bench does not
+       report.
    * - D2
      - medium
      - After a core reset the cache kept its old entries, and ways never
        written since power-up read as unknown in four-state simulation.
      - Each partition writes zero to all 256 sets after its reset, one set
        a cycle, and ingress holds ``in_ready`` low for 264 cycles.
-     - ``test=core_reset``, four-state run of the top netlist
+     - Closed in run r26 by ``test=core_reset`` and by the project's four-state
+       run of the routed top netlist, which found every control output
+       known 734 cycles after reset.
 
 Changes after the review
 ========================
