@@ -13,7 +13,9 @@ how much wire it takes and how much margin each hop has.
 
 All figures come from run r26 (commit ``3507515``), from the routed DEF and
 netlists of both levels and from the project's own flat timing and clock
-tree checks on them (``make -f tools/checks.mk checks``).
+tree checks on them (``make -f tools/checks.mk checks``). Run r32, the
+sign-off of record on commit ``92a44e4``, rebuilt the same layouts cell for
+cell, and its own checks gave the same flat timing and clock figures.
 
 Floorplan as routed
 ===================

@@ -15,7 +15,8 @@ rule the later one holds.
 Bench runs are named by their plusargs (``test=NAME``). The state column
 gives each row's outcome as of run r26. Every bench run named there passed
 in run r26's sign-off, on the RTL and, in its gate-level check, on the
-synthesized and routed netlists from four start states. The model tests are
+synthesized and routed netlists from four start states, and again in the
+sign-off of record r32 (commit ``92a44e4``), which rebuilt the same layouts. The model tests are
 those of the reference model (``make refmodel``), and all 36 of them pass on
 commit ``52a6293``.
 

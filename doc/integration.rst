@@ -351,11 +351,6 @@ drop).
      - r32, at 48.1 mW
    * - ``re_match``, from its M6 pins
      - 0.5%
-     - 0.33%
-     -
-     - r31, power and IR only, at 48.1 mW
-   * - ``re_match``, from its M6 pins
-     - 0.5%
      - 0.33% (2.06 mV)
      - 0.27% (1.70 mV)
      - r26, at 46.7 mW
@@ -591,16 +586,15 @@ Power and drop
      - source
    * - power at SS
      - 48.1 mW
-     - sign-off's power and IR run r31, with each ``fakeram_256x128`` at
-       3.0 mW, and the sign-off of record r32 (48.11 mW). Run r26 gave
-       46.7 mW before that addition.
+     - sign-off of record r32 (48.11 mW), with each ``fakeram_256x128``
+       at 3.0 mW. Run r26 gave 46.7 mW before that addition.
    * - power at TT
      - 49.6 mW
      - own estimate, ``scripts/power_tt.tcl``
    * - static drop
      - 0.33%
-     - run r31, against the 0.5% share (3.15 mV at 0.63 V). Run r32 read
-       0.33% on VDD and 0.27% on VSS.
+     - run r32, 0.33% on VDD and 0.27% on VSS, against the 0.5% share
+       (3.15 mV at 0.63 V)
 
 There is no sign-off figure at TT, because the sign-off's power corner is
 SS. ``make -f scripts/power.mk power-tt`` times the final netlist with the
