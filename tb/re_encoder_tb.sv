@@ -1221,6 +1221,7 @@ module re_encoder_tb;
     static task test_long();
       tb_packet base;
       tb_packet other;
+      tb_packet middle;
       tb_packet copy;
       int part;
       power_on(40.0, 40.0);
@@ -1254,23 +1255,29 @@ module re_encoder_tb;
         check_single_token($sformatf("long repeat, owner %0d", part), base, copy, MATCHABLE_BYTES);
       end
 
-      // Bytes 0 to 1399 repeat a packet of partition 3 and the rest repeats one of partition 0, so
-      // the first match ends while the packet is still arriving, more than 1024 bytes into it.
+      // A packet of three parts, each repeating another stored packet: bytes 0 to 1099 one of
+      // partition 3, bytes 1100 to 1299 one of partition 0 and the rest one of partition 1. The
+      // lookups of the middle part go out while the packet is still arriving, 1100 to 1350 bytes
+      // into it, and no chain from the other parts crosses into it, so only they can match it.
       // Every byte must be replaced, by one token for each part.
       send_until_owner(3);
       base = random_packet(2000);
+      middle = random_packet(2000);
       other = random_packet(2000);
       send(base);
+      send(middle);
       send(other);
       wait_idle(16);
-      copy = joined(slice(base, 0, 1400), slice(other, 1400, 600));
+      copy = joined(slice(base, 0, 1100), slice(middle, 1100, 200));
+      append(copy, slice(other, 1300, 700));
       send(copy);
       wait_idle(16);
-      if (copy.tokens != 2 || copy.token_bytes != copy.length() || copy.token_part != base.store_part ||
+      if (copy.tokens != 3 || copy.token_bytes != copy.length() || copy.token_part != base.store_part ||
           copy.token_address != base.store_address)
-        fail($sformatf("two-part repeat of %0d bytes (partition %0d at %0d, then partition %0d) left as %0d tokens for %0d bytes, the first naming partition %0d at %0d",
-                       copy.length(), base.store_part, base.store_address, other.store_part, copy.tokens,
-                       copy.token_bytes, copy.token_part, copy.token_address));
+        fail($sformatf("three-part repeat of %0d bytes (partitions %0d, %0d and %0d) left as %0d tokens for %0d bytes, the first naming partition %0d at %0d (expected %0d at %0d)",
+                       copy.length(), base.store_part, middle.store_part, other.store_part, copy.tokens,
+                       copy.token_bytes, copy.token_part, copy.token_address, base.store_part,
+                       base.store_address));
       check_counters("long");
       end_of_run();
     endtask
