@@ -71,5 +71,6 @@ cells, and scan shift and the four-state check passing. The sign-off's
 mutant draw is the same as in r26, with the same six survivors at the top
 and seven in the partition; the testbench was not changed before this run.
 
-Not run here: the release bars (``signoff run --release``, recorded in
-``runs/runs.rst``) and any analysis of both levels' supply grids as one.
+Not run here: the release bars, which run r33 applied afterwards on the
+same checkout (``runs/r33-release-bars.rst``), and any analysis of both
+levels' supply grids as one.

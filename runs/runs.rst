@@ -340,11 +340,31 @@ are given once the clock tree and routing exist.
      - 1
      - 8 router markers
      - 47,182 (7,708.9 um2)
+   * - r33
+     - ``92a44e4``, release bars
+     - re_match
+     - SIGNOFF PASS on r32's layout
+     - +50.9
+     - 0
+     - +11.7
+     - n.a.
+     - 0
+     - 28,891 (4,728.8 um2)
+   * - r33
+     - ``92a44e4``, release bars
+     - re_encoder
+     - SIGNOFF FAIL (drc tool row) on r32's layout
+     - +31.1
+     - 0
+     - +15.9
+     - n.a.
+     - 12,821 (M4.W.3)
+     - 47,182 (7,708.9 um2)
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
 ``r9-partition-signoff.rst``, ``r11-partition-at-52.rst``, ``r13-top-layout.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
-``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``.
+``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
