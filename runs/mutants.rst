@@ -1,0 +1,304 @@
+===============================
+Mutants that survived the bench
+===============================
+
+The sign-off draws 30 mutants over all of a level's RTL and 20 more in its
+control logic, and runs the twelve bench runs against each. The partition is
+tested through the top's bench, with its mutant in all four ``re_match``
+instances. In the whole runs r26 and r32 (the same draw) six mutants
+survived at the top and seven in the partition. Each was rebuilt in a copy
+of the project outside the checkout and run through the sign-off's bench,
+and the RTL around it was read. Five can be seen at the ports and now fail a
+bench run. The other eight change nothing that the ports show, or nothing
+that the specification fixes, and the reasons are given below.
+
+Outcome
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 16 46
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Test or reason
+   * - top 1
+     - ``re_fp_window.sv:84``, clock gate enable of ``u_prefix_gate`` becomes
+       ``prefix_valid | ~rst``
+     - equivalent
+     - Extra loads of registers that are read only at the next merge edge,
+       see below
+   * - top 10
+     - ``re_clock_gate.sv:9``, clock inverted at the start gate of table
+       entry 5 in ``u_match_east_inner``
+     - equivalent at the top
+     - The entry loads half a cycle early, which only an operation of tag 5
+       in the cycle of tag 5's start beat could see
+   * - top 13
+     - ``re_winnow.sv:223``, ``last_min_q[4]`` stuck at 0
+     - killed
+     - ``test=long,seed=4`` (ANCHORS_FOUND), also ``test=partitions``
+   * - top 20
+     - ``re_match.sv:269``, reset value of ``addressed2`` in
+       ``u_match_west_outer`` becomes 1
+     - equivalent
+     - Reads without a result in the reset and the cycle after it
+   * - top 100
+     - ``re_staging.sv:100``, ``aged_q`` of staging memory 0 stuck at 0
+     - equivalent in function
+     - Egress sends a beat a cycle earlier now and then, with the same beats
+   * - top 106
+     - ``re_op_packets.sv:82``, ``cur_tag`` loads on ``beat_start`` without
+       ``beat_valid``
+     - killed
+     - ``test=stalls,seed=10``, repeat with gaps
+   * - partition 6
+     - ``re_match_cache.sv:102``, bit 1 of way 2's set inverted for inserts
+       and lookups
+     - equivalent
+     - A fixed permutation of way 2's sets, which the clear empties whole
+   * - partition 14
+     - ``re_match.sv:336``, ``offset3[5]`` inverted
+     - not seen by this bench
+     - Bit 5 of the result's offset echo, which the spine drops
+   * - partition 20
+     - ``re_match_copy.sv:161``, no holding-register bypass for the span's
+       second row
+     - killed
+     - ``test=partitions,seed=12``, repeats that end in a row completed
+       behind them
+   * - partition 22
+     - ``re_match_bounds.sv:122``, bit 10 of the open packet's end offset
+       stuck at 0
+     - killed
+     - ``test=long,seed=4``, three-part repeat
+   * - partition 95
+     - ``re_match_table.sv:75``, beat counter resets to 2
+     - equivalent
+     - The partition's stream position only has to agree with itself
+   * - partition 101
+     - ``re_match.sv:428``, ``read4`` stuck at 1
+     - equivalent
+     - Extra loads of compare registers after their values were used
+   * - partition 108
+     - ``re_match_table.sv:111``, every close also writes the end fields of
+       entry 33
+     - killed
+     - ``test=repeat,seed=2``, tag 33 repeats
+
+New tests
+=========
+
+Winnowing packets.
+   Top 13 keeps bit 4 of the minimum that ended the previous beat at 0, so a
+   new minimum in lane 0 that is lower only through that bit is missed. The
+   packets that ``send_until_owner`` sends now have new minima at 80 and 88
+   (fingerprints 0x50 and 0x4F above the caller's partial tag), and the bench
+   counts the anchor that the mutant loses. ANCHORS_FOUND then differs from
+   the bench's own count::
+
+     BENCH FAIL cycle 19718: long: ANCHORS_FOUND reads 3008, the bench counted 3035
+
+Noise between beats and a repeat with gaps.
+   Top 106 lets ``in_start`` of a cycle without a transfer change the issue
+   unit's current packet. Its anchors are then issued before their bytes
+   have arrived. The driver now puts noise from a generator of its own on
+   ``in_start``, ``in_end``, ``in_bytes`` and ``in_data`` whenever
+   ``in_valid`` is low (*Melilite-RE ports and registers*, section Ingress,
+   counts only transfers). The stalls run ends with a 1200-byte repeat sent
+   with four idle cycles ahead of every beat, whose last anchor lies 30
+   bytes before its end::
+
+     BENCH FAIL cycle 13859: repeat with gaps: repeat of a stored 1200-byte packet replaced only 1184 bytes (1 tokens)
+
+Two-beat packet behind the tag repeats.
+   Partition 108 lets every close overwrite the length of entry 33. The tag
+   repeats of the repeat run were followed by two one-beat packets, but a
+   one-beat packet is opened and closed by the same beat and never raises
+   the table's close. The second one now has two beats, so its close lands
+   while the tag 33 repeat's last operations are in flight::
+
+     BENCH FAIL cycle 12562: tag 33: repeat of 704 bytes (packet 33, stream position 4096) stored in partition 3 at 0 left as 1 tokens for 619 bytes
+
+Three-part repeat.
+   Partition 22 cuts the end bound of an open packet by 1024 bytes while 1024
+   to 2047 bytes of it have been broadcast, so every lookup issued then
+   counts nothing. A two-part repeat was tried first. It failed the mutant
+   in one partition, but with the mutant in all four the chains that run
+   after the packet's end made up the lost lookups. The long run now sends a
+   2000-byte packet whose bytes 1100 to 1299 repeat a third stored packet
+   and are bordered by other data, so only their own lookups can match them.
+   It must leave as three tokens for all 2000 bytes::
+
+     BENCH FAIL cycle 19484: three-part repeat of 2000 bytes (partitions 3, 0 and 1) left as 2 tokens for 1800 bytes
+
+Repeats whose last row completes behind them.
+   Partition 20 reads a span's second row from copy A even while that row
+   waits in the holding register, which happens only when the row was
+   completed by a packet that came after the operation. The partitions run
+   now sends eight short repeats of partition 3 whose last anchor
+   (fingerprint 1) is the last byte of a row and which end in lanes 0 to 2
+   of the next row. The byte 32 before the anchor is changed in the repeat,
+   so the last lookup alone covers the packet's end, and the next packet
+   follows after 6 + lane idle cycles. An anchor that would be the third new
+   one of its beat is dropped, so such packets are drawn again (the
+   package's ``anchor_windows`` gives the window that first selects each
+   anchor). Four of the eight rounds fail the mutant::
+
+     BENCH FAIL cycle 49172: repeat of 76 bytes ending in lane 1, its byte 31 changed, left as 1 tokens for 32 bytes (expected the last 44 bytes in one token)
+
+Every new check was seen to fail its rebuilt mutant, both with the mutant
+in ``u_match_east_outer`` alone and in all four partitions, and passes on the
+design, also from an all-ones start.
+
+Equivalent mutants
+==================
+
+For each of these the rebuilt copy was run with a bench that also printed
+every ingress and egress transfer and every partition's ``res_out`` with its
+cycle (a scratch copy that reaches inside the design, never committed). All
+twelve runs gave the same lines as the design except where noted.
+
+Top 1.
+   The registers behind ``u_prefix_gate`` are read only by the merge stage,
+   whose registers load only when ``merge_valid`` is high. ``merge_valid`` is
+   ``prefix_valid`` a cycle later and is cleared by reset, so at every edge
+   where the merge stage loads, the prefix registers were loaded at the edge
+   before with ``prefix_valid`` high, the same in both designs. The loads in
+   idle cycles and the clear that the mutant skips in reset are overwritten
+   before the merge stage reads them.
+
+Top 10.
+   With ``CLK`` inverted the gate opens at the falling edge, so the start
+   fields of entry 5 take the same values (the beat counter and start chunk
+   are stable through the cycle) half a cycle early. They are read only into
+   the C2 registers, at an edge where a valid operation is in C1, addressed
+   by its tag. A difference needs an operation of tag 5 in the very cycle in
+   which a start beat opens tag 5. The spine never issues one. An operation
+   may name only bytes broadcast in an earlier cycle, so it cannot belong to
+   the new packet, and a tag is given out again only after egress has
+   released the previous packet of that tag, whose operations have all
+   returned by then. Beats and operations reach the partition on the same
+   path, so the order holds there too.
+
+Top 20.
+   With ``addressed2`` high in reset and in the first cycle after it, the
+   copies read a row and then a span is read from the store and copies, and
+   ``read4``, ``read5`` load ``pair_data_q`` and the compare's registers. The
+   valid flags stay low throughout, so no result, insert or hit follows, and
+   reads change no memory. No beat is broadcast for 264 cycles after a
+   reset, so no row write meets these reads, and every register they load is
+   loaded again by the next operation whose counts are used.
+
+Top 100.
+   ``write_busy`` stops egress from reading a staging memory whose row has
+   waited a cycle. Egress reads a memory one cycle after a literal beat that
+   misses its row buffer, and two such beats in consecutive cycles are never
+   in the same memory. Consecutive literal beats are adjacent words, so
+   either they lie in the next row, which is in the other memory, or in the
+   same row, which misses again only if the stored mark passed the cached
+   limit within one cycle, and a row write holds the mark at its row start
+   for at least a cycle. A row that waits for an egress read is therefore
+   always written in the next cycle, and the mutant only removes a wait of
+   egress that was not needed. In the workload run one packet's beats leave
+   a cycle earlier (from cycle 4222) and all beats are the same. A scratch
+   check in the RTL saw no two consecutive reads of one staging memory and no
+   row waiting two cycles in any run, with and without the mutant. The
+   specification fixes no cycle for an egress beat, so no test written from
+   it can tell the two apart. *Melilite-RE ports and registers*, section
+   Requests that meet, says that egress waits a cycle when the holding
+   register must be emptied, and with this design that case does not arise.
+
+Partition 6.
+   Way 2 uses set s XOR 2 for every insert and every lookup, so its sets are
+   consistently permuted. The clear after reset, whose address is not
+   inverted, writes all 256 sets of the way with zero, and the permutation
+   maps that onto itself. Nothing else addresses the way. The sign-off sets
+   aside an address bit inverted at every access, but the clear keeps this
+   one from matching that rule.
+
+Partition 14.
+   ``offset3`` goes only to the result's offset echo (bits 10:0 of
+   ``res_out``), and bit 5 of it is inverted in every result of the
+   partition. The spine keeps bits 47:16 of each result and places results
+   by their cycle, so the top's ports never show it. This one can be seen,
+   but only at the partition's own ports, and the partition has no bench of
+   its own. The printed results differed in every run and the top's
+   transfers in none.
+
+Partition 95.
+   The partition counts beats from its own reset to address the copy rows
+   and lanes, to record each packet's start in the table and to form the
+   frontier. Rows are written and read with the same count, and the bounds
+   use only the difference of the frontier and a packet's start. No bus field
+   carries a stream position. A count that starts two beats ahead shifts the
+   copy layout by 16 bytes, consistently, and changes no result.
+
+Partition 101.
+   ``read4`` enables ``pair_data_q`` and, through ``read5``, the compare's
+   equal flags. A result's counts are used only with hit set, and hit
+   implies that the span was read (a lookup's way matched, or the
+   continuation is addressed to this partition), so ``read4`` is 1 for every
+   operation that matters. The extra loads come after the compare has
+   registered its values and are loaded again by the next such operation.
+
+Counts
+======
+
+The mutants-only passes ran in the checkout at commit ``c3f0752`` (bench
+changes ``e750b8c`` and ``c3f0752``) with ``signoff run ... --only
+lock,design,bench,coverage,mutants -j 4``, into
+``/var/cache/melilite-re/mut/top`` and ``/var/cache/melilite-re/mut/part``.
+Both used the default draw, the same as in r26 and r32.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Level, draw
+     - r26 and r32
+     - ``c3f0752``
+     - Survivors now
+   * - top, all
+     - 26/30
+     - 27/30
+     - 1, 10, 20
+   * - top, control
+     - 18/20
+     - 19/20
+     - 100
+   * - partition, all
+     - 26/30
+     - 28/30
+     - 6, 14
+   * - partition, control
+     - 17/20
+     - 18/20
+     - 95, 101
+
+In the top's pass, mutant 102 (control), which hung in the last whole run,
+now fails the short run and counts as caught as before. The twelve runs take
+about 16 s together on the design, the same as before the change, so the
+mutants step of ``make ci`` keeps its length. With four cores it took 571 s
+at the top and 407 s in the partition.
+
+Not done
+========
+
+* The partition has no bench of its own, so partition 14 stays a survivor.
+  A bench that drives ``re_match`` alone and checks every result field
+  would catch it. It would need an ``[[extra_bench]]`` entry in the
+  partition's sign-off configuration, which was not changed here.
+* Top 100 could be told apart only by a check of egress cycles, which the
+  specification does not give, so none was written.
+* The reasons for top 10 and top 20 rest on the spine's behaviour as the
+  specification describes it (tags reused only after release, no beat for
+  264 cycles after reset), not on the partition alone.
+* The row-completion rounds depend on when the last lookup is issued, which
+  the bench cannot see. With seed 12 four of eight rounds fail the mutant.
+  Another seed or a change ahead of them in the partitions run may shift
+  this, and the mutant would then survive again without any failure.
+* No other mutant draw (``--seed``) was run, and no whole sign-off. Gate
+  simulation of the changed bench on the synthesized and final netlists was
+  not run.
