@@ -20,7 +20,7 @@ lint:
 
 # Reference model and its tests
 refmodel:
-	cd model && python3 -m unittest -v test_re_model 2>&1 | tail -n 5
+	set -o pipefail; cd model && python3 -m unittest -v test_re_model 2>&1 | tail -n 5
 
 # Test cases written by the model's generator
 cases:
@@ -73,7 +73,7 @@ bumps: $(BUILD)/flow/re_encoder/final/re_encoder.def
 
 # Tests of the project's own scripts on made-up inputs
 script-tests:
-	cd scripts && python3 -m unittest -v test_nested_memory_markers 2>&1 | tail -n 5
+	set -o pipefail; cd scripts && python3 -m unittest -v test_nested_memory_markers 2>&1 | tail -n 5
 
 # Stand-in for the top's DRC over the memories inside the partitions, which the
 # sign-off command leaves undrawn there (signoff/pending): every M4.W.3 marker of
