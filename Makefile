@@ -74,6 +74,7 @@ bumps: $(BUILD)/flow/re_encoder/final/re_encoder.def
 # Tests of the project's own scripts on made-up inputs
 script-tests:
 	set -o pipefail; cd scripts && python3 -m unittest -v test_nested_memory_markers 2>&1 | tail -n 5
+	set -o pipefail; cd flow/scripts && python3 -m unittest -v test_memory_gds 2>&1 | tail -n 5
 
 # Stand-in for the top's DRC over the memories inside the partitions, which the
 # sign-off command leaves undrawn there (signoff/pending): every M4.W.3 marker of

@@ -40,6 +40,21 @@ endef
 FORCE:
 
 # ---------------------------------------------------------------------------
+# Memory abstracts for the GDS: each kit memory drawn as the pin shapes of its
+# LEF, read from the kit at build time. A file is replaced only when its content
+# changes, so that a new checkout does not stream the levels again.
+
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+MEMORY_GDS_DIR := $(FLOW_BUILD)/memories
+MEMORY_GDS_SCRIPT := $(LAYOUT_SCRIPTS)/memory_gds.py
+PYTHON ?= python3
+
+$(MEMORY_GDS_DIR)/%.gds: $(KIT_DIR)/lef/%.lef $(KIT_DIR)/KLayout/asap7.lyt $(MEMORY_GDS_SCRIPT)
+	mkdir -p $(@D)
+	$(PYTHON) $(MEMORY_GDS_SCRIPT) --lyt $(KIT_DIR)/KLayout/asap7.lyt --out $@.new $<
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# ---------------------------------------------------------------------------
 # re_match
 
 MATCH := $(FLOW_BUILD)/re_match
@@ -307,3 +322,9 @@ ENCODER_ROUTE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_blockages.tcl
 $(eval $(call layout_finish,re_encoder,$(ENCODER_SDC),$(ENCODER_CLOCK_TREE_SCRIPTS),$(ENCODER_ROUTE_SCRIPTS),$(MATCH)/final/re_match.gds))
 
 final-re_match: abstract-re_match
+
+# The levels' GDS streams take in the memory abstracts
+MATCH_MEMORIES := fakeram7_256x34 fakeram_256x128 fakeram7_64x256
+ENCODER_MEMORIES := fakeram7_64x256
+$(MATCH_RESULTS)/6_final.gds: $(addprefix $(MEMORY_GDS_DIR)/,$(addsuffix .gds,$(MATCH_MEMORIES)))
+$(re_encoder_RESULTS)/6_final.gds: $(addprefix $(MEMORY_GDS_DIR)/,$(addsuffix .gds,$(ENCODER_MEMORIES)))
