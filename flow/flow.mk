@@ -40,14 +40,20 @@ endef
 FORCE:
 
 # ---------------------------------------------------------------------------
-# Memory abstracts for the GDS: each kit memory drawn as the pin shapes of its
-# LEF, read from the kit at build time. A file is replaced only when its content
-# changes, so that a new checkout does not stream the levels again.
+# Memory abstracts: each kit memory drawn as the pin shapes of its LEF, read
+# from the kit at build time (make -f flow/flow.mk memory-gds). Neither level's
+# GDS stream takes them in: drawn so, the kit's own pins break M4.S.2, where a
+# signal pin stands 24 nm from a supply stripe (runs/r34-memory-abstracts.rst).
+# A file is replaced only when its content changes.
 
 KIT_DIR := $(FLOW_HOME)/platforms/asap7
 MEMORY_GDS_DIR := $(FLOW_BUILD)/memories
 MEMORY_GDS_SCRIPT := $(LAYOUT_SCRIPTS)/memory_gds.py
 PYTHON ?= python3
+MEMORY_GDS_NAMES := fakeram7_256x34 fakeram_256x128 fakeram7_64x256
+
+.PHONY: memory-gds
+memory-gds: $(addprefix $(MEMORY_GDS_DIR)/,$(addsuffix .gds,$(MEMORY_GDS_NAMES)))
 
 $(MEMORY_GDS_DIR)/%.gds: $(KIT_DIR)/lef/%.lef $(KIT_DIR)/KLayout/asap7.lyt $(MEMORY_GDS_SCRIPT)
 	mkdir -p $(@D)
@@ -322,9 +328,3 @@ ENCODER_ROUTE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_blockages.tcl
 $(eval $(call layout_finish,re_encoder,$(ENCODER_SDC),$(ENCODER_CLOCK_TREE_SCRIPTS),$(ENCODER_ROUTE_SCRIPTS),$(MATCH)/final/re_match.gds))
 
 final-re_match: abstract-re_match
-
-# The levels' GDS streams take in the memory abstracts
-MATCH_MEMORIES := fakeram7_256x34 fakeram_256x128 fakeram7_64x256
-ENCODER_MEMORIES := fakeram7_64x256
-$(MATCH_RESULTS)/6_final.gds: $(addprefix $(MEMORY_GDS_DIR)/,$(addsuffix .gds,$(MATCH_MEMORIES)))
-$(re_encoder_RESULTS)/6_final.gds: $(addprefix $(MEMORY_GDS_DIR)/,$(addsuffix .gds,$(ENCODER_MEMORIES)))

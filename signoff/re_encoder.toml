@@ -29,25 +29,20 @@ gds = "build/flow/re_match/final/re_match.gds"
 lib = { slow = "build/flow/re_match/views/re_match_SS.lib", typical = "build/flow/re_match/views/re_match_TT.lib", fast = "build/flow/re_match/views/re_match_FF.lib" }
 
 # The memories inside the partitions also name their LEF, as a memory inside a
-# hardened block needs its entry at both levels. Their GDS is the pin-only
-# abstract that the flow writes from the kit's LEF (flow/scripts/memory_gds.py),
-# the cell that both levels' GDS streams hold.
+# hardened block needs its entry at both levels.
 [[macro]]
 name = "fakeram7_256x34"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_256x34.lef"
-gds = "build/flow/memories/fakeram7_256x34.gds"
 model = ["rtl/models/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
-gds = "build/flow/memories/fakeram_256x128.gds"
 model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-gds = "build/flow/memories/fakeram7_64x256.gds"
 model = ["rtl/models/fakeram7_64x256.v"]
 
 [[inserted]]

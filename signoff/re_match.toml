@@ -30,21 +30,16 @@ sdc = ["constraints/re_match_shift.sdc"]
 [power.macro_mw]
 fakeram_256x128 = 0.18
 
-# The memories' GDS is the pin-only abstract that the flow writes from the kit's
-# LEF (flow/scripts/memory_gds.py), the cell that the partition's GDS holds.
 [[macro]]
 name = "fakeram7_256x34"
-gds = "build/flow/memories/fakeram7_256x34.gds"
 model = ["rtl/models/fakeram7_256x34.v"]
 
 [[macro]]
 name = "fakeram_256x128"
-gds = "build/flow/memories/fakeram_256x128.gds"
 model = ["rtl/models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_64x256"
-gds = "build/flow/memories/fakeram7_64x256.gds"
 model = ["rtl/models/fakeram7_64x256.v"]
 
 [[inserted]]

@@ -84,10 +84,7 @@ export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 
 # GDS
-# The spine's staging memories are drawn as the pin shapes of their LEF, as the
-# partition's memories are (flow/scripts/memory_gds.py, run by flow.mk).
-export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/memories/fakeram7_64x256.gds \
-	$(PROJECT_ROOT)/build/flow/re_match/final/re_match.gds
+export ADDITIONAL_GDS = $(PROJECT_ROOT)/build/flow/re_match/final/re_match.gds
 
 # Repair slew with room for the routed wires, as in the partition
 export SLEW_MARGIN = 20

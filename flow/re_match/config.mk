@@ -83,13 +83,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/re_match_route.tcl
 export ROUTED_SETUP_MARGIN = 0
 export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
 
-# GDS
-# Each memory is drawn as the pin shapes of its LEF (flow/scripts/memory_gds.py,
-# run by flow.mk), so that the decks of both levels read the same memory metal
-# that the database's abstract holds. No cell may stream empty.
-export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PROJECT_ROOT)/build/flow/memories/$(m).gds)
-export GDS_ALLOW_EMPTY =
-
 # Fill
 # Decap cells are left out, because placed after detailed routing their M1 can
 # break spacing to the wires already there.

@@ -60,7 +60,7 @@ def merge(tech_file, design_name, in_def, in_files, out_file):
 
     errors = 0
     for cell in output.each_cell():
-        if cell.is_empty():
+        if cell.is_empty() and not cell.name.startswith("fakeram"):
             print(f"merge_gds: error: {cell.name} has no layout")
             errors += 1
         if cell.name != design_name and cell.parent_cells() == 0:
