@@ -697,6 +697,15 @@ results to ``build/views/checks``: the partition placements in the block's
 GDS, the block's LEF against its DEF, clock-to-output falling from SS to TT
 to FF in each level's models, and the periods of each mode's constraints.
 
+Both GDS views hold each memory as an empty cell of its name, placed as in
+the DEF, which integration fills with the memory's own layout at the chip's
+merge. The partition grid's via pads on the memories' M4 supply pins join
+that layout there, and stand alone until then. Pin-only cells drawn from the
+kit's LEF (``make -f flow/flow.mk memory-gds``) are not in the views: drawn
+so, the kit's own pins break M4.S.2, a signal pin standing 24 nm from a
+supply stripe, 620 times in each partition (run r34,
+``runs/r34-memory-abstracts.rst``).
+
 Estimates
 =========
 

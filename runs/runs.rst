@@ -360,11 +360,32 @@ are given once the clock tree and routing exist.
      - n.a.
      - 12,821 (M4.W.3)
      - 47,182 (7,708.9 um2)
+   * - r34
+     - ``b06fd65``, memories drawn as their pins
+     - re_match
+     - sign-off's drc and lvs alone; drc again with another seed
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - 240 and 206 (M4.S.2), lvs passed
+     - n.a.
+   * - r34
+     - ``b06fd65``, memories drawn as their pins
+     - re_encoder
+     - sign-off's drc alone
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - 516 (M4.S.2), no M4.W.3
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
 ``r9-partition-signoff.rst``, ``r11-partition-at-52.rst``, ``r13-top-layout.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
-``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``, and for the surviving mutants ``mutants.rst``.
+``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
+``r34-memory-abstracts.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
