@@ -16,7 +16,9 @@ Bench runs are named by their plusargs (``test=NAME``). The state column
 gives each row's outcome as of run r26. Every bench run named there passed
 in run r26's sign-off, on the RTL and, in its gate-level check, on the
 synthesized and routed netlists from four start states, and again in the
-sign-off of record r32 (commit ``92a44e4``), which rebuilt the same layouts. The model tests are
+sign-off of record r32 (commit ``92a44e4``), which rebuilt the same layouts,
+and in run r35 (commit ``43b6991``), which rebuilt them once more after the
+GDS trial of run r34 had been taken back. The model tests are
 those of the reference model (``make refmodel``), and all 36 of them pass on
 commit ``52a6293``.
 

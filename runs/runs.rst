@@ -380,12 +380,32 @@ are given once the clock tree and routing exist.
      - n.a.
      - 516 (M4.S.2), no M4.W.3
      - n.a.
+   * - r35
+     - ``43b6991``, ``make signoff``
+     - re_match
+     - GDS, SIGNOFF PASS
+     - +50.9
+     - 0
+     - +11.7
+     - n.a.
+     - 0
+     - 28,891
+   * - r35
+     - ``43b6991``, ``make signoff``
+     - re_encoder
+     - GDS, SIGNOFF OPEN (drc tool row)
+     - +31.1
+     - 0
+     - +15.9
+     - n.a.
+     - 12,821 (M4.W.3)
+     - 47,182
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
 ``r9-partition-signoff.rst``, ``r11-partition-at-52.rst``, ``r13-top-layout.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
 ``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
-``r34-memory-abstracts.rst``, and for the surviving mutants ``mutants.rst``.
+``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.

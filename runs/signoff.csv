@@ -11,7 +11,7 @@ re_encoder,exceptions,11
 re_encoder,hold_slack_ns,0.015919
 re_encoder,max_delays_ns,1
 re_encoder,period_ns,1
-re_encoder,power_mw,212.805
+re_encoder,power_mw,212.923
 re_encoder,setup_slack_ns,0.031115
 re_encoder,synth_cells,37569
 re_encoder,timed_endpoints,47527
