@@ -1,24 +1,5 @@
 #!/usr/bin/env python3
-"""Pin-only GDS abstracts of the kit's memories (make -f flow/flow.mk memory-gds).
-
-Run r34 streamed both levels with these cells in place of the empty memory
-frames; the kit's own pin shapes then broke M4.S.2, so the levels' GDS streams
-do not take them in (runs/r34-memory-abstracts.rst).
-
-Usage: memory_gds.py --lyt TECH.lyt --out OUT.gds LEF [LEF ...]
-
-Each MACRO of the LEF files becomes a GDS cell of its name that holds the pin
-shapes of its LEF on their metal layers, with the datatype that the platform's
-layer map (the LEF/DEF reader's map in the technology file, entries 'LAYER.PIN')
-gives a pin. Nothing else is drawn: no device layer, no outline, no label, and
-no obstruction, since an obstruction belongs to no net.
-
-The output is generated: its GDS library name says so and names this script.
-The script stops with exit status 1, and writes nothing, on any LEF statement it
-can't place: a pin shape before its LAYER, a layer that the map gives no pin
-datatype, a pin without shapes, a macro without SIZE, a non-zero ORIGIN, a via
-or a coordinate off the GDS grid.
-"""
+"""Pin-only GDS cells of the kit memories, written from their LEF."""
 
 import argparse
 import re
