@@ -48,3 +48,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
 
+[[extra_bench]]
+top = "re_match_tb"
+files = ["tb/re_match_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
