@@ -52,7 +52,7 @@ ci:
 	$(MAKE) script-tests
 	$(MAKE) doc-check
 	signoff run signoff/re_encoder.toml --only lock,design,bench,coverage,mutants
-	signoff run signoff/re_match.toml --only lock,design
+	signoff run signoff/re_match.toml --only lock,design,coverage
 	$(MAKE) -f flow/flow.mk place-re_match check-re_match synth-re_encoder TOOL_THREADS=$(THREADS)
 	$(MAKE) -f tools/equiv.mk equiv-re_match
 	signoff run signoff/re_match.toml --early $(BUILD)/flow/re_match/place/re_match.def

@@ -60,8 +60,10 @@ Outcome
      - A fixed permutation of way 2's sets, which the clear empties whole
    * - partition 14
      - ``re_match.sv:336``, ``offset3[5]`` inverted
-     - not seen by this bench
-     - Bit 5 of the result's offset echo, which the spine drops
+     - killed by the partition's own bench
+     - ``re_match_tb``, ``+seed=2`` (run r37), the offset echo of every
+       result; the top's bench cannot see it, since the spine drops those
+       bits
    * - partition 20
      - ``re_match_copy.sv:161``, no holding-register bypass for the span's
        second row
@@ -222,10 +224,11 @@ Partition 14.
    ``offset3`` goes only to the result's offset echo (bits 10:0 of
    ``res_out``), and bit 5 of it is inverted in every result of the
    partition. The spine keeps bits 47:16 of each result and places results
-   by their cycle, so the top's ports never show it. This one can be seen,
-   but only at the partition's own ports, and the partition has no bench of
-   its own. The printed results differed in every run and the top's
-   transfers in none.
+   by their cycle, so the top's ports never show it. It can be seen only at
+   the partition's own ports. The printed results differed in every run and
+   the top's transfers in none. The partition's own bench,
+   ``tb/re_match_tb.sv`` (commit ``225112a``), checks the offset echo of
+   every result and kills it.
 
 Partition 95.
    The partition counts beats from its own reset to address the copy rows
@@ -277,6 +280,16 @@ Both used the default draw, the same as in r26 and r32.
      - 18/20
      - 95, 101
 
+The partition then gained a bench of its own, ``tb/re_match_tb.sv``, run
+as an ``[[extra_bench]]`` of ``signoff/re_match.toml`` with two seeds. It
+drives ``re_match`` alone through a reset for each ``part_id`` with random
+lookups and continuations, and checks every result eight cycles after its
+operation, and the relays. Run r37 (commit ``225112a``, ``--only
+design,mutants -j 8``, the same draw) gave 29/30 and 18/20 in the partition,
+with survivors 6, 95 and 101, whose reasons are above. The extra bench does
+not count at a release, where the top's bench alone binds (28/30 and
+18/20, as the run noted).
+
 In the top's pass, mutant 102 (control), which hung in the last whole run,
 now fails the short run and counts as caught as before. The twelve runs take
 about 16 s together on the design, the same as before the change, so the
@@ -286,10 +299,12 @@ at the top and 407 s in the partition.
 Not done
 ========
 
-* The partition has no bench of its own, so partition 14 stays a survivor.
-  A bench that drives ``re_match`` alone and checks every result field
-  would catch it. It would need an ``[[extra_bench]]`` entry in the
-  partition's sign-off configuration, which was not changed here.
+* The partition's own bench sends no packet start beats, so a lookup's
+  pointer is checked only against earlier results of the same tag, hit and
+  stale only as one of the two, and the counts only in their ranges. It
+  leaves the stale bit of a continuation unchecked, which the specification
+  does not define, and starts operations only after the 256-cycle cache
+  clear. It does not count at a release, where partition 14 survives.
 * Top 100 could be told apart only by a check of egress cycles, which the
   specification does not give, so none was written.
 * The reasons for top 10 and top 20 rest on the spine's behaviour as the

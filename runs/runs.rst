@@ -400,6 +400,16 @@ are given once the clock tree and routing exist.
      - n.a.
      - 12,821 (M4.W.3)
      - 47,182
+   * - r37
+     - ``225112a``, the partition's own bench
+     - re_match
+     - sign-off's mutants alone, 29/30 and 18/20
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
