@@ -62,5 +62,32 @@ The own checks gave flat setup +33.3 ps at SS and hold +15.0 ps at FF,
 37.4 ps of hold between the levels, a clock spread of 44.5 ps inside each
 partition, and scan shift and the four-state check passing, as in r32.
 
+Another draw of windows
+=======================
+
+The sign-off's DRC checks a fifth of each level's 10 um windows, drawn by
+seed. Run r36 ran each level's drc once more on r35's build with
+``--seed 2``, each with an output folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Windows, seed 1 (r35)
+     - Windows, seed 2 (r36)
+     - Found with seed 2
+   * - re_match
+     - 58 of 288, no marker
+     - 58 of 288
+     - no marker, PASS
+   * - re_encoder
+     - 288 of 1,440, 12,821 M4.W.3
+     - 288 of 1,440
+     - 12,718 M4.W.3 and no other rule
+
+The stand-in script, run on r36's top markers, placed every one of the
+12,718 over one of the 56 memories inside the partitions. How far the two
+draws overlap was not worked out.
+
 Not run here: the release bars, since the top's pending row fails them as in
 run r33.

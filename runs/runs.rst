@@ -400,6 +400,26 @@ are given once the clock tree and routing exist.
      - n.a.
      - 12,821 (M4.W.3)
      - 47,182
+   * - r36
+     - ``43b6991``, drc with ``--seed 2``
+     - re_match
+     - sign-off's drc alone on r35's build
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - 0
+     - n.a.
+   * - r36
+     - ``43b6991``, drc with ``--seed 2``
+     - re_encoder
+     - sign-off's drc alone on r35's build
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - 12,718 (M4.W.3)
+     - n.a.
    * - r37
      - ``225112a``, the partition's own bench
      - re_match
