@@ -286,7 +286,9 @@ drives ``re_match`` alone through a reset for each ``part_id`` with random
 lookups and continuations, and checks every result eight cycles after its
 operation, and the relays. Run r37 (commit ``225112a``, ``--only
 design,mutants -j 8``, the same draw) gave 29/30 and 18/20 in the partition,
-with survivors 6, 95 and 101, whose reasons are above. The extra bench does
+with survivors 6, 95 and 101, whose reasons are above. The partition's
+whole sign-off with the bench in its configuration (run r38, commit
+``b693db3``) gave the same counts and passed. The extra bench does
 not count at a release, where the top's bench alone binds (28/30 and
 18/20, as the run noted).
 

@@ -430,6 +430,16 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - n.a.
+   * - r38
+     - ``b693db3``, the partition's own bench
+     - re_match
+     - whole sign-off on r35's build, SIGNOFF PASS
+     - +50.9
+     - 0
+     - +11.7
+     - n.a.
+     - 0
+     - 28,891
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
