@@ -1,8 +1,12 @@
 // Shared sizes and bus field positions
 package re_pkg;
 
-  // sizing parameter, 16 to 32
+  // sizing parameter, 16 to 32, set at build time with RE_EXT_BYTES
+`ifdef RE_EXT_BYTES
+  localparam int EXT_BYTES = `RE_EXT_BYTES;
+`else
   localparam int EXT_BYTES = 32;
+`endif
   localparam int SPAN_BYTES = 2 * EXT_BYTES;
 
   // fingerprint polynomial x^32 + x^22 + x^2 + x + 1, without the x^32 term
