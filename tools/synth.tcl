@@ -48,7 +48,12 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_macros
 
-read_rtl -top $top {*}$sources
+# Build-time macros, such as the extension width of a sweep
+set defines {}
+foreach define [expr {[info exists ::env(SYNTH_DEFINES)] ? $::env(SYNTH_DEFINES) : {}}] {
+  lappend defines -define $define
+}
+read_rtl -top $top {*}$defines {*}$sources
 
 # The constraints source the sign-off helpers, which synthesis may read from their folder.
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $sdc
