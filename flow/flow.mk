@@ -86,7 +86,7 @@ place-re_match: $(MATCH)/place/re_match.def $(MATCH_REPORTS)/3_place_timing.txt 
 abstract-re_match: $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_TT.lib $(MATCH)/views/re_match_FF.lib
 
 $(MATCH)/stamps/synth: FORCE
-	$(call content_stamp,$@,$(MATCH_RTL) $(MATCH_SDC_FILES) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk,$(SYNTH_VT) $(SYNTH_EFFORT))
+	$(call content_stamp,$@,$(MATCH_RTL) $(MATCH_SDC_FILES) $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk,$(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_DEFINES))
 
 $(MATCH_NETLIST): $(MATCH)/stamps/synth
 	mkdir -p $(@D)
@@ -195,7 +195,7 @@ place-re_encoder: $(ENCODER_RESULTS)/3_place.def $(ENCODER_REPORTS)/3_place_timi
 	$(ENCODER)/3_place.png
 
 $(ENCODER)/stamps/synth: FORCE | $(MATCH_VIEWS)
-	$(call content_stamp,$@,$(ENCODER_RTL) $(ENCODER_SDC_FILES) $(MATCH)/views/re_match_SS.lib $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk,$(SYNTH_VT) $(SYNTH_EFFORT))
+	$(call content_stamp,$@,$(ENCODER_RTL) $(ENCODER_SDC_FILES) $(MATCH)/views/re_match_SS.lib $(SYNTH_SCRIPT) $(ROOT)/tools/tools.mk,$(SYNTH_VT) $(SYNTH_EFFORT) $(SYNTH_DEFINES))
 
 $(ENCODER_NETLIST): $(ENCODER)/stamps/synth
 	mkdir -p $(@D)
