@@ -49,6 +49,9 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/re_match_pdn.tcl
+# Joins the M4 pieces of the memory supply vias on each stripe, so that the
+# partition's M4 is legal without the memories' layout (memory_landings.tcl).
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/memory_landings.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M6

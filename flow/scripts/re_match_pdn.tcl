@@ -20,7 +20,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Memories, picked up from their M4 stripes by the M5 straps that cross them
+# Memories, picked up from their M4 stripes by the M5 straps that cross them.
+# After pdngen, memory_landings.tcl joins the M4 pieces of these vias along each
+# stripe. Alone, each piece is 216 nm long and breaks M4.W.3 wherever the
+# memory's own layout is not drawn under it, as in the top's merge.
 set memory_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] isBlock]} {
