@@ -91,6 +91,59 @@ bits [8j+7:8j].
 All flops outside the reset synchronizers have a synchronous reset, because
 ASAP7 has no scan flop with an asynchronous reset.
 
+Extension width
+---------------
+
+The figures in this document are those of the planned width, ``EXT_BYTES``
+= 32. At a width E from 16 to 32 the rules in the table below change with
+E. The fingerprint window, winnowing, the 32-byte minimum match, the
+matchable region, the latencies, the bus formats and the memories are the
+same at every width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - rule
+     - at width E
+     - at 32
+   * - lookup span at p
+     - p-(E-1) to p+E, back and fwd 0 to E
+     - p-31 to p+32
+   * - continuation step
+     - 2E bytes, s-2E to s-1 or e+1 to e+2E, count 0 to 2E
+     - 64 bytes
+   * - forward-full flag
+     - fwd = E (lookup) or 2E (step)
+     - 32 or 64
+   * - backward chain of a new candidate
+     - back = E
+     - back = 32
+   * - lookup ready
+     - byte p+E seen
+     - byte p+32
+   * - forward step ready
+     - byte e+2E seen
+     - byte e+64
+   * - close marker due
+     - 2048 + E bytes seen
+     - 2,080 bytes
+   * - extension rate
+     - E bytes a cycle
+     - 32 bytes a cycle
+
+The horizon of 1984 positions for skipped operations and for the copies does
+not follow the width. Its 64 spare positions are two rows of the copies (see
+Copy rings), which are 32 bytes wide at every width.
+
+A lookup result is still ignored below back + fwd = 32, so at a smaller
+width a lookup needs more of its span equal. At 16 both counts must be full.
+A 64-byte packet repeated exactly is matched at 32 from any anchor, but at 16
+only from an anchor at byte 47 or below, because an anchor higher up has
+fewer than 16 bytes after it. In the example of Data flow the first anchor
+at byte 40 gives a span from byte 25 at 16, and one backward step of 32
+bytes reaches byte 0 as before.
+
 Spine
 =====
 
