@@ -6,6 +6,7 @@ byte runs into copy tokens, resolved longest first. The decoder rebuilds the
 packets from the egress beats with its own store.
 """
 
+import argparse
 import functools
 import sys
 from collections import Counter, namedtuple
@@ -17,7 +18,7 @@ FIRST_WINDOW = WINDOW_BYTES - 1
 FIRST_SELECTION = FIRST_WINDOW + WINNOW_SPAN - 1
 ANCHORS_PER_BEAT = 2
 EXT_BYTES = 32
-SPAN_BYTES = 2 * EXT_BYTES
+EXT_BYTES_RANGE = range(16, 33)
 MIN_MATCH = 32
 MATCHABLE_BYTES = 2048
 
@@ -168,8 +169,12 @@ Result = namedtuple('Result', 'hit stale address back forward')
 
 
 class Partition:
-    def __init__(self, index):
+    def __init__(self, index, ext_bytes=EXT_BYTES):
+        if ext_bytes not in EXT_BYTES_RANGE:
+            raise ValueError('extension width %d outside 16 to 32' % ext_bytes)
         self.index = index
+        self.ext_bytes = ext_bytes
+        self.span_bytes = 2 * ext_bytes
         self.store = bytearray(STORE_BYTES)
         self.reset()
 
@@ -225,8 +230,8 @@ class Partition:
         address = equal[0]
         if not self.usable(address, start_address):
             return Result(False, True, address, 0, 0)
-        back = self.count(packet, region_end, position, address, -1, EXT_BYTES, start_address)
-        forward = self.count(packet, region_end, position + 1, address + 1, 1, EXT_BYTES, start_address)
+        back = self.count(packet, region_end, position, address, -1, self.ext_bytes, start_address)
+        forward = self.count(packet, region_end, position + 1, address + 1, 1, self.ext_bytes, start_address)
         return Result(True, False, address, back, forward)
 
     def insert(self, value, address):
@@ -246,8 +251,8 @@ class Partition:
     def continuation(self, packet, region_end, offset, pointer, forward, start_address):
         address = self.widen(pointer)
         if forward:
-            return self.count(packet, region_end, offset + 1, address + 1, 1, SPAN_BYTES, start_address)
-        return self.count(packet, region_end, offset - 1, address - 1, -1, SPAN_BYTES, start_address)
+            return self.count(packet, region_end, offset + 1, address + 1, 1, self.span_bytes, start_address)
+        return self.count(packet, region_end, offset - 1, address - 1, -1, self.span_bytes, start_address)
 
 
 # Resolution
@@ -278,6 +283,7 @@ class Resolver:
         self.partitions = partitions
         self.start_addresses = start_addresses
         self.counters = counters
+        self.span_bytes = partitions[0].span_bytes
         self.open = None
         self.last = None
         self.pushed_end = -1
@@ -348,7 +354,7 @@ class Resolver:
 
     def extend_back(self, candidate):
         while candidate.start > 0:
-            length = min(SPAN_BYTES, candidate.start)
+            length = min(self.span_bytes, candidate.start)
             matched = self.step(candidate, candidate.start, False)
             candidate.start -= matched
             if matched < length:
@@ -356,7 +362,7 @@ class Resolver:
 
     def extend_forward(self, candidate):
         while candidate.end < self.region_end - 1:
-            length = min(SPAN_BYTES, self.region_end - 1 - candidate.end)
+            length = min(self.span_bytes, self.region_end - 1 - candidate.end)
             matched = self.step(candidate, candidate.end, True)
             candidate.end += matched
             if matched < length:
@@ -468,13 +474,15 @@ class Encoder:
     equal the RTL's, except for a pointer that lies less than the packet's
     length above the oldest byte of a lapped store ring. The hooks
     drop_anchor and lose_hit (packet number, anchor position) remove single
-    lookups or hits to mimic a loaded system.
+    lookups or hits to mimic a loaded system. ext_bytes is the extension
+    width, the bytes a lookup compares each way.
     """
 
-    def __init__(self, drop_anchor=never, lose_hit=never):
+    def __init__(self, drop_anchor=never, lose_hit=never, ext_bytes=EXT_BYTES):
         self.drop_anchor = drop_anchor
         self.lose_hit = lose_hit
-        self.partitions = [Partition(index) for index in range(PARTITIONS)]
+        self.ext_bytes = ext_bytes
+        self.partitions = [Partition(index, ext_bytes) for index in range(PARTITIONS)]
         self.counters = Counter()
         self.lookups = []
         self.matches = []
@@ -535,7 +543,7 @@ class Encoder:
             result = results[best]
             delta = (result.address - position) % STORE_BYTES
             resolver.take(Candidate(position - result.back + 1, position + result.forward, best, delta,
-                                    result.back == EXT_BYTES, result.forward == EXT_BYTES))
+                                    result.back == self.ext_bytes, result.forward == self.ext_bytes))
         self.matches = resolver.finish()
 
         beats = format_packet(packet, self.matches, self.reset_token)
@@ -660,10 +668,14 @@ def read_packets(path):
     return packets
 
 
-def main(paths):
-    for path in paths:
+def main(arguments):
+    parser = argparse.ArgumentParser(description='Encodes and decodes case files and prints their counters.')
+    parser.add_argument('--ext-bytes', type=int, default=EXT_BYTES, help='extension width, 16 to 32')
+    parser.add_argument('paths', nargs='+', metavar='PKTS')
+    options = parser.parse_args(arguments)
+    for path in options.paths:
         packets = read_packets(path)
-        beats, encoder = encode(packets)
+        beats, encoder = encode(packets, ext_bytes=options.ext_bytes)
         if decode(beats) != packets:
             print('%s: decoded packets differ from the input' % path)
             return 1
