@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases bench signoff-early ci signoff views clean-build script-tests nested-drc
+.PHONY: all lint refmodel cases bench bench-width signoff-early ci signoff views clean-build script-tests nested-drc
 
 all: lint refmodel bench
 
@@ -22,13 +22,21 @@ lint:
 refmodel:
 	set -o pipefail; cd model && python3 -m unittest -v test_re_model 2>&1 | tail -n 5
 
-# Test cases written by the model's generator
+# Test cases written by the model's generator, at 32 bytes
 cases:
-	python3 model/make_cases.py tests/cases
+	python3 model/make_cases.py
 
 # Testbench on the RTL, through the sign-off command
 bench:
 	signoff run signoff/re_encoder.toml --only lock,design,bench
+
+# Every testbench on the RTL built at one extension width, in the simulator, with case
+# files made for that width: make bench-width EXT_BYTES=16. BENCH_JOBS simulations run
+# at once, one thread each. Logs and summary.txt go to build/bench/w<N>.
+EXT_BYTES ?= 32
+BENCH_JOBS ?= 3
+bench-width:
+	python3 tb/bench_width.py --ext-bytes $(EXT_BYTES) --jobs $(BENCH_JOBS) --out $(BUILD)/bench/w$(EXT_BYTES)
 
 # Sign-off of record from a clean checkout: both levels to GDS, the sign-off
 # command on each, the project's own checks and the hand-off views, at a pinned

@@ -11,6 +11,7 @@ module re_encoder_tb;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam int CASE_WORDS = 1 << 18;
   localparam int HISTORY_DEPTH = 128;
+  localparam int FORCED_TAIL = 31;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b0;
@@ -188,9 +189,10 @@ module re_encoder_tb;
   tb_packet history[$];
   tb_packet delivered;
 
-  // test case files, with generated stand-ins where a file is missing
+  // test case files: ANCHORS_FOUND, MATCHES, BYTES_REPLACED and the width they were made for
+  string case_folder = "tests/cases";
   logic [15:0] case_words[CASE_WORDS];
-  logic [31:0] case_expect[3];
+  logic [31:0] case_expect[4];
   tb_packet case_packets[$];
 
   // Every step of the bench is a static method of one class, so the simulator compiles each step
@@ -361,8 +363,8 @@ module re_encoder_tb;
       part = data[16:15];
       address = data[14:0];
       if (length < MIN_MATCH || length > MATCHABLE_BYTES)
-        fail($sformatf("copy token length %0d outside 32..2048 (packet %0d after reset, offset %0d)", length,
-                       packets_since_reset, egress_offset));
+        fail($sformatf("copy token length %0d outside %0d..%0d (packet %0d after reset, offset %0d)", length,
+                       MIN_MATCH, MATCHABLE_BYTES, packets_since_reset, egress_offset));
       if (egress_offset + length > MATCHABLE_BYTES)
         fail($sformatf("copy token at offset %0d, length %0d reaches past the matchable region", egress_offset,
                        length));
@@ -779,20 +781,25 @@ module re_encoder_tb;
         void'(history.pop_front());
     endfunction
 
-    static task load_case(string name, output bit found);
+    // A case file that cannot be read ends the run, because its counters would go unchecked.
+    static function void missing_case(string path);
+      fail({"case file ", path, " not found"});
+      $fatal(1, "case file %s not found", path);
+    endfunction
+
+    static task load_case(string name);
       int handle;
       int index;
       int length;
       string path;
       tb_packet packet;
       case_packets.delete();
-      for (int word = 0; word < 3; word++)
+      for (int word = 0; word < 4; word++)
         case_expect[word] = 32'hFFFF_FFFF;
-      path = {"tests/cases/", name, ".pkts"};
+      path = {case_folder, "/", name, ".pkts"};
       handle = $fopen(path, "r");
-      found = (handle != 0);
-      if (!found)
-        return;
+      if (handle == 0)
+        missing_case(path);
       $fclose(handle);
       for (int word = 0; word < CASE_WORDS; word++)
         case_words[word] = 16'h0000;
@@ -808,12 +815,15 @@ module re_encoder_tb;
         case_packets.push_back(packet);
         length = case_words[index];
       end
-      path = {"tests/cases/", name, ".expect"};
+      path = {case_folder, "/", name, ".expect"};
       handle = $fopen(path, "r");
-      if (handle != 0) begin
-        $fclose(handle);
-        $readmemh(path, case_expect);
-      end
+      if (handle == 0)
+        missing_case(path);
+      $fclose(handle);
+      $readmemh(path, case_expect);
+      if (case_expect[3] !== 32'(EXT_BYTES))
+        fail($sformatf("%s was made for an extension width of %0d bytes, the bench runs at %0d", path,
+                       case_expect[3], EXT_BYTES));
     endtask
 
     static function void generate_case(string name);
@@ -905,12 +915,7 @@ module re_encoder_tb;
 
     // One case after a core reset, back to back, then its counters against the expect file
     static task run_case(string name);
-      bit found;
-      load_case(name, found);
-      if (!found) begin
-        note({"tests/cases/", name, ".pkts not found, sending generated packets"});
-        generate_case(name);
-      end
+      load_case(name);
       foreach (case_packets[index])
         send(case_packets[index]);
       wait_idle();
@@ -1238,16 +1243,17 @@ module re_encoder_tb;
       wait_idle();
 
       // Long repeats in every partition must be replaced up to byte 2047 exactly. Some close before
-      // their close marker falls due at 2080 bytes and some after it. The owner's next packet starts
-      // with the original's bytes from 2048 on, and it is stored right behind the original's first
-      // 2048 bytes, so only the region end stops the match there.
+      // their close marker falls due at 2048 + EXT_BYTES bytes and some after it. The owner's next
+      // packet starts with the original's bytes from 2048 on, and it is stored right behind the
+      // original's first 2048 bytes, so only the region end stops the match there.
       for (int round = 0; round < 8; round++) begin
         part = (round + 3) % 4;
         send_until_owner(part);
-        base = random_packet((round < 4) ? $urandom_range(2079, 2049) : $urandom_range(2600, 2080));
+        base = random_packet((round < 4) ? $urandom_range(CLOSE_DUE_BYTES - 1, MATCHABLE_BYTES + 1)
+                                         : $urandom_range(2600, CLOSE_DUE_BYTES));
         send(base);
         repeat (3) send(random_packet(8));
-        send(joined(slice(base, MATCHABLE_BYTES, 32), random_packet(64)));
+        send(joined(slice(base, MATCHABLE_BYTES, EXT_BYTES), random_packet(64)));
         wait_idle(16);
         copy = slice(base, 0, base.length());
         send(copy);
@@ -1402,6 +1408,17 @@ module re_encoder_tb;
       return 1'b0;
     endfunction
 
+    // Continuation steps of an exact repeat of a quiet store, from its first anchor back to byte 0
+    // and from its last anchor, which has tail bytes after it, to the end. A chain starts only
+    // from a full count, and its last step is clipped at the packet bound.
+    static function int repeat_steps(int first, int tail);
+      int steps;
+      steps = (first - EXT_BYTES + SPAN_BYTES) / SPAN_BYTES;
+      if (tail > EXT_BYTES)
+        steps += (tail - EXT_BYTES + SPAN_BYTES - 1) / SPAN_BYTES;
+      return steps;
+    endfunction
+
     // Sets of the hand-placed anchors. Inserts four apart take the same way, so the first four go
     // to sets whose partners (bit 0 flipped) follow four inserts later, set E is written at 8 and
     // again at 12, which evicts the first entry, and set F is written twice in a row.
@@ -1429,7 +1446,8 @@ module re_encoder_tb;
 
     // Anchor i sits at first + 16 * i with a fingerprint below 2^20 that falls with i and partial tag
     // top_tag - i, which the caller uses nowhere else. A random window now and then undercuts one, so such packets are drawn again.
-    // The first window (62) always selects an anchor, so first must be 62.
+    // The first window (62) always selects an anchor, so first must be 62. The last anchor has
+    // FORCED_TAIL bytes after it.
     static function tb_packet forced_packet(int first, int sets[$], int top_tag);
       tb_packet packet;
       int positions[$];
@@ -1437,7 +1455,7 @@ module re_encoder_tb;
       bit exact;
       exact = 1'b0;
       while (!exact) begin
-        packet = random_packet(first + 16 * (sets.size() - 1) + 32);
+        packet = random_packet(first + 16 * (sets.size() - 1) + FORCED_TAIL + 1);
         tag = top_tag;
         foreach (sets[index]) begin
           packet.set_fingerprint(first + 16 * index, {12'h000, 12'(tag), 8'(sets[index])});
@@ -1469,22 +1487,28 @@ module re_encoder_tb;
       return packet;
     endfunction
 
-    // The last anchor gets fingerprint 1. At length - 32 its lookup span starts at store address
-    // W + length - 63, which is placed 3 to 6 bytes into a chunk whose fifth chunk lies in the given
-    // bank, so that bank alone holds the last few bytes. At the padded length - 32 the anchor byte
-    // lies exactly 32 bytes below the next packet's write address instead.
+    // The last anchor gets fingerprint 1. At length - EXT_BYTES its lookup span starts at store
+    // address W + length - SPAN_BYTES + 1, which is placed 3 to 6 bytes into a chunk so that the
+    // span's last chunk lies in the given bank, and that bank alone holds the last few bytes. At the
+    // padded length - EXT_BYTES the span ends exactly at the next packet's write address instead.
+    // A lead of 0 starts the span in the same chunk, so it ends one bank earlier.
     static function tb_packet tail_packet(int write, int bank, int size, bit at_store_end, int lead = -1);
       tb_packet packet;
       int positions[$];
       int start;
       int length;
       int anchor;
+      int chunks;
       anchor = -1;
+      chunks = (SPAN_BYTES + 2) / 16;
       positions.push_back(0);
       while (positions[positions.size() - 1] != anchor) begin
-        start = 16 * ((bank + 4) % 8) + ((lead < 0) ? $urandom_range(6, 3) : lead);
-        length = size + ((start + 63 - write - size) % 128 + 256) % 128;
-        anchor = at_store_end ? (length + 15) / 16 * 16 - 32 : length - 32;
+        start = (lead < 0) ? $urandom_range(6, 3) : lead;
+        if (start > 0)
+          chunks = (SPAN_BYTES + start - 1) / 16;
+        start += 16 * ((bank + 8 - chunks) % 8);
+        length = size + ((start + SPAN_BYTES - 1 - write - size) % 128 + 256) % 128;
+        anchor = at_store_end ? (length + 15) / 16 * 16 - EXT_BYTES : length - EXT_BYTES;
         packet = random_packet(length);
         packet.set_fingerprint(anchor, 32'h1);
         packet.anchor_positions(positions);
@@ -1517,6 +1541,7 @@ module re_encoder_tb;
 
     static task test_partitions();
       int last;
+      int tail;
       int lane;
       tb_packet copy;
       tb_packet second_packet;
@@ -1530,6 +1555,7 @@ module re_encoder_tb;
       int length;
       int cut;
       int top_tag;
+      int steps;
       string label;
       power_on(40.0, 40.0);
       top_tag = 12'hFFF;
@@ -1563,15 +1589,16 @@ module re_encoder_tb;
         expect_single_token(label, delivered);
         read_tracked(after);
         hits = sets.size() - 1;
+        steps = repeat_steps(62, FORCED_TAIL);
         if (after[0] - earlier[0] < 2 * sets.size() || after[1] - earlier[1] != hits || after[2] != earlier[2] ||
-            after[3] - earlier[3] != 1)
-          fail($sformatf("%s, owner %0d: %0d lookups issued, %0d hits, %0d stale, %0d continuations (expected %0d hits of %0d anchors, one evicted, no stale result and one backward step)",
+            after[3] - earlier[3] != steps)
+          fail($sformatf("%s, owner %0d: %0d lookups issued, %0d hits, %0d stale, %0d continuations (expected %0d hits of %0d anchors, one evicted, no stale result and %0d steps)",
                          label, part, after[0] - earlier[0], after[1] - earlier[1], after[2] - earlier[2],
-                         after[3] - earlier[3], hits, sets.size()));
+                         after[3] - earlier[3], hits, sets.size(), steps));
         earlier = after;
       end
 
-      // last lookup of a packet on each store bank, anchor 32 bytes below the write address
+      // last lookup of a packet on each store bank, its span ending at the write address
       for (int round = 0; round < 12; round++) begin
         part = round % 4;
         send_until_owner(part);
@@ -1603,9 +1630,10 @@ module re_encoder_tb;
         expect_single_token($sformatf("forward chain, owner %0d", part), delivered);
       end
       read_tracked(after);
-      if (after[2] != earlier[2] || after[3] - earlier[3] < 12 * 5)
-        fail($sformatf("forward chains: %0d stale results, %0d continuation steps for 12 chains of 300 bytes or more",
-                       after[2] - earlier[2], after[3] - earlier[3]));
+      steps = 12 * ((300 + SPAN_BYTES - 1) / SPAN_BYTES);
+      if (after[2] != earlier[2] || after[3] - earlier[3] < steps)
+        fail($sformatf("forward chains: %0d stale results, %0d continuation steps for 12 chains of 300 bytes or more (at least %0d)",
+                       after[2] - earlier[2], after[3] - earlier[3], steps));
 
       // Repeats of partition 3 with short packets right behind them. The next packet completes the
       // copy row that holds the repeat's last bytes just as the last lookup reads it. Even rounds
@@ -1625,22 +1653,26 @@ module re_encoder_tb;
       end
 
       // Repeats of partition 3 whose last anchor (fingerprint 1) is the last byte of a row, and
-      // which end in lanes 0 to 2 of the next row. The byte 32 before the anchor is changed in the
-      // repeat, so the last lookup starts a match of its own, and only its forward count covers the
-      // packet's last bytes. The next packet follows after 6 + lane idle cycles and completes their
-      // row about when that lookup reads it. Anchors before the changed byte may match too, and
-      // then the repeat leaves as two tokens that skip that byte.
+      // which end in lanes 0 to 2 of the next row. The byte just before the anchor's window is
+      // changed in the repeat, so the anchor keeps its fingerprint, the last lookup starts a match
+      // of its own, and its forward count covers the packet's last bytes, with one forward step
+      // behind it where the packet ends more than EXT_BYTES after the anchor. The packet ends far
+      // enough after the anchor that the lookup alone reaches MIN_MATCH. The next packet follows
+      // after 6 + lane idle cycles and completes their row about when that lookup reads it.
+      // Anchors before the changed byte may match too, and then the repeat leaves as two tokens
+      // that skip that byte.
       for (int round = 0; round < 8; round++) begin
         send_until_owner(3);
         last = -1;
         while (last < 0) begin
           length = $urandom_range(118, 65);
           last = 63 + ((-32 - stream_position - (length + 7) / 8 * 8) % 32 + 32) % 32;
-          if (last <= 93 && length - last - 2 <= 23 && length - last - 2 >= 0) begin
+          tail = length - last - 1;
+          if (last <= 93 && tail <= 24 && tail >= 1 && tail >= MIN_MATCH - EXT_BYTES) begin
             packet = random_packet(length);
             packet.set_fingerprint(last, 32'h1);
             copy = slice(packet, 0, length);
-            change_byte(copy, last - 32);
+            change_byte(copy, last - WINDOW_BYTES);
             if (beat_rivals(packet, last) > 1 || beat_rivals(copy, last) > 1)
               last = -1;
           end else begin
@@ -1653,10 +1685,11 @@ module re_encoder_tb;
         send(copy);
         send(random_packet(24), 6 + lane);
         wait_idle(16);
-        if (!(copy.tokens == 1 && copy.token_bytes == length - last + 31) &&
+        if (!(copy.tokens == 1 && copy.token_bytes == length - last + WINDOW_BYTES - 1) &&
             !(copy.tokens == 2 && copy.token_bytes == length - 1))
           fail($sformatf("repeat of %0d bytes ending in lane %0d, its byte %0d changed, left as %0d tokens for %0d bytes (expected the last %0d bytes in one token)",
-                         length, lane, last - 32, copy.tokens, copy.token_bytes, length - last + 31));
+                         length, lane, last - WINDOW_BYTES, copy.tokens, copy.token_bytes,
+                         length - last + WINDOW_BYTES - 1));
       end
       check_counters("partitions");
       end_of_run();
@@ -1962,10 +1995,10 @@ module re_encoder_tb;
       check_counters("stalls");
 
       // A repeat that arrives with gaps of four cycles, while in_start and the other inputs
-      // toggle between its beats. Its last anchor lies 30 bytes before the end, and its lookup
-      // must wait for the last byte, so that the repeat leaves as tokens only.
+      // toggle between its beats. Its last anchor lies EXT_BYTES - 2 bytes before the end, and its
+      // lookup must wait for the last byte, so that the repeat leaves as tokens only.
       packet = random_packet(1200);
-      packet.set_fingerprint(1170, 32'h1);
+      packet.set_fingerprint(1200 - EXT_BYTES + 2, 32'h1);
       send(packet);
       wait_idle();
       expect_full_repeat("repeat with gaps", packet, 100, 4);
@@ -2203,8 +2236,10 @@ module re_encoder_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_folder));
     void'($urandom(seed));
-    bench::note($sformatf("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns));
+    bench::note($sformatf("test %s, seed %0d, clk period %0.3f ns, extension width %0d bytes", test_name, seed,
+                          period_ns, EXT_BYTES));
     bench::check_fingerprint_reference();
     case (test_name)
       "workload": bench::test_workload();

@@ -8,6 +8,7 @@ module re_match_tb;
   localparam int LATENCY = 8;
   localparam int RESET_CYCLES = 30;
   localparam int CLEAR_CYCLES = 264;
+  localparam int FILL_CYCLES = 2 * 64;
   localparam int ACTIVE_CYCLES = 600;
   localparam int DRAIN_CYCLES = 16;
   localparam int CYCLE_LIMIT = 20000;
@@ -158,7 +159,7 @@ module re_match_tb;
       fail($sformatf("counts %0d and %0d without hit", back, forward));
 
     if (item.lookup) begin
-      if (back > 32 || forward > 32)
+      if (back > EXT_BYTES || forward > EXT_BYTES)
         fail($sformatf("lookup counts %0d and %0d", back, forward));
       if (!item.matched) begin
         if (hit || stale || pointer != 0)
@@ -188,9 +189,9 @@ module re_match_tb;
         fail($sformatf("continuation hit %b, expected %b", hit, item.addressed));
       if (pointer != item.pointer)
         fail($sformatf("continuation pointer %h, expected %h", pointer, item.pointer));
-      if (item.forward && (back != 0 || forward > 64))
+      if (item.forward && (back != 0 || forward > SPAN_BYTES))
         fail($sformatf("forward step counts %0d and %0d", back, forward));
-      if (!item.forward && (forward != 0 || back > 64))
+      if (!item.forward && (forward != 0 || back > SPAN_BYTES))
         fail($sformatf("backward step counts %0d and %0d", back, forward));
     end
   endfunction
@@ -320,9 +321,26 @@ module re_match_tb;
     expected[(cycle + LATENCY) % 16] = item;
   endtask
 
-  // One reset, the cache clear, then random operations in random slots.
+  // One-beat packet of 8 random bytes
+  function automatic logic [BC_BITS-1:0] packet_beat(logic slot);
+    logic [BC_BITS-1:0] beat;
+
+    beat = idle_beat(slot);
+    beat[BC_DATA_LSB +: 64] = {$urandom, $urandom};
+    beat[BC_BYTES_LSB +: 4] = 4'd8;
+    beat[BC_VALID] = 1'b1;
+    beat[BC_START] = 1'b1;
+    beat[BC_END] = 1'b1;
+    return beat;
+  endfunction
+
+  // One reset, the cache clear, then random operations in random slots. Every tag first gets
+  // a one-beat packet, so that each operation finds its packet's table entry written, as it
+  // does behind the spine. An operation of a packet that was never broadcast is outside the
+  // specification, and in a four-state run its bounds and pointers are unknown.
   task automatic run_phase(logic [1:0] partition);
     logic slot;
+    int   active;
 
     rst_n = 1'b0;
     anc_in = '0;
@@ -337,13 +355,17 @@ module re_match_tb;
 
     slot = 1'($urandom);
     rst_n = 1'b1;
-    for (int i = 0; i < CLEAR_CYCLES + ACTIVE_CYCLES + DRAIN_CYCLES; i++) begin
+    active = CLEAR_CYCLES + FILL_CYCLES;
+    for (int i = 0; i < active + ACTIVE_CYCLES + DRAIN_CYCLES; i++) begin
       next_cycle();
       slot = ~slot;
-      bc_in = idle_beat(slot);
+      if (i >= CLEAR_CYCLES && i < active && i % 2 == 0)
+        bc_in = packet_beat(slot);
+      else
+        bc_in = idle_beat(slot);
       relay_res_in = RES_BITS'({$urandom, $urandom});
       anc_in = '0;
-      if (slot && i > CLEAR_CYCLES && i < CLEAR_CYCLES + ACTIVE_CYCLES
+      if (slot && i > active && i < active + ACTIVE_CYCLES
           && $urandom_range(4, 0) < 3)
         issue();
     end

@@ -57,8 +57,17 @@ package re_tb_pkg;
     endcase
   endfunction
 
+  // Extension width, set at build time with RE_EXT_BYTES like the RTL's
+`ifdef RE_EXT_BYTES
+  localparam int EXT_BYTES = `RE_EXT_BYTES;
+`else
+  localparam int EXT_BYTES = 32;
+`endif
+  localparam int SPAN_BYTES = 2 * EXT_BYTES;
+
   // matching and token rules
   localparam int MATCHABLE_BYTES = 2048;
+  localparam int CLOSE_DUE_BYTES = MATCHABLE_BYTES + EXT_BYTES;
   localparam int STORE_BYTES = 32768;
   localparam int MIN_MATCH = 32;
   localparam int WINDOW_BYTES = 32;
