@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases bench bench-width signoff-early ci signoff views clean-build script-tests nested-drc
+.PHONY: all lint refmodel cases bench bench-width signoff-early ci signoff views clean-build script-tests nested-drc two-level-drop
 
 all: lint refmodel bench
 
@@ -83,6 +83,7 @@ bumps: $(BUILD)/flow/re_encoder/final/re_encoder.def
 script-tests:
 	set -o pipefail; cd scripts && python3 -m unittest -v test_nested_memory_markers 2>&1 | tail -n 5
 	set -o pipefail; cd flow/scripts && python3 -m unittest -v test_memory_gds 2>&1 | tail -n 5
+	set -o pipefail; cd scripts && python3 -m unittest -v test_two_level_drop 2>&1 | tail -n 5
 
 # Stand-in for the top's DRC over the memories inside the partitions, which the
 # sign-off command leaves undrawn there (signoff/pending): every M4.W.3 marker of
@@ -92,3 +93,22 @@ nested-drc:
 	python3 scripts/nested_memory_markers.py $(BUILD)/flow/re_encoder/final/re_encoder.def \
 		$(BUILD)/flow/re_match/final/re_match.def re_match $(BUILD)/signoff/re_encoder/drc/violations.txt M4.W.3 \
 		--lef $(MEMORY_LEFS) $(BUILD)/flow/re_match/views/re_match.lef
+
+# Static drop at every partition cell across both levels, from both routed DEFs and
+# both levels' last sign-off runs; LEVELS_BUILD may name the build of another run.
+# Exits 1 when a rail is over 3%, and 2 when an input is missing or unreadable.
+LEVELS_BUILD ?= $(BUILD)
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+two-level-drop:
+	mkdir -p $(BUILD)/two_level_drop
+	python3 scripts/two_level_drop.py \
+		--def $(LEVELS_BUILD)/flow/re_encoder/final/re_encoder.def \
+		--partition-def $(LEVELS_BUILD)/flow/re_match/final/re_match.def \
+		--partition-lef $(LEVELS_BUILD)/flow/re_match/views/re_match.lef \
+		--top-signoff $(LEVELS_BUILD)/signoff/re_encoder --partition-signoff $(LEVELS_BUILD)/signoff/re_match \
+		--top-config signoff/re_encoder.toml --partition-config signoff/re_match.toml \
+		--bumps signoff/re_encoder_bumps.toml \
+		--tech-lef $(ASAP7_LEF)/asap7_tech_1x_201209.lef --rc-script $(FLOW_HOME)/platforms/asap7/setRC.tcl \
+		--cell-lef $(addprefix $(ASAP7_LEF)/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
+			$(MEMORY_LEFS) \
+		--out $(BUILD)/two_level_drop/report.txt
