@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases bench bench-width signoff-early ci signoff views clean-build script-tests nested-drc two-level-drop
+.PHONY: all lint refmodel cases bench bench-width signoff-early ci signoff views clean-build script-tests two-level-drop
 
 all: lint refmodel bench
 
@@ -81,24 +81,14 @@ bumps: $(BUILD)/flow/re_encoder/final/re_encoder.def
 
 # Tests of the project's own scripts on made-up inputs
 script-tests:
-	set -o pipefail; cd scripts && python3 -m unittest -v test_nested_memory_markers 2>&1 | tail -n 5
-	set -o pipefail; cd flow/scripts && python3 -m unittest -v test_memory_gds 2>&1 | tail -n 5
 	set -o pipefail; cd scripts && python3 -m unittest -v test_two_level_drop 2>&1 | tail -n 5
-
-# Stand-in for the top's DRC over the memories inside the partitions, which the
-# sign-off command leaves undrawn there (signoff/pending): every M4.W.3 marker of
-# the top's last sign-off run must lie over one of those memories.
-MEMORY_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x34.lef fakeram_256x128.lef fakeram7_64x256.lef)
-nested-drc:
-	python3 scripts/nested_memory_markers.py $(BUILD)/flow/re_encoder/final/re_encoder.def \
-		$(BUILD)/flow/re_match/final/re_match.def re_match $(BUILD)/signoff/re_encoder/drc/violations.txt M4.W.3 \
-		--lef $(MEMORY_LEFS) $(BUILD)/flow/re_match/views/re_match.lef
 
 # Static drop at every partition cell across both levels, from both routed DEFs and
 # both levels' last sign-off runs; LEVELS_BUILD may name the build of another run.
 # Exits 1 when a rail is over 3%, and 2 when an input is missing or unreadable.
 LEVELS_BUILD ?= $(BUILD)
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+MEMORY_LEFS = $(addprefix $(ASAP7_LEF)/,fakeram7_256x34.lef fakeram_256x128.lef fakeram7_64x256.lef)
 two-level-drop:
 	mkdir -p $(BUILD)/two_level_drop
 	python3 scripts/two_level_drop.py \

@@ -40,27 +40,6 @@ endef
 FORCE:
 
 # ---------------------------------------------------------------------------
-# Memory abstracts: each kit memory drawn as the pin shapes of its LEF, read
-# from the kit at build time (make -f flow/flow.mk memory-gds). Neither level's
-# GDS stream takes them in: drawn so, the kit's own pins break M4.S.2, where a
-# signal pin stands 24 nm from a supply stripe (runs/r34-memory-abstracts.rst).
-# A file is replaced only when its content changes.
-
-KIT_DIR := $(FLOW_HOME)/platforms/asap7
-MEMORY_GDS_DIR := $(FLOW_BUILD)/memories
-MEMORY_GDS_SCRIPT := $(LAYOUT_SCRIPTS)/memory_gds.py
-PYTHON ?= python3
-MEMORY_GDS_NAMES := fakeram7_256x34 fakeram_256x128 fakeram7_64x256
-
-.PHONY: memory-gds
-memory-gds: $(addprefix $(MEMORY_GDS_DIR)/,$(addsuffix .gds,$(MEMORY_GDS_NAMES)))
-
-$(MEMORY_GDS_DIR)/%.gds: $(KIT_DIR)/lef/%.lef $(KIT_DIR)/KLayout/asap7.lyt $(MEMORY_GDS_SCRIPT)
-	mkdir -p $(@D)
-	$(PYTHON) $(MEMORY_GDS_SCRIPT) --lyt $(KIT_DIR)/KLayout/asap7.lyt --out $@.new $<
-	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-
-# ---------------------------------------------------------------------------
 # re_match
 
 MATCH := $(FLOW_BUILD)/re_match

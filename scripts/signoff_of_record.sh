@@ -53,10 +53,8 @@ wait $partition_signoff
 run_step bump-feed-points - bash -c "python3 scripts/bump_sources.py $build/flow/re_encoder/final/re_encoder.def \
   $logs/re_encoder_bumps.toml && diff signoff/re_encoder_bumps.toml $logs/re_encoder_bumps.toml"
 
-# Top sign-off, open at most on the pending list's rows, then the project's own
-# checks, the stand-in for the top's DRC and the hand-off views
-run_step signoff-re_encoder "SIGNOFF (PASS|OPEN)" signoff run signoff/re_encoder.toml -j "$threads" --record
-run_step nested-drc - make nested-drc
+# Top sign-off, then the project's own checks and the hand-off views
+run_step signoff-re_encoder "SIGNOFF PASS" signoff run signoff/re_encoder.toml -j "$threads" --record
 run_step own-checks - make -f tools/checks.mk checks CHECK_THREADS="$threads"
 run_step views - make views THREADS="$threads"
 
