@@ -699,12 +699,13 @@ to FF in each level's models, and the periods of each mode's constraints.
 
 Both GDS views hold each memory as an empty cell of its name, placed as in
 the DEF, which integration fills with the memory's own layout at the chip's
-merge. The partition grid's via pads on the memories' M4 supply pins join
-that layout there, and stand alone until then. Pin-only cells drawn from the
-kit's LEF (``make -f flow/flow.mk memory-gds``) are not in the views: drawn
-so, the kit's own pins break M4.S.2, a signal pin standing 24 nm from a
-supply stripe, 620 times in each partition (run r34,
-``runs/r34-memory-abstracts.rst``).
+merge. Over each memory supply stripe the partition carries one M4 shape of
+the supply net, from the first of the grid's via landings on it to the last
+(run r39, ``runs/r39-memory-landings.rst``). A via landing alone is 216 nm
+long and breaks the kit's rule M4.W.3 wherever the memory is not drawn under
+it, so we join them. Every shape lies inside its stripe and has the stripe's
+height, and so the memory's layout adds no metal outside its pins at the
+merge, and the views are free of DRC faults with or without it.
 
 Estimates
 =========

@@ -440,12 +440,34 @@ are given once the clock tree and routing exist.
      - n.a.
      - 0
      - 28,891
+   * - r39
+     - ``225a087``, memory supply landings joined
+     - both
+     - sign-off's drc, lvs and ir of the partition and drc of the top,
+       all passed, M4.W.3 gone
+     - +10.9 and +47.3 (flow)
+     - 0
+     - n.a.
+     - n.a.
+     - 0
+     - 29,699 (re_match)
+   * - w1
+     - ``81ab218``, ``EXT_BYTES`` 16 to 32
+     - re_match
+     - placement at 16, 20, 24, 28 and 32 bytes
+     - +57.2 to +94.3
+     - 0
+     - n.a.
+     - n.a.
+     - n.a.
+     - 19,973 to 24,588 (3,679.1 to 4,293.3 um2)
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
 ``r9-partition-signoff.rst``, ``r11-partition-at-52.rst``, ``r13-top-layout.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
 ``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
-``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``, and for the surviving mutants ``mutants.rst``.
+``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
+``r39-memory-landings.rst``, ``width-sweep.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
