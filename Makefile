@@ -30,9 +30,10 @@ cases:
 bench:
 	signoff run signoff/re_encoder.toml --only lock,design,bench
 
-# Every testbench on the RTL built at one extension width, in the simulator, with case
-# files made for that width: make bench-width EXT_BYTES=16. BENCH_JOBS simulations run
-# at once, one thread each. Logs and summary.txt go to build/bench/w<N>.
+# The top, partition and four-state testbenches on the RTL built at one extension width,
+# in the simulator, with case files made for that width: make bench-width EXT_BYTES=16.
+# BENCH_JOBS simulations run at once, one thread each. Logs and summary.txt go to
+# build/bench/w<N>. The scan shift bench needs a netlist and is not among them.
 EXT_BYTES ?= 32
 BENCH_JOBS ?= 3
 bench-width:

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Runs every testbench on the RTL at one extension width, through the simulator hook."""
+"""Runs the top, partition and four-state testbenches on the RTL at one extension width."""
 
 import argparse
 import concurrent.futures
