@@ -1,0 +1,191 @@
+=======================================================
+Two-level static drop: the partition cells at the top
+=======================================================
+
+The sign-off's IR check at the top ties each ``re_match`` placement's supply
+pins to one node, and the partition's own check holds all 41 of its M6 pins
+of each net at the supply. Neither sees a partition cell through the top's
+grid, so until now the drop at a partition cell was taken as the sum of the
+two figures (1.2% on VDD and 1.4% on VSS in runs r26 and r32). This record
+is the project's own analysis of both levels, ``scripts/two_level_drop.py``
+(``make two-level-drop``, commit ``22f881f``), on the layouts and the
+sign-off power of run r35 at SS, 0.63 V. It ran as ``make two-level-drop``
+with ``LEVELS_BUILD`` set to r35's kept build, on one thread, in 430 s. The
+requirement is 3% per rail.
+
+Method
+======
+
+The script builds each supply net's grid from the routed DEFs: every special
+wire split at each via, cell tap and feed point, and every via as its cuts
+in parallel. Resistance is the kit's. The technology LEF gives the layer
+order, widths, fixed vias and cut classes but no resistance, so the sheet
+resistance comes from the kit's RC script (per-micron figure times the
+layer's minimum width) and matches the sign-off's own list. M8 and M9 have
+no figure there and take M7's 0.401 ohm/sq, as the sign-off's check does. A
+bar cut counts as the number of cuts its cut class gives, so a 216 x 24 nm
+V4 cut counts 8. Without that the partition's drop came out at twice the
+sign-off's for typical cells.
+
+The supply enters at the bump feed points of ``signoff/re_encoder_bumps.toml``
+(from ``scripts/bump_sources.py``, as the sign-off's check takes them), each
+held at the supply over a square of its M9 strap's width. The loads are the
+sign-off's power at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Load
+     - Power (mW)
+     - Where it is drawn
+   * - spine instances
+     - 20.489
+     - each cell at its M1 rail, the two staging memories along their pins
+   * - each ``re_match``
+     - 48.108
+     - see the analyses below
+   * - whole top
+     - 212.923
+     - the sign-off's figure, equal to the two rows above (checked)
+
+The partition's 48.108 mW is its own sign-off run's figure, which the top's
+sign-off carries for each copy. It is the figure itself, not a bound. Inside
+the partition the power of each instance comes from the partition's power
+report, plus the 0.18 mW per 256x128 memory of its configuration, and these
+add up to 48.108 mW (checked). The script also checks that the DEFs and the
+abstract it reads are the files that both sign-off runs judged. The grids
+are solved by conjugate gradients with a Jacobi preconditioner, to a
+relative residual of 1e-9.
+
+We ran three analyses on each rail:
+
+A. The top's grid with each partition's current spread over the pin pieces
+   of its abstract in proportion to their length, pins untied, then the
+   partition's own sign-off drop added. This is the method first asked for.
+B. The partition's grid fed only at the points where the top's vias land on
+   its M6 straps, which gives its worst drop and the current of each
+   landing, and the top's grid with those currents at the landings. Every
+   partition cell is then at most the worst landing's drop plus the
+   partition's drop with ideal landings, because a cell's voltage takes the
+   landing voltages as a weighted mean.
+C. Both levels as one grid: the partition's own special wiring drawn into
+   each of the four placements (two mirrored), with the partition's cells and
+   memories at their power.
+
+What the top reaches
+====================
+
+The top lands on 13 of the 41 M6 straps of each net, with 377 stacks per
+net and partition (13 rows of 29). The other 28 straps are fed only through
+the partition's M5 straps. This changes two things. In A, the pieces of the
+unlanded straps reach no source in the top's grid, so the current goes to the
+676 of the 2,132 pieces that it does reach. Also, the partition's own figure
+holds all 41 straps at the supply, which the top does not do. Fed at its
+landings alone, the partition's worst drop is 1.34% on VDD and 1.33% on VSS,
+against 0.31% and 0.28% with all straps ideal, at its top-left corner
+(1.912, 177.65 in its own frame), 20 um above the last landed strap. So A's
+sum is not a bound for this layout.
+
+Results
+=======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, % of 0.63 V
+     - VDD
+     - VSS
+   * - top, sign-off of run r35 (pins tied)
+     - 0.850
+     - 1.152
+   * - top, ours with the pins tied
+     - 0.850
+     - 1.241
+   * - A: worst reached pin piece
+     - 0.900
+     - 1.220
+   * - A: plus the partition's own 0.327 and 0.270
+     - 1.226
+     - 1.490
+   * - B: partition fed at its landings
+     - 1.341
+     - 1.328
+   * - B: worst landing at the top
+     - 1.980
+     - 2.527
+   * - B: bound for any partition cell
+     - 3.310
+     - 3.843
+   * - C: worst partition cell
+     - 2.304
+     - 2.583
+   * - C: worst spine cell
+     - 0.860
+     - 1.293
+
+The worst partition cells of C lie at the top-left corner of each partition,
+at (311.936, 187.680) in ``u_match_west_inner`` on VDD (14.51 mV) and at
+(560.488, 187.296) in ``u_match_east_outer`` on VSS (16.27 mV). Both rails
+are under 3%, by 0.70 and 0.42 points, and the script passes. Bound B is
+over 3% on both rails, because the partition's worst corner and its most
+loaded landings (the top row, up to 1.0 mA a stack) sit together at the top
+edge, and B adds the two worsts as if they were independent. C needs no
+assumed split of the current between the levels, so we take C as the figure
+and B as a bound that does not close by itself.
+
+Cross-checks with the sign-off
+==============================
+
+With each partition's pins tied, as the sign-off does, our worst VDD node is
+the sign-off's, clkbuf_leaf_15 at (384.048, 4.05), at 5.356 mV against
+5.355 mV. On VSS ours is 7.816 mV against 7.258 mV, in the same cells at the
+spine's south edge, and over the 47,182 powered spine cells ours is 8%
+higher at the median, with a correlation of 0.993. At the tied partition
+nodes ours is lower, 0.35% to 0.38% on VDD and 0.40% to 0.42% on VSS against
+the sign-off's 0.41% to 0.45% and 0.50% to 0.54%. The sign-off gives one
+voltage per placement, and its output does not show how it joins the pin
+shapes to that node, so this 0.5 to 0.7 mV was not traced further. The
+partition alone with all 41 straps ideal gives 0.311% on VDD and 0.278% on
+VSS against the sign-off's 0.327% and 0.270%, with the same worst VDD cell
+(clkbuf_memory_u_store_g_bank_2 at (57.132, 177.39)).
+
+Where both analyses carry the same load, in the spine's cells and in the
+partition alone, ours is therefore within 8% of the sign-off's, mostly above
+it. C's margin on VSS is 14% of its figure.
+
+Bad inputs
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - ``--scale-partition u_match_east_inner=2``, VSS
+     - C for that partition from 2.087% to 4.173%, the others within 0.001
+       points, FAIL (exit 1)
+   * - the top's DEF without its SPECIALNETS section
+     - ``no SPECIALNETS section`` (exit 2)
+   * - one special-wiring line with a stray ``)``
+     - ``DEF line 392822: net VDD: unparsed word ')'`` (exit 2)
+   * - the partition DEF now in ``build/``, rebuilt since r35
+     - ``... is not the re_match.def that the sign-off run ... judged`` (exit 2)
+
+``make script-tests`` runs nine tests on a made-up top with two partitions,
+one mirrored. They check the drop at each cell against the sum of the
+resistances on its path, the doubled partition, the limit, a missing section,
+an unparsed line, a partition that the top never reaches, a changed layout,
+the eight orientations and the removal of a whole strap drawn again in pieces.
+
+Not analysed
+============
+
+- Dynamic drop, current density, and corners other than SS.
+- The current split between a partition's landings in B, which is the one of
+  ideal landings. C has no such split.
+- The memories' current, which comes from their typical-only views and is
+  drawn evenly along their pins. Cells draw their current at their centre.
+- M8 and M9 at M7's sheet resistance, and the top's pin shapes on M9, which
+  lie on its straps and were not added again.
+- The layout now in ``build/``. Its partition was rebuilt after r35, so the
+  figures here hold for r35's layouts only (read from that run's build).
