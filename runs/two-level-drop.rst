@@ -171,11 +171,12 @@ Bad inputs
    * - the partition DEF now in ``build/``, rebuilt since r35
      - ``... is not the re_match.def that the sign-off run ... judged`` (exit 2)
 
-``make script-tests`` runs nine tests on a made-up top with two partitions,
+``make script-tests`` runs ten tests on a made-up top with two partitions,
 one mirrored. They check the drop at each cell against the sum of the
 resistances on its path, the doubled partition, the limit, a missing section,
-an unparsed line, a partition that the top never reaches, a changed layout,
-the eight orientations and the removal of a whole strap drawn again in pieces.
+a number that cannot be read, an unparsed line, a partition that the top
+never reaches, a changed layout, the eight orientations and the removal of a
+whole strap drawn again in pieces.
 
 Not analysed
 ============

@@ -190,6 +190,12 @@ class TwoLevelDrop(unittest.TestCase):
         self.assertEqual(result.returncode, 2)
         self.assertIn("unsupported key 'POLYGON'", result.stderr)
 
+    def test_bad_number_fails(self):
+        garbled = TOP_DEF.replace("( 0 5000 ) ( 40000 5000 )", "( 0 5000 ) ( 4OOOO 5000 )")
+        result = self.run_case(top_def=garbled, judged_top=garbled)
+        self.assertEqual(result.returncode, 2)
+        self.assertIn("unparsed input", result.stderr)
+
     def test_partition_the_top_never_reaches_fails(self):
         cut = TOP_DEF.replace("\n      NEW M2 0 + SHAPE STRIPE ( 30000 5000 ) v23", "")
         result = self.run_case(top_def=cut, judged_top=cut)

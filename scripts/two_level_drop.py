@@ -1449,6 +1449,10 @@ def main(argv=None):
     except InputError as error:
         print(f"two_level_drop: ERROR: {error}", file=sys.stderr)
         return 2
+    except (ValueError, IndexError, KeyError) as error:
+        # a number or field missing where the readers expect one, which is an unread line, never a pass
+        print(f"two_level_drop: ERROR: unparsed input ({type(error).__name__}: {error})", file=sys.stderr)
+        return 2
     text = "\n".join(lines) + "\n"
     print(text, end="")
     if args.out:
