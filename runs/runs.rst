@@ -461,6 +461,17 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - 19,973 to 24,588 (3,679.1 to 4,293.3 um2)
+   * - r35 drop
+     - ``22f881f``, ``make two-level-drop`` on r35's build
+     - both
+     - static drop with both grids solved as one, 2.30% VDD and 2.58% VSS
+       at the worst partition cell (3%)
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -468,6 +479,6 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
 ``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
 ``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
-``r39-memory-landings.rst``, ``width-sweep.rst``, and for the surviving mutants ``mutants.rst``.
+``r39-memory-landings.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.

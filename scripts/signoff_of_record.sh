@@ -55,6 +55,10 @@ run_step bump-feed-points - bash -c "python3 scripts/bump_sources.py $build/flow
 
 # Top sign-off, then the project's own checks and the hand-off views
 run_step signoff-re_encoder "SIGNOFF PASS" signoff run signoff/re_encoder.toml -j "$threads" --record
+
+# Static drop at the partitions' cells through both levels' grids, on the
+# layouts and power that both sign-off runs above judged
+run_step two-level-drop - make two-level-drop
 run_step own-checks - make -f tools/checks.mk checks CHECK_THREADS="$threads"
 run_step views - make views THREADS="$threads"
 
