@@ -150,8 +150,9 @@ repeat. In our reading the count tree of the compare (``leading_ones`` in
 ``rtl/re_match_compare.sv``) halves the span vector at each level and is
 right only when the span of 2 x ``EXT_BYTES`` bytes is a power of two, that
 is at 16 and 32 bytes. At 24 it drops the third 16-byte group of the 48-byte
-span. The specification accepts every width from 16 to 32. Widths 20 and 28
-were not run.
+span. The specification accepts every width from 16 to 32. At 20 and 28
+bytes only ``test=partitions,seed=12`` was run, on ``4013a38``, and it
+fails the same way at cycle 739.
 
 At 16 bytes ``test=short,seed=3`` sees ``in_ready`` low with ``out_ready``
 high since the reset::
