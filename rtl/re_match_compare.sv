@@ -46,15 +46,20 @@ module re_match_compare
   logic [SPAN_BYTES-1:0] forward_reversed;
 
   // Leading ones of a span vector, as a tree of halves
+  // A span that is not a power of two (widths other than 16 and 32) sits at the top of the
+  // tree with zeros below it, so that every level halves evenly and an all-ones span counts
+  // its own length.
+  localparam int TREE_BYTES = 1 << $clog2(SPAN_BYTES);
+
   function automatic logic [COUNT_BITS-1:0] leading_ones(input logic [SPAN_BYTES-1:0] value);
-    logic [SPAN_BYTES-1:0] full;
-    logic [COUNT_BITS-2:0] count [SPAN_BYTES];
-    for (int index = 0; index < SPAN_BYTES; index++) begin
-      full[index] = value[index];
+    logic [TREE_BYTES-1:0] full;
+    logic [COUNT_BITS-2:0] count [TREE_BYTES];
+    full = TREE_BYTES'(value) << (TREE_BYTES - SPAN_BYTES);
+    for (int index = 0; index < TREE_BYTES; index++) begin
       count[index] = '0;
     end
     for (int level = 1; level < COUNT_BITS; level++) begin
-      for (int index = 0; index < (SPAN_BYTES >> level); index++) begin
+      for (int index = 0; index < (TREE_BYTES >> level); index++) begin
         if (full[2*index+1]) begin
           count[index] = count[2*index] | (COUNT_BITS-1)'(1 << (level - 1));
         end else begin
