@@ -216,3 +216,42 @@ caught 27 of 30 mutants and 19 of 20 in control logic, the counts in
 The partition's ``--only lock,design,mutants -j 3``, with the changed
 partition bench as its extra bench, caught 29 of 30 and 18 of 20, with
 survivors 6, 95 and 101, as in run r37.
+
+After the count tree fix
+========================
+
+Commit ``5f98709`` put the span at the top of a power-of-two count tree
+with zeros below it, and changed nothing at 32 bytes, where the partition's
+synthesized netlist is the same, byte for byte, as before. The whole set
+then ran again with ``make bench-width`` at every width from 16 to 32 in
+steps of 4:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - width
+     - runs passed
+     - failing run
+   * - 16
+     - 14 of 15
+     - ``test=short,seed=3``, 0.763 one-beat packets a cycle
+   * - 20
+     - 14 of 15
+     - ``test=short,seed=3``, 0.763
+   * - 24
+     - 14 of 15
+     - ``test=short,seed=3``, 0.763
+   * - 28
+     - 15 of 15
+     -
+   * - 32
+     - 15 of 15
+     -
+
+The five runs that failed at 24 pass. ``test=short`` now fails at 20 and
+24 as it does at 16, because with the counts right its short repeats match
+and hold their descriptors for the extra steps. That miss and the horizon
+found by reading stay open (rows D4 and D5 of the design review). Ingress
+stayed at 8.000 bytes a cycle, and the greatest latency at 11 cycles with
+no spread, at every width.

@@ -472,6 +472,17 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - n.a.
+   * - b1
+     - ``4b98efd`` and ``5f98709``, bench at 16 to 32 bytes
+     - both (RTL)
+     - bench set at each width; 15 of 15 at 28 and 32, 14 of 15 at 16, 20
+       and 24 after the count tree fix
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -479,6 +490,6 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
 ``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
 ``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
-``r39-memory-landings.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, and for the surviving mutants ``mutants.rst``.
+``r39-memory-landings.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
