@@ -18,9 +18,12 @@ in run r26's sign-off, on the RTL and, in its gate-level check, on the
 synthesized and routed netlists from four start states, and again in the
 sign-off of record r32 (commit ``92a44e4``), which rebuilt the same layouts,
 and in run r35 (commit ``43b6991``), which rebuilt them once more after the
-GDS trial of run r34 had been taken back. The model tests are
-those of the reference model (``make refmodel``), and all 36 of them pass on
-commit ``52a6293``.
+GDS trial of run r34 had been taken back. Run r39 joined the memory
+supply landings of the partition's grid and rebuilt both layouts, and the
+sign-off of record of release 1.1 (run r41) judged them. The model tests are
+those of the reference model (``make refmodel``), and all 40 of them pass on
+commit ``5f98709``. Rows D3 to D5 come from running the bench at extension
+widths other than 32 (``runs/bench-width.rst``).
 
 Findings
 ========
@@ -130,8 +133,13 @@ Findings
        VDD and 1.15% on VSS at the top against 2.5%, and 0.33% and 0.27%
        in the partition against 0.5%. The sign-off of record r32, with the
        partition at 48.1 mW, read the same. Not covered: the top's check
-       ties each partition's pins to one node, and no analysis of both
-       levels as one grid was run.
+       ties each partition's pins to one node. The project's analysis of
+       both levels as one grid (``make two-level-drop``, on r35's layouts)
+       gives 2.30% on VDD and 2.58% on VSS at the worst partition cell
+       against 3%. It also found that the top's grid lands on only 13 of
+       each partition's 41 M6 straps a net, so the partition's 0.5% share,
+       taken with every strap at the supply, does not hold through the
+       top: fed at those landings alone the partition drops 1.34%. Open.
    * - R12
      - medium
      - Four 141 um partitions, a 48 um spine and four channels need 652 um
@@ -237,6 +245,34 @@ Findings
      - Closed in run r26 by ``test=core_reset`` and by the project's four-state
        run of the routed top netlist, which found every control output
        known 734 cycles after reset.
+   * - D3
+     - high
+     - At an extension width of 24 bytes an exact repeat looked up in
+       ``test=partitions`` counted back 8 and fwd 8, where the rule gives
+       24 and 24, and the repeat left as literals. The count tree halved a
+       48-byte span unevenly.
+     - The span sits at the top of a power-of-two count tree with zeros
+       below it. At 32 bytes the synthesized partition is unchanged.
+     - Closed by ``make bench-width EXT_BYTES=24`` (commit ``5f98709``),
+       where the runs that failed pass; see ``runs/bench-width.rst``.
+   * - D4
+     - medium
+     - At 16 and 24 bytes a matched short repeat keeps its descriptor for
+       more continuation steps, and ``test=short`` runs out of the 64
+       descriptors, 0.763 one-beat packets a cycle against 1.000 at 32.
+     - None yet. The size job that sets the width must either grow the
+       descriptors or limit the Ingress statement on one-beat packets to
+       the widths that keep it.
+     - Open. ``test=short`` stays a failing run at 16 and 24.
+   * - D5
+     - medium
+     - Found by reading, not by a run. The specification keeps the
+       horizon at 1984 positions at every width, because its spare 64
+       positions are two copy rows. The RTL takes the margin as twice the
+       width (``re_op_packets``, ``re_match_bounds``), which is 2016 at 16
+       bytes, one copy row short.
+     - None yet. At 32 the two agree.
+     - Open. No bench run reaches the horizon at 16 or 24 bytes.
 
 Changes after the review
 ========================
