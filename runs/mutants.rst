@@ -292,6 +292,13 @@ whole sign-off with the bench in its configuration (run r38, commit
 not count at a release, where the top's bench alone binds (28/30 and
 18/20, as the run noted).
 
+With the width-parametric benches (commit ``4b98efd``) and the layouts of
+release 1.1, the sign-off of record r41 (commit ``5f98709``) gave 27/30 and
+19/20 at the top, survivors 1, 10, 20 and 100, and 29/30 and 18/20 in the
+partition. Under the release bars (run r42) the partition gave 28/30 and
+18/20, with 14 surviving as well, because the extra bench does not count
+there.
+
 In the top's pass, mutant 102 (control), which hung in the last whole run,
 now fails the short run and counts as caught as before. The twelve runs take
 about 16 s together on the design, the same as before the change, so the
