@@ -493,6 +493,17 @@ are given once the clock tree and routing exist.
      - n.a.
      - 0
      - 29,699 and 47,976
+   * - r42
+     - ``5f98709``, release bars on r41's build
+     - both
+     - ``--release`` SIGNOFF PASS at both levels; drc ``--seed 3`` passed
+       at both
+     - +22.6 and +53.9
+     - 0
+     - +9.5 and +15.7
+     - n.a.
+     - 0
+     - 29,699 and 47,976
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -500,6 +511,6 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
 ``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
 ``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
-``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, and for the surviving mutants ``mutants.rst``.
+``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
