@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases bench bench-width signoff-early ci signoff views clean-build script-tests two-level-drop
+.PHONY: all lint refmodel cases cases-check bench bench-width signoff-early ci signoff views clean-build script-tests two-level-drop
 
 all: lint refmodel bench
 
@@ -16,15 +16,19 @@ all: lint refmodel bench
 RTL_TOP_FILES = $(shell python3 -c "import json;d=json.load(open('designs/re_encoder.json'));print(' '.join(d['files']))")
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL -Wno-PINCONNECTEMPTY \
-		--top-module re_encoder rtl/models/*.v $(RTL_TOP_FILES)
+		$(addprefix -D,$(DESIGN_DEFINES)) --top-module re_encoder rtl/models/*.v $(RTL_TOP_FILES)
 
 # Reference model and its tests
 refmodel:
 	set -o pipefail; cd model && python3 -m unittest -v test_re_model 2>&1 | tail -n 5
 
-# Test cases written by the model's generator, at 32 bytes
+# Test cases written by the model's generator at the design's extension width
+# (tests/cases), and the check that the committed files equal its output
 cases:
-	python3 model/make_cases.py
+	python3 model/make_cases.py --ext-bytes $(DESIGN_EXT_BYTES) --directory tests/cases
+
+cases-check:
+	python3 model/make_cases.py --ext-bytes $(DESIGN_EXT_BYTES) --directory tests/cases --check
 
 # Testbench on the RTL, through the sign-off command
 bench:
@@ -34,7 +38,7 @@ bench:
 # in the simulator, with case files made for that width: make bench-width EXT_BYTES=16.
 # BENCH_JOBS simulations run at once, one thread each. Logs and summary.txt go to
 # build/bench/w<N>. The scan shift bench needs a netlist and is not among them.
-EXT_BYTES ?= 32
+EXT_BYTES ?= $(DESIGN_EXT_BYTES)
 BENCH_JOBS ?= 3
 bench-width:
 	python3 tb/bench_width.py --ext-bytes $(EXT_BYTES) --jobs $(BENCH_JOBS) --out $(BUILD)/bench/w$(EXT_BYTES)
@@ -58,6 +62,7 @@ signoff-early:
 CI_LEVELS = re_match re_encoder
 ci:
 	$(MAKE) refmodel
+	$(MAKE) cases-check
 	$(MAKE) script-tests
 	$(MAKE) doc-check
 	signoff run signoff/re_encoder.toml --only lock,design,bench,coverage,mutants

@@ -38,6 +38,9 @@
     "rtl/re_winnow.sv"
   ],
   "inc": [],
+  "defines": {
+    "RE_EXT_BYTES": 16
+  },
   "clocks": [
     {
       "port": "clk",
@@ -69,6 +72,9 @@
       "tb/re_encoder_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "RE_EXT_BYTES": 16
+    },
     "data": [
       "tests/cases"
     ],

@@ -17,6 +17,9 @@
     "rtl/re_match_table.sv"
   ],
   "inc": [],
+  "defines": {
+    "RE_EXT_BYTES": 16
+  },
   "clocks": [
     {
       "port": "clk",
@@ -57,6 +60,9 @@
       "tb/re_encoder_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "RE_EXT_BYTES": 16
+    },
     "data": [
       "tests/cases"
     ],

@@ -1,12 +1,14 @@
 // Shared sizes and bus field positions
 package re_pkg;
 
-  // sizing parameter, 16 to 32, set at build time with RE_EXT_BYTES
-`ifdef RE_EXT_BYTES
-  localparam int EXT_BYTES = `RE_EXT_BYTES;
-`else
-  localparam int EXT_BYTES = 32;
+  // Sizing parameter, 16 to 32, set at build time with RE_EXT_BYTES (16 in the
+  // design files). Every build names it, so that no build runs at another width
+  // than its bench: without the macro the next line names an undefined macro and
+  // the compile stops.
+`ifndef RE_EXT_BYTES
+  `RE_EXT_BYTES_is_not_defined__build_with_RE_EXT_BYTES_set_to_the_extension_width
 `endif
+  localparam int EXT_BYTES = `RE_EXT_BYTES;
   localparam int SPAN_BYTES = 2 * EXT_BYTES;
 
   // fingerprint polynomial x^32 + x^22 + x^2 + x + 1, without the x^32 term

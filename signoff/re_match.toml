@@ -51,4 +51,5 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 [[extra_bench]]
 top = "re_match_tb"
 files = ["tb/re_match_tb.sv"]
+defines = { RE_EXT_BYTES = 16 }
 plusargs = ["+seed=1", "+seed=2"]
