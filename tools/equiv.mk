@@ -65,10 +65,11 @@ endef
 
 # Reference from the RTL
 # Block views are copied next to the other inputs, since their build folder is reached through a link.
-$(EQ_BUILD)/%/in/ref.v: $$(EQ_SOURCES_$$*) $$(EQ_BLOCK_LIBS_$$*) $(TOOLS_DIR)/equiv.mk
+$(EQ_BUILD)/%/in/ref.v: $$(EQ_SOURCES_$$*) $$(EQ_BLOCK_LIBS_$$*) $(TOOLS_DIR)/equiv.mk $(DESIGNS_DIR)/defines.mk \
+		$(DESIGNS_DIR)/re_encoder.json
 	mkdir -p $(@D)
 	$(if $(EQ_BLOCK_LIBS_$*),cp $(EQ_BLOCK_LIBS_$*) $(@D)/)
-	$(SYNTH) ref --top $* --threads $(EQ_THREADS) \
+	$(SYNTH) ref --top $* --threads $(EQ_THREADS) $(addprefix -D ,$(SYNTH_DEFINES)) \
 		$(addprefix --lib ,$(EQ_LIBS) $(addprefix $(@D)/,$(notdir $(EQ_BLOCK_LIBS_$*)))) \
 		$(addprefix --remove-port ,$(EQ_SCAN_OUTPUTS)) \
 		--findings $(@D)/ref.findings -o $@ $(EQ_SOURCES_$*) > $(@D)/ref.log 2>&1 \

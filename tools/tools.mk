@@ -2,6 +2,9 @@
 
 TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
+# The design's build-time macros (the extension width), from the design files
+include $(TOOLS_DIR)/../designs/defines.mk
+
 TOOL_THREADS ?= 8
 
 # Synthesis
@@ -10,7 +13,7 @@ SYNTH_SCRIPT := $(TOOLS_DIR)/synth.tcl
 SYNTH_VT ?= LVT RVT
 SYNTH_EFFORT ?= medium
 SYNTH_SDC_DIR ?= /opt/signoff
-SYNTH_DEFINES ?=
+SYNTH_DEFINES ?= $(DESIGN_DEFINES)
 SYNTH_CMD = SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_VT="$(SYNTH_VT)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_THREADS=$(TOOL_THREADS) SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
 	$(SYNTH) $(SYNTH_SCRIPT)
 
@@ -31,4 +34,6 @@ PNR_ROUTE_HOOKS_re_encoder := $(TOOLS_DIR)/route_finish_top.tcl
 
 # Simulation and equivalence
 SIM ?= poppy
+SIM_DEFINES ?= $(DESIGN_DEFINES)
+export SIM_DEFINES
 EQUIV ?= eqcheck
