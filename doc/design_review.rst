@@ -320,3 +320,192 @@ two cycles keeping up with ingress, egress never needing more beats than
 ingress, about 25 ps for the unbuffered inner-to-outer relay on M6, over
 500 ps of slack in each SRAM stage with a 10% derate on the typical-only
 views, and the ingress and egress port budgets.
+
+Review of the change to release 1.2
+===================================
+
+Release 1.2 sets the extension width to 16 bytes, brings the horizon to
+1984 positions at every width, shortens the wait of a matched short
+repeat's descriptor, makes the spine recoveries A to H of *Spine area
+audit*, section Recoveries, sizes both outlines to 52.0% and 54.0%, finds
+the memory vias by query, lands the top grid on every M6 strap of each
+partition, and follows scan chains by cell function. This review worked
+concrete cases through that change on commit ``0adb6dd``. It ran
+``make bench-width EXT_BYTES=16 BENCH_JOBS=2`` (14 of 15 runs pass, and
+``test=short`` fails with 0.763 one-beat packets a cycle, as in D4). It ran
+the project's utilization count (``scripts/targets.tcl``) in the router on
+run r41's kept floorplans and placements of both levels, which gave 51.0%
+and 54.4% in the partition and 53.7% and 55.3% in the spine column, and it
+counted the tap cells and the M6 landings in the same layouts. The drop
+figures are those of run r41's two-level drop report. No recovery was
+built, and no synthesis, placement or drop analysis was run on a changed
+design, so the timing of C6 is an estimate from the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - state
+   * - C1
+     - medium
+     - The top grid cannot land on all 41 M6 straps of a net. The
+       partitions' own M8 straps (1.6 um wide, 10 um apart per net, VDD
+       centred at y = 14.632 + 10k and VSS at 12.032 + 10k) cross every
+       partition, and 8 of the 41 VDD M6 straps lie under a VSS M8 strap
+       (y = 12.096 under 12.032, and 42.336, 72.576, 81.216, 102.816,
+       111.456, 141.696, 171.936), as do 8 VSS straps under VDD M8
+       (24.672 under 24.632, up to 184.512). No stack of the strap's own
+       net can pass there. In run r41 the 13 landed rows (VDD 29.376 to
+       167.616) all lie in the free bands between M8 pairs. Method B's
+       bound, 3.245% on VDD and 3.781% on VSS in r41, is therefore worked
+       against a grid that cannot be drawn.
+     - Place the M8 straps over the partitions at 8.64 um per net, twice
+       the M6 pitch, each in the gap between M6 straps of the other net,
+       and let the stacks join the same net's M8 where they meet it. Then
+       land every strap and run the two-level drop again. With the
+       partition at 0.273% and 0.324% (all straps ideal, r41), B closes
+       if no landing drops more than 2.72% on VDD and 2.67% on VSS.
+     - Open.
+   * - C2
+     - medium
+     - The partition outline's estimate does not give the floorplan's
+       figure. In run r41 the outline script expects 51.9% (4,001 um\
+       :sup:`2` of cells and 306.4 of taps over 8,300.7 um\ :sup:`2`), and
+       the floorplan counts 51.0% (4,001.2 and 218.0 over 8,273.7). The
+       script takes 10 row ends (6 memory columns) and one tap per 25 um
+       in each of the 658 rows, 10,508 taps, while the tap step placed
+       7,475. It puts one tap per 50 um in each row, offset by 25 um from
+       row to row, a tap every 25 um only in the rows at the edge of a
+       row area, and a tap at each end of each row segment. The copies
+       stand only from y = 44.976 to 140.544 and no row lies west of the
+       cache column, so a row has 1 to 6 segments, not 6. The free area is
+       also taken over a core 177.84 um high, while the 658 rows cover
+       177.66 um, which is 26.9 um\ :sup:`2` less.
+     - Count the taps from the memories' placement by the tap step's rule
+       (segments per row, the 50 um checkerboard, full density in the
+       edge rows), or run the tap step and count. Take the core height as
+       the rows' height.
+     - Open.
+   * - C3
+     - medium
+     - The top's spine column misses in the same way. In run r41 the
+       outline expects 53.9% (6,839 um\ :sup:`2` of cells and 102.1 of taps
+       over 12,879 um\ :sup:`2`), and the floorplan counts 53.7% (6,859.1
+       and 65.1 over 12,894.5). The script takes 5 taps in each of the
+       700 rows (3,500), and about 2,230 are placed in the column. It takes the
+       partitions' 1 um keepouts over the column's full 189 um, 378 um\
+       :sup:`2`, but the partitions stand on the 10 um south channel, so
+       their keepouts reach only from y = 9.032 to the core's top, 362.1
+       um\ :sup:`2`. The floorplan also holds 20.1 um\ :sup:`2` more cell
+       area than the script counted, and where it comes from was not
+       traced.
+     - Taps by the tap step's rule in the column, including the channel
+       rows that run through it, and the partitions' keepouts over their
+       own height. Count the cells after the floorplan stage's repair, or
+       size with a margin for it.
+     - Open.
+   * - C4
+     - medium
+     - The 0.2-point tolerance cannot be held by rounding the partition's
+       width up to four sites (0.216 um). At 16 bytes one step is 0.216 x
+       177.66 = 38.4 um\ :sup:`2` of about 7,000 um\ :sup:`2` free (the
+       144.072 um die of the width sweep), which is 0.28 points at 52%, so
+       the start lands anywhere from 51.72% to 52.0%. Any netlist whose exact width lies more than 0.15 um below a
+       step starts under 51.8%. In run r41 the exact width 150.886 um was
+       rounded to 150.984 um, 0.11 points down.
+     - Round the width to the nearest step, which keeps the start within
+       0.15 points, or use a finer step if the strap pattern allows. The
+       spine column's step is 0.17 points and holds.
+     - Open.
+   * - C5
+     - medium
+     - Two of the waits that the change means to shorten for D4 are fixed.
+       The locked bench requires every LAT register to read 0x0B0B, that
+       is 11 cycles from ``op_q`` to the spine's result register, and one
+       operation every two cycles is what the partition memories are
+       booked for. At 16 bytes a repeated 64-byte packet matches from its lookup
+       only as [p-15, p+16], so for an anchor below byte 47 a forward step
+       follows, whose pointer is known only from the lookup's result, so one more round trip of 11
+       cycles and a slot follows in any design. In ``test=short`` the
+       64 descriptors cover the first round's 41 packets and 23 of the
+       next, so stalls start in round 1, and 119 stall cycles over rounds
+       1 to 7 mean that the repeat's descriptor is held about 17 cycles
+       too long in every round.
+     - Keep the 11 cycles and the slot. Find the 17 cycles in the stages
+       that may change (the two best-of-four stages, the hit FIFO's head
+       register, the resolver's states before the step, commit, the match
+       queue and egress's release), and budget them by stage before the
+       RTL changes. If they are not there, limit the Ingress statement on
+       one-beat packets at 16 bytes, the other fix that D4 names.
+     - Open.
+   * - C6
+     - medium
+     - Recovery C's rebuilt end is long. The path runs from ``tag_q`` in
+       egress at the north edge through the +1 of ``following_tag`` and a
+       64-to-1 selection of the 13-bit ends (832 flops, each tag bit
+       driving 416 selection inputs at the first level) to two
+       subtractions, 13 and 16 bits, into ``next_end``. Run vX met it by
+       0 ps before any wire or fan-out buffer. Moving the subtractions
+       behind the read register, as the audit proposes, puts them in
+       series before ``token_last`` (a 16-bit add of ``pos_q`` and the
+       length, then a 16-bit equality) and ``queue_pop``, and with D that
+       path ends in the match queue's read index, count and ``full``,
+       which feeds the resolver.
+     - Do not rebuild the 16-bit end. Egress uses an end only as a
+       difference with its own position, which is less than 4,096 apart,
+       so ``remaining``, ``tail_behind``, ``tail_short`` and ``token_last``
+       can be formed modulo 8,192 on 13 bits (the sign is bit 12). No
+       subtraction is added to any path.
+     - Open.
+
+The review found these cases of the change sound.
+
+- At 16 bytes the RTL follows every other width rule of the specification.
+  A lookup waits for byte p+16, a forward step for byte e+32, a close marker
+  falls due at 2,064 bytes, a lookup counts only with both counts at 16,
+  and an early backward chain starts 16 positions after the window start.
+  Only the horizon differs (D5), and 1984 at every width is on the safe
+  side of the RTL's 2016.
+- C's 13 bits hold at the ring bound. Ingress holds ``in_ready`` low above
+  4,088 bytes of ring use, no end that egress reads lies more than a word
+  behind its own position, and the rebuild is exact up to 8,191 positions
+  behind the newest end.
+- D gives egress exactly the specification's 8-entry queue. No wait of
+  egress depends on the resolver pushing another entry, so a full queue
+  cannot deadlock.
+- E selects the right start after a reset. The current tag and the list of
+  starts are cleared together, and an anchor comes within 6 cycles of its
+  beat, so its packet is among the last eight started since the reset.
+- F's leaving word is the byte 32 positions back for every beat, because
+  every beat takes one 8-byte word of the stream and the other holding
+  register is overwritten only by the row after the current one. The hash
+  and the holding registers both start at zero after a reset and see the
+  same beats, so the roll stays exact. Note that the audit's reason, a
+  residue exact after 32 bytes from any start, does not hold for a roll
+  that takes the leaving bytes out, where an error e stays as e times
+  x\ :sup:`64` per beat. When the hash steps past the matchable region,
+  the winnowing's valid must stay gated by the region, because a beat
+  beyond it carries offset bits 0 and would enter the winnowing as beat 0
+  of its packet.
+- F's path runs from the holding registers beside the staging memories
+  (from y = 52.8 um up) through a 2-to-1 and a 4-to-1 word selection and
+  about seven XOR levels into the hash at the south edge. That is about 12
+  logic levels and 50 to 100 um of wire, well inside 1 ns.
+- G's echo equals the sidecar offset for every operation, because every
+  partition echoes the offset of the operation it answers, in the cycle
+  the spine expects.
+- With every strap landed, method B closes if no landing drops more than
+  2.72% on VDD and 2.67% on VSS. Run r41's worst landings were 1.958% and
+  2.506% with 13 straps landed and up to 1.0 mA a stack, and three times
+  the landings lower the stack currents. The mirrored placements change
+  nothing, because the M6 straps run east to west and MY keeps their
+  heights, as r41's landing rows show. The partition fed at every landing
+  was not computed.
+- The die areas stay under the locked ceilings. At 16 bytes the partition
+  is 144.072 x 180 um (25,933 um\ :sup:`2` against 27,200), and four such
+  partitions with r41's spine column give a die of about 688 x 191.16 um
+  against 137,000 um\ :sup:`2`.
