@@ -41,6 +41,43 @@ proc clock_port_of {net} {
   return ""
 }
 
+# The gate or port that drives a flop's clock pin before the tree is built
+proc clock_group_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getName]
+    }
+  }
+  return [$net getName]
+}
+
+# Flops of one half band, in the given direction, with the flops of each clock
+# gate kept together and the gates in the order of their mean position. Between
+# two gates the tree leaves tens of ps of skew, which on a shift path from a late
+# to an early branch took a hold buffer or two for every such step; with the
+# chain kept inside one gate's flops it takes such a step only once a gate.
+proc group_by_clock {items direction} {
+  set sums [dict create]
+  set members [dict create]
+  foreach item $items {
+    lassign $item inst x y group
+    dict incr sums $group $y
+    dict lappend members $group $item
+  }
+  set groups {}
+  dict for {group members_of_group} $members {
+    set mean [expr {double([dict get $sums $group]) / [llength $members_of_group]}]
+    lappend groups [list $group $mean]
+  }
+  set ordered {}
+  foreach entry [lsort -real -$direction -index 1 $groups] {
+    set group [lindex $entry 0]
+    lappend ordered {*}[lsort -integer -$direction -index 2 [dict get $members $group]]
+  }
+  return $ordered
+}
+
 proc port_of {block name} {
   set bterm [$block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -82,7 +119,7 @@ foreach entry $::env(SCAN_CHAINS) {
   set placed {}
   foreach inst [dict get $flops_by_clock $clock] {
     lassign [$inst getLocation] x y
-    lappend placed [list $inst $x $y]
+    lappend placed [list $inst $x $y [clock_group_of $inst]]
   }
   set placed [lsort -integer -index 1 $placed]
   set total [llength $placed]
@@ -92,8 +129,8 @@ foreach entry $::env(SCAN_CHAINS) {
     set end [expr {($chain + 1) * $total / $chain_count - 1}]
     set band [lrange $placed $begin $end]
     set half [expr {[llength $band] / 2}]
-    set north [lsort -integer -increasing -index 2 [lrange $band 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $band $half end]]
+    set north [group_by_clock [lrange $band 0 [expr {$half - 1}]] increasing]
+    set south [group_by_clock [lrange $band $half end] decreasing]
     set order {}
     foreach item [concat $north $south] {
       lappend order [lindex $item 0]
