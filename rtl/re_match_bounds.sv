@@ -37,8 +37,7 @@ module re_match_bounds
   output logic [COUNT_BITS-1:0]         high
 );
 
-  localparam int COPY_BYTES = 2048;
-  localparam int HELD_BEATS = (COPY_BYTES - SPAN_BYTES) / 8;
+  localparam int HELD_BEATS = HORIZON_BYTES / 8;
   localparam int LIMIT_BITS = OFFSET_BITS + 1;
   localparam int DISTANCE_BITS = STORE_ABS_BITS + 2;
   localparam int REGION_BITS = STORE_ADDR_BITS + 1;

@@ -36,7 +36,7 @@ module re_op_packets
   localparam int RECENT = 8;
   localparam logic [SEEN_BITS-1:0] REGION_MAX = SEEN_BITS'(MATCHABLE_BYTES);
   localparam logic [SEEN_BITS-1:0] ANCHOR_LIMIT = SEEN_BITS'(MATCHABLE_BYTES + EXT_BYTES);
-  localparam logic [STREAM_BITS-1:0] EXPIRE_MARGIN = STREAM_BITS'(MATCHABLE_BYTES - SPAN_BYTES);
+  localparam logic [STREAM_BITS-1:0] EXPIRE_MARGIN = STREAM_BITS'(HORIZON_BYTES);
   // The fingerprint unit may still deliver an anchor 6 cycles after its beat, and
   // the anchor queue takes one more cycle to store it.
   localparam int DONE_DELAY = 7;

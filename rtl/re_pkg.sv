@@ -17,6 +17,9 @@ package re_pkg;
   localparam int WINNOW_SPAN = 32;
   localparam int MIN_MATCH = 32;
   localparam int MATCHABLE_BYTES = 2048;
+  // Operations and compares reach back at most this far, two 32-byte copy rows
+  // short of the 2048-byte copies, whatever the extension width.
+  localparam int HORIZON_BYTES = 1984;
 
   // packets in flight
   localparam int TAG_BITS = 6;
