@@ -56,6 +56,8 @@ module re_collect
   output logic [1:0]                  launch_part,
   output logic [STORE_ADDR_BITS-1:0]  launch_delta,
   output logic [OFFSET_BITS-1:0]      launch_start,
+  output logic [OFFSET_BITS-1:0]      launch_end,
+  output logic                        launch_fwd_full,
   output logic [STREAM_BITS-1:0]      launch_position,
 
   output logic [2:0]                  results_received,
@@ -363,6 +365,8 @@ module re_collect
   assign launch_part = part_2;
   assign launch_delta = cand_delta;
   assign launch_start = cand_start;
+  assign launch_end = cand_end;
+  assign launch_fwd_full = fwd_2 == LOOKUP_FULL;
   assign launch_position = span_2 + STREAM_BITS'(WINDOW_BYTES - EXT_BYTES);
 
   always_ff @(posedge clk) begin

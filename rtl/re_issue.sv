@@ -43,6 +43,7 @@ module re_issue
   input  logic                         step_valid,
   input  logic [TAG_BITS-1:0]          step_tag,
   input  logic                         step_dir,
+  input  logic                         step_probe,
   input  logic [1:0]                   step_part,
   input  logic [OFFSET_BITS-1:0]       step_offset,
   input  logic [STORE_ADDR_BITS-1:0]   step_ptr,
@@ -162,7 +163,7 @@ module re_issue
       marker_ready <= 1'b0;
       marker_pair_ready <= 1'b0;
     end else begin
-      step_seen_valid <= step_valid & (!step_dir | (({1'b0, step_offset} + 12'd1) < head_region));
+      step_seen_valid <= step_valid & (!step_dir | step_probe | (({1'b0, step_offset} + 12'd1) < head_region));
       step_seen_ready <= !step_dir | !(step_tag == cur_tag && cur_open) | (step_ready_at < seen_limit);
       step_age <= expire_pos - step_span_pos;
       anchor_seen_valid <= queue_valid;

@@ -74,6 +74,7 @@ module re_operations
   logic                        step_valid;
   logic [TAG_BITS-1:0]         step_tag;
   logic                        step_dir;
+  logic                        step_probe;
   logic [1:0]                  step_part;
   logic [OFFSET_BITS-1:0]      step_offset;
   logic [STORE_ADDR_BITS-1:0]  step_ptr;
@@ -111,6 +112,8 @@ module re_operations
   logic [1:0]                  launch_part;
   logic [STORE_ADDR_BITS-1:0]  launch_delta;
   logic [OFFSET_BITS-1:0]      launch_start;
+  logic [OFFSET_BITS-1:0]      launch_end;
+  logic                        launch_fwd_full;
   logic [STREAM_BITS-1:0]      launch_position;
 
   logic                        mq_full;
@@ -156,6 +159,7 @@ module re_operations
     .step_valid           (step_valid),
     .step_tag             (step_tag),
     .step_dir             (step_dir),
+    .step_probe           (step_probe),
     .step_part            (step_part),
     .step_offset          (step_offset),
     .step_ptr             (step_ptr),
@@ -211,6 +215,8 @@ module re_operations
     .launch_part      (launch_part),
     .launch_delta     (launch_delta),
     .launch_start     (launch_start),
+    .launch_end       (launch_end),
+    .launch_fwd_full  (launch_fwd_full),
     .launch_position  (launch_position),
     .results_received (results_received),
     .hits             (hits),
@@ -245,6 +251,8 @@ module re_operations
     .launch_part    (launch_part),
     .launch_delta   (launch_delta),
     .launch_start   (launch_start),
+    .launch_end     (launch_end),
+    .launch_fwd_full (launch_fwd_full),
     .launch_position (launch_position),
     .cont_valid     (cont_valid),
     .cont_count     (cont_count),
@@ -257,6 +265,7 @@ module re_operations
     .step_valid     (step_valid),
     .step_tag       (step_tag),
     .step_dir       (step_dir),
+    .step_probe     (step_probe),
     .step_part      (step_part),
     .step_offset    (step_offset),
     .step_ptr       (step_ptr),

@@ -36,6 +36,8 @@ module re_resolve
   input  logic [1:0]                  launch_part,
   input  logic [STORE_ADDR_BITS-1:0]  launch_delta,
   input  logic [OFFSET_BITS-1:0]      launch_start,
+  input  logic [OFFSET_BITS-1:0]      launch_end,
+  input  logic                        launch_fwd_full,
   input  logic [STREAM_BITS-1:0]      launch_position,
 
   input  logic                        cont_valid,
@@ -51,6 +53,7 @@ module re_resolve
   output logic                        step_valid,
   output logic [TAG_BITS-1:0]         step_tag,
   output logic                        step_dir,
+  output logic                        step_probe,
   output logic [1:0]                  step_part,
   output logic [OFFSET_BITS-1:0]      step_offset,
   output logic [STORE_ADDR_BITS-1:0]  step_ptr,
@@ -170,7 +173,21 @@ module re_resolve
   logic [OFFSET_BITS-1:0]       held_start;
   logic [STREAM_BITS-1:0]       held_position;
   logic [STREAM_BITS-1:0]       held_base;
+  logic [OFFSET_BITS-1:0]       held_end;
+  logic                         held_fwd_full;
   logic                         launch_go;
+  logic                         chain_forward;
+
+  // forward step of a launched hit
+  logic                         probe_due;
+  logic                         probe_wait;
+  logic                         probe_seen;
+  logic                         probe_full;
+  logic                         probe_result;
+  logic [OFFSET_BITS-1:0]       probe_end;
+  logic [OFFSET_BITS-1:0]       probe_extent;
+  logic [STORE_ADDR_BITS-1:0]   probe_ptr;
+  logic [STREAM_BITS-1:0]       probe_pos;
 
   // packet ends
   logic                         covered;
@@ -191,7 +208,7 @@ module re_resolve
   assign forward_next = {1'b0, step_offset} + SPAN;
   assign forward_more = (forward_next + 12'd1) < head_region;
   assign backward_more = {1'b0, step_offset} > SPAN;
-  assign chain_done = !step_valid & (outstanding == '0);
+  assign chain_done = !step_valid & (outstanding == '0) & !probe_due;
   assign chain_finish = chain_active & !chain_early & chain_done;
   assign chain_waits = chain_active & !chain_early;
 
@@ -201,7 +218,7 @@ module re_resolve
   // joining after the chain.
   assign head_joins = (fifo_part == open_part) & (fifo_delta == open_delta)
                       & (({1'b0, fifo_start} <= {1'b0, open_end} + 12'd1)
-                         | (chain_active & step_dir & ({1'b0, fifo_start} <= {1'b0, chain_extent} + 12'd1)));
+                         | (chain_active & chain_forward & ({1'b0, fifo_start} <= {1'b0, chain_extent} + 12'd1)));
   assign head_end_greater = fifo_end > open_end;
   assign head_end_equal = fifo_end == open_end;
   assign head_start_less = fifo_start < open_start;
@@ -272,6 +289,8 @@ module re_resolve
       held_part <= launch_part;
       held_delta <= launch_delta;
       held_start <= launch_start;
+      held_end <= launch_end;
+      held_fwd_full <= launch_fwd_full;
       held_position <= launch_position;
     end
   end
@@ -305,12 +324,58 @@ module re_resolve
     end else if (state == BACKWARD_SETUP) begin
       chain_stop <= 1'b0;
       chain_extent <= open_start;
-    end else if (cont_valid && !chain_stop) begin
+    end else if (cont_valid && !chain_stop && !probe_result) begin
       chain_stop <= cont_count != STEP_FULL;
-      if (step_dir)
+      if (chain_forward)
         chain_extent <= cont_offset + OFFSET_BITS'(cont_count);
       else
         chain_extent <= cont_offset - OFFSET_BITS'(cont_count);
+    end
+  end
+
+  // A launched hit whose forward count is full also gets its first forward step,
+  // issued right behind the backward steps instead of after their results. Its
+  // result is the last one of the chain, so it is told apart by the count of
+  // steps still out. A full count leaves the forward flag set, and the chain then
+  // goes on from the new end when the candidate closes.
+  assign probe_result = cont_valid & probe_wait & (outstanding == OUTSTANDING_BITS'(1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chain_forward <= 1'b0;
+      probe_due <= 1'b0;
+      probe_wait <= 1'b0;
+      probe_seen <= 1'b0;
+      probe_full <= 1'b0;
+      probe_extent <= '0;
+    end else if (!slot_q && (early_go || launch_go || state == FORWARD_SETUP || state == BACKWARD_SETUP)) begin
+      chain_forward <= state == FORWARD_SETUP;
+      probe_due <= launch_go & held_fwd_full & (held_end != '1);
+      probe_wait <= 1'b0;
+      probe_seen <= 1'b0;
+    end else begin
+      if (!slot_q && step_valid && step_probe && (step_grant || step_skip)) begin
+        probe_due <= 1'b0;
+        probe_wait <= step_grant;
+      end
+      if (probe_result) begin
+        probe_wait <= 1'b0;
+        probe_seen <= 1'b1;
+        probe_full <= cont_count == STEP_FULL;
+        probe_extent <= cont_offset + OFFSET_BITS'(cont_count);
+      end else if (!slot_q && step_valid && step_probe && step_skip) begin
+        probe_seen <= 1'b1;
+        probe_full <= 1'b0;
+        probe_extent <= step_offset;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (launch_go) begin
+      probe_end <= held_end;
+      probe_ptr <= held_delta + STORE_ADDR_BITS'(held_end);
+      probe_pos <= held_base + STREAM_BITS'(held_end) + 1'b1;
     end
   end
 
@@ -318,6 +383,7 @@ module re_resolve
   always_ff @(posedge clk) begin
     if (rst) begin
       step_valid <= 1'b0;
+      step_probe <= 1'b0;
       step_tag <= '0;
       step_dir <= 1'b0;
       step_part <= '0;
@@ -329,6 +395,7 @@ module re_resolve
     end else if (!slot_q) begin
       if (early_go) begin
         step_valid <= 1'b1;
+        step_probe <= 1'b0;
         step_tag <= head_tag + 1'b1;
         step_dir <= 1'b0;
         step_part <= ahead_seen_part;
@@ -342,6 +409,7 @@ module re_resolve
           step_span_pos <= head_start + STREAM_BITS'(ahead_seen_start) - STREAM_BITS'(SPAN_BYTES);
       end else if (launch_go) begin
         step_valid <= 1'b1;
+        step_probe <= 1'b0;
         step_tag <= held_tag;
         step_dir <= 1'b0;
         step_part <= held_part;
@@ -355,6 +423,7 @@ module re_resolve
           step_span_pos <= held_position - STREAM_BITS'(SPAN_BYTES);
       end else if (state == FORWARD_SETUP) begin
         step_valid <= 1'b1;
+        step_probe <= 1'b0;
         step_tag <= head_tag;
         step_dir <= 1'b1;
         step_part <= open_part;
@@ -364,6 +433,7 @@ module re_resolve
         step_span_pos <= head_start + STREAM_BITS'(open_end) + 1'b1;
       end else if (state == BACKWARD_SETUP) begin
         step_valid <= 1'b1;
+        step_probe <= 1'b0;
         step_tag <= head_tag;
         step_dir <= 1'b0;
         step_part <= open_part;
@@ -376,12 +446,23 @@ module re_resolve
         else
           step_span_pos <= head_start + STREAM_BITS'(open_start) - STREAM_BITS'(SPAN_BYTES);
       end else if (step_valid && step_grant) begin
-        if (step_dir) begin
+        if (step_probe) begin
+          step_valid <= 1'b0;
+          step_probe <= 1'b0;
+        end else if (step_dir) begin
           step_valid <= forward_more & !chain_stop;
           step_offset <= forward_next[OFFSET_BITS-1:0];
           step_ptr <= step_ptr + STORE_ADDR_BITS'(SPAN_BYTES);
           step_ready_at <= step_ready_at + SPAN;
           step_span_pos <= step_span_pos + STREAM_BITS'(SPAN_BYTES);
+        end else if (probe_due && !(backward_more && !chain_stop)) begin
+          step_valid <= 1'b1;
+          step_probe <= 1'b1;
+          step_dir <= 1'b1;
+          step_offset <= probe_end;
+          step_ptr <= probe_ptr;
+          step_ready_at <= {1'b0, probe_end} + 12'(EXT_BYTES);
+          step_span_pos <= probe_pos;
         end else begin
           step_valid <= backward_more & !chain_stop;
           step_offset <= step_offset - OFFSET_BITS'(SPAN_BYTES);
@@ -391,6 +472,19 @@ module re_resolve
           else
             step_span_pos <= step_span_pos - STREAM_BITS'(SPAN_BYTES);
         end
+      end else if (step_probe) begin
+        if (step_skip) begin
+          step_valid <= 1'b0;
+          step_probe <= 1'b0;
+        end
+      end else if (probe_due && (!step_valid || step_skip || chain_stop)) begin
+        step_valid <= 1'b1;
+        step_probe <= 1'b1;
+        step_dir <= 1'b1;
+        step_offset <= probe_end;
+        step_ptr <= probe_ptr;
+        step_ready_at <= {1'b0, probe_end} + 12'(EXT_BYTES);
+        step_span_pos <= probe_pos;
       end else if (step_skip || chain_stop || (step_dir && !step_inside)) begin
         step_valid <= 1'b0;
       end
@@ -454,13 +548,17 @@ module re_resolve
         IDLE: begin
           if (chain_finish) begin
             chain_active <= 1'b0;
-            if (step_dir) begin
+            if (chain_forward) begin
               if (chain_extent > open_end) begin
                 open_end <= chain_extent;
                 open_fwd_full <= 1'b0;
               end
             end else if (chain_extent < open_start) begin
               open_start <= chain_extent;
+            end
+            if (probe_seen && probe_extent >= open_end) begin
+              open_end <= probe_extent;
+              open_fwd_full <= probe_full;
             end
           end else if (covered && open_valid && !chain_active) begin
             open_valid <= 1'b0;
@@ -496,6 +594,10 @@ module re_resolve
                 chain_active <= 1'b0;
                 if (chain_extent < fifo_start)
                   open_start <= chain_extent;
+                if (probe_seen && probe_extent >= fifo_end) begin
+                  open_end <= probe_extent;
+                  open_fwd_full <= probe_full;
+                end
               end
               if (head_backward && !chain_early && !covered)
                 state <= BACKWARD_SETUP;
