@@ -49,6 +49,7 @@ module re_collect
   output logic [OFFSET_BITS-1:0]      ahead_start,
   output logic                        ahead_back_full,
   output logic                        single_hit,
+  output logic                        no_hit,
 
   output logic                        hit_written,
   output logic                        launch_valid,
@@ -353,7 +354,8 @@ module re_collect
     .ahead_delta     (ahead_delta),
     .ahead_start     (ahead_start),
     .ahead_back_full (ahead_back_full),
-    .single_hit      (single_hit)
+    .single_hit      (single_hit),
+    .no_hit          (no_hit)
   );
 
   // A hit whose lookup reached its span start offers its backward chain to the

@@ -163,6 +163,8 @@ module re_issue
       marker_ready <= 1'b0;
       marker_pair_ready <= 1'b0;
     end else begin
+      // A launched forward step may belong to a packet behind the resolver's head,
+      // whose region we do not read here. The partitions clip it at the packet end.
       step_seen_valid <= step_valid & (!step_dir | step_probe | (({1'b0, step_offset} + 12'd1) < head_region));
       step_seen_ready <= !step_dir | !(step_tag == cur_tag && cur_open) | (step_ready_at < seen_limit);
       step_age <= expire_pos - step_span_pos;

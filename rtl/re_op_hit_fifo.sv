@@ -39,7 +39,8 @@ module re_op_hit_fifo
   output logic [STORE_ADDR_BITS-1:0]  ahead_delta,
   output logic [OFFSET_BITS-1:0]      ahead_start,
   output logic                        ahead_back_full,
-  output logic                        single_hit
+  output logic                        single_hit,
+  output logic                        no_hit
 );
 
   localparam int DEPTH = 16;
@@ -157,5 +158,6 @@ module re_op_hit_fifo
   assign ahead_start = next_entry[OFFSET_BITS+2 +: OFFSET_BITS];
   assign ahead_back_full = next_entry[1];
   assign single_hit = hits_held == LEVEL_BITS'(1);
+  assign no_hit = hits_held == '0;
 
 endmodule

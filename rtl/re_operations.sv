@@ -106,6 +106,7 @@ module re_operations
   logic [OFFSET_BITS-1:0]      ahead_start;
   logic                        ahead_back_full;
   logic                        single_hit;
+  logic                        no_hit;
   logic                        hit_written;
   logic                        launch_valid;
   logic [TAG_BITS-1:0]         launch_tag;
@@ -209,6 +210,7 @@ module re_operations
     .ahead_start      (ahead_start),
     .ahead_back_full  (ahead_back_full),
     .single_hit       (single_hit),
+    .no_hit           (no_hit),
     .hit_written      (hit_written),
     .launch_valid     (launch_valid),
     .launch_tag       (launch_tag),
@@ -245,6 +247,7 @@ module re_operations
     .ahead_start    (ahead_start),
     .ahead_back_full (ahead_back_full),
     .single_hit     (single_hit),
+    .no_hit         (no_hit),
     .hit_written    (hit_written),
     .launch_valid   (launch_valid),
     .launch_tag     (launch_tag),

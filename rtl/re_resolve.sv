@@ -29,6 +29,7 @@ module re_resolve
   input  logic [OFFSET_BITS-1:0]      ahead_start,
   input  logic                        ahead_back_full,
   input  logic                        single_hit,
+  input  logic                        no_hit,
 
   input  logic                        hit_written,
   input  logic                        launch_valid,
@@ -175,6 +176,15 @@ module re_resolve
   logic [STREAM_BITS-1:0]       held_base;
   logic [OFFSET_BITS-1:0]       held_end;
   logic                         held_fwd_full;
+  logic                         launch_direct;
+  logic [TAG_BITS-1:0]          pick_tag;
+  logic [1:0]                   pick_part;
+  logic [STORE_ADDR_BITS-1:0]   pick_delta;
+  logic [OFFSET_BITS-1:0]       pick_start;
+  logic [OFFSET_BITS-1:0]       pick_end;
+  logic                         pick_fwd_full;
+  logic [STREAM_BITS-1:0]       pick_position;
+  logic [STREAM_BITS-1:0]       pick_base;
   logic                         launch_go;
   logic                         chain_forward;
 
@@ -277,7 +287,7 @@ module re_resolve
   always_ff @(posedge clk) begin
     if (rst)
       held_valid <= 1'b0;
-    else if (launch_valid)
+    else if (launch_valid && !(launch_go && launch_direct))
       held_valid <= 1'b1;
     else if (hit_written || launch_go || early_go || (fifo_pop && !fifo_marker))
       held_valid <= 1'b0;
@@ -296,7 +306,19 @@ module re_resolve
   end
 
   assign held_base = held_position - STREAM_BITS'(held_start);
-  assign launch_go = !slot_q & held_valid & single_hit & !fifo_empty & fifo_marker & !open_valid
+
+  // A hit that arrives while the FIFO holds no other hit is launched at once.
+  assign launch_direct = launch_valid & !held_valid & no_hit;
+  assign pick_tag = held_valid ? held_tag : launch_tag;
+  assign pick_part = held_valid ? held_part : launch_part;
+  assign pick_delta = held_valid ? held_delta : launch_delta;
+  assign pick_start = held_valid ? held_start : launch_start;
+  assign pick_end = held_valid ? held_end : launch_end;
+  assign pick_fwd_full = held_valid ? held_fwd_full : launch_fwd_full;
+  assign pick_position = held_valid ? held_position : launch_position;
+  assign pick_base = pick_position - STREAM_BITS'(pick_start);
+
+  assign launch_go = !slot_q & ((held_valid & single_hit) | launch_direct) & !fifo_empty & fifo_marker & !open_valid
                      & (state == IDLE) & !chain_active & !step_valid & (outstanding == '0) & !early_go;
 
   // steps in flight
@@ -317,7 +339,7 @@ module re_resolve
       chain_extent <= ahead_seen_start;
     end else if (launch_go) begin
       chain_stop <= 1'b0;
-      chain_extent <= held_start;
+      chain_extent <= pick_start;
     end else if (state == FORWARD_SETUP) begin
       chain_stop <= 1'b0;
       chain_extent <= open_end;
@@ -337,7 +359,9 @@ module re_resolve
   // issued right behind the backward steps instead of after their results. Its
   // result is the last one of the chain, so it is told apart by the count of
   // steps still out. A full count leaves the forward flag set, and the chain then
-  // goes on from the new end when the candidate closes.
+  // goes on from the new end when the candidate closes. Another hit written
+  // before the step is requested cancels it, because the candidate's end is then
+  // likely to move and the step would only take a slot.
   assign probe_result = cont_valid & probe_wait & (outstanding == OUTSTANDING_BITS'(1));
 
   always_ff @(posedge clk) begin
@@ -350,13 +374,15 @@ module re_resolve
       probe_extent <= '0;
     end else if (!slot_q && (early_go || launch_go || state == FORWARD_SETUP || state == BACKWARD_SETUP)) begin
       chain_forward <= state == FORWARD_SETUP;
-      probe_due <= launch_go & held_fwd_full & (held_end != '1);
+      probe_due <= launch_go & pick_fwd_full & (pick_end != '1);
       probe_wait <= 1'b0;
       probe_seen <= 1'b0;
     end else begin
       if (!slot_q && step_valid && step_probe && (step_grant || step_skip)) begin
         probe_due <= 1'b0;
         probe_wait <= step_grant;
+      end else if (hit_written && !step_probe) begin
+        probe_due <= 1'b0;
       end
       if (probe_result) begin
         probe_wait <= 1'b0;
@@ -373,9 +399,9 @@ module re_resolve
 
   always_ff @(posedge clk) begin
     if (launch_go) begin
-      probe_end <= held_end;
-      probe_ptr <= held_delta + STORE_ADDR_BITS'(held_end);
-      probe_pos <= held_base + STREAM_BITS'(held_end) + 1'b1;
+      probe_end <= pick_end;
+      probe_ptr <= pick_delta + STORE_ADDR_BITS'(pick_end);
+      probe_pos <= pick_base + STREAM_BITS'(pick_end) + 1'b1;
     end
   end
 
@@ -410,17 +436,17 @@ module re_resolve
       end else if (launch_go) begin
         step_valid <= 1'b1;
         step_probe <= 1'b0;
-        step_tag <= held_tag;
+        step_tag <= pick_tag;
         step_dir <= 1'b0;
-        step_part <= held_part;
-        step_offset <= held_start;
-        step_ptr <= held_delta + STORE_ADDR_BITS'(held_start);
+        step_part <= pick_part;
+        step_offset <= pick_start;
+        step_ptr <= pick_delta + STORE_ADDR_BITS'(pick_start);
         step_ready_at <= '0;
-        chain_base <= held_base;
-        if ({1'b0, held_start} <= SPAN)
-          step_span_pos <= held_base;
+        chain_base <= pick_base;
+        if ({1'b0, pick_start} <= SPAN)
+          step_span_pos <= pick_base;
         else
-          step_span_pos <= held_position - STREAM_BITS'(SPAN_BYTES);
+          step_span_pos <= pick_position - STREAM_BITS'(SPAN_BYTES);
       end else if (state == FORWARD_SETUP) begin
         step_valid <= 1'b1;
         step_probe <= 1'b0;
