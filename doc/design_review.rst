@@ -260,10 +260,17 @@ Findings
      - At 16 and 24 bytes a matched short repeat keeps its descriptor for
        more continuation steps, and ``test=short`` runs out of the 64
        descriptors, 0.763 one-beat packets a cycle against 1.000 at 32.
-     - None yet. The size job that sets the width must either grow the
-       descriptors or limit the Ingress statement on one-beat packets to
-       the widths that keep it.
-     - Open. ``test=short`` stays a failing run at 16 and 24.
+     - The resolver keeps the descriptors and the specification's rules.
+       A lone hit with both counts full is launched in the cycle it is
+       written, and its first forward step goes out in the slot after its
+       backward step instead of after that step's result, unless another hit
+       arrives first.
+     - Closed on commit ``0ad59f3`` by ``make bench-width EXT_BYTES=16``:
+       ``test=short`` at 1.000 one-beat packets a cycle, and all fifteen
+       runs pass at 16, 20, 24, 28 and 32 (run record *Descriptors behind
+       short repeats at 16 bytes*).
+       The margin at 16 is one descriptor, with at most 63 of the 64 in
+       use against 43 at 32.
    * - D5
      - medium
      - Found by reading, not by a run. The specification keeps the
@@ -271,8 +278,17 @@ Findings
        positions are two copy rows. The RTL takes the margin as twice the
        width (``re_op_packets``, ``re_match_bounds``), which is 2016 at 16
        bytes, one copy row short.
-     - None yet. At 32 the two agree.
-     - Open. No bench run reaches the horizon at 16 or 24 bytes.
+     - Both take one horizon of 1984 positions from the package. At 32
+       nothing changes.
+     - Closed on commit ``0989c0f`` by ``make bench-width EXT_BYTES=16``,
+       by reading. At 16 ``test=workload``,
+       ``test=repeat``, ``test=lap`` and ``test=apb_reset`` reach the
+       horizon, and their skipped and continuation counts move, but all of
+       them pass before and after. A check of the copy bytes counted, not
+       committed, found the first replaced byte at 2025 positions, so no
+       run can fail on 2016. ``re_match_tb`` cannot reach the horizon,
+       because it broadcasts 512 bytes and takes only a seed and a clock
+       period.
 
 Changes after the review
 ========================
