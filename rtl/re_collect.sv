@@ -49,6 +49,7 @@ module re_collect
   output logic [OFFSET_BITS-1:0]      ahead_start,
   output logic                        ahead_back_full,
   output logic                        single_hit,
+  output logic                        no_hit,
 
   output logic                        hit_written,
   output logic                        launch_valid,
@@ -56,6 +57,8 @@ module re_collect
   output logic [1:0]                  launch_part,
   output logic [STORE_ADDR_BITS-1:0]  launch_delta,
   output logic [OFFSET_BITS-1:0]      launch_start,
+  output logic [OFFSET_BITS-1:0]      launch_end,
+  output logic                        launch_fwd_full,
   output logic [STREAM_BITS-1:0]      launch_position,
 
   output logic [2:0]                  results_received,
@@ -351,7 +354,8 @@ module re_collect
     .ahead_delta     (ahead_delta),
     .ahead_start     (ahead_start),
     .ahead_back_full (ahead_back_full),
-    .single_hit      (single_hit)
+    .single_hit      (single_hit),
+    .no_hit          (no_hit)
   );
 
   // A hit whose lookup reached its span start offers its backward chain to the
@@ -363,6 +367,8 @@ module re_collect
   assign launch_part = part_2;
   assign launch_delta = cand_delta;
   assign launch_start = cand_start;
+  assign launch_end = cand_end;
+  assign launch_fwd_full = fwd_2 == LOOKUP_FULL;
   assign launch_position = span_2 + STREAM_BITS'(WINDOW_BYTES - EXT_BYTES);
 
   always_ff @(posedge clk) begin

@@ -74,6 +74,7 @@ module re_operations
   logic                        step_valid;
   logic [TAG_BITS-1:0]         step_tag;
   logic                        step_dir;
+  logic                        step_probe;
   logic [1:0]                  step_part;
   logic [OFFSET_BITS-1:0]      step_offset;
   logic [STORE_ADDR_BITS-1:0]  step_ptr;
@@ -105,12 +106,15 @@ module re_operations
   logic [OFFSET_BITS-1:0]      ahead_start;
   logic                        ahead_back_full;
   logic                        single_hit;
+  logic                        no_hit;
   logic                        hit_written;
   logic                        launch_valid;
   logic [TAG_BITS-1:0]         launch_tag;
   logic [1:0]                  launch_part;
   logic [STORE_ADDR_BITS-1:0]  launch_delta;
   logic [OFFSET_BITS-1:0]      launch_start;
+  logic [OFFSET_BITS-1:0]      launch_end;
+  logic                        launch_fwd_full;
   logic [STREAM_BITS-1:0]      launch_position;
 
   logic                        mq_full;
@@ -156,6 +160,7 @@ module re_operations
     .step_valid           (step_valid),
     .step_tag             (step_tag),
     .step_dir             (step_dir),
+    .step_probe           (step_probe),
     .step_part            (step_part),
     .step_offset          (step_offset),
     .step_ptr             (step_ptr),
@@ -205,12 +210,15 @@ module re_operations
     .ahead_start      (ahead_start),
     .ahead_back_full  (ahead_back_full),
     .single_hit       (single_hit),
+    .no_hit           (no_hit),
     .hit_written      (hit_written),
     .launch_valid     (launch_valid),
     .launch_tag       (launch_tag),
     .launch_part      (launch_part),
     .launch_delta     (launch_delta),
     .launch_start     (launch_start),
+    .launch_end       (launch_end),
+    .launch_fwd_full  (launch_fwd_full),
     .launch_position  (launch_position),
     .results_received (results_received),
     .hits             (hits),
@@ -239,12 +247,15 @@ module re_operations
     .ahead_start    (ahead_start),
     .ahead_back_full (ahead_back_full),
     .single_hit     (single_hit),
+    .no_hit         (no_hit),
     .hit_written    (hit_written),
     .launch_valid   (launch_valid),
     .launch_tag     (launch_tag),
     .launch_part    (launch_part),
     .launch_delta   (launch_delta),
     .launch_start   (launch_start),
+    .launch_end     (launch_end),
+    .launch_fwd_full (launch_fwd_full),
     .launch_position (launch_position),
     .cont_valid     (cont_valid),
     .cont_count     (cont_count),
@@ -257,6 +268,7 @@ module re_operations
     .step_valid     (step_valid),
     .step_tag       (step_tag),
     .step_dir       (step_dir),
+    .step_probe     (step_probe),
     .step_part      (step_part),
     .step_offset    (step_offset),
     .step_ptr       (step_ptr),
