@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases cases-check bench bench-width signoff-early ci signoff views clean-build script-tests two-level-drop
+.PHONY: all lint refmodel cases cases-check cell-classes bench bench-width signoff-early ci signoff views clean-build script-tests two-level-drop
 
 all: lint refmodel bench
 
@@ -84,6 +84,18 @@ doc-check:
 # Bump feed points of the top for the IR-drop check, from its routed DEF
 bumps: $(BUILD)/flow/re_encoder/final/re_encoder.def
 	python3 scripts/bump_sources.py $< signoff/re_encoder_bumps.toml
+
+# Placed cells of each routed level by class (logic and registers, scan, clock
+# tree, timing repair, hold buffers, ties), against the synthesized netlists
+MEMORY_MASTERS = fakeram7_256x34 fakeram_256x128 fakeram7_64x256
+cell-classes:
+	mkdir -p $(BUILD)/cell_classes
+	set -o pipefail; { python3 scripts/cell_classes.py --label re_match \
+		--def $(LEVELS_BUILD)/flow/re_match/final/re_match.def --netlist $(LEVELS_BUILD)/flow/re_match/synth/re_match.v \
+		--macros $(MEMORY_MASTERS) && \
+	python3 scripts/cell_classes.py --label re_encoder \
+		--def $(LEVELS_BUILD)/flow/re_encoder/final/re_encoder.def --netlist $(LEVELS_BUILD)/flow/re_encoder/synth/re_encoder.v \
+		--macros $(MEMORY_MASTERS) re_match; } | tee $(BUILD)/cell_classes/report.txt
 
 # Tests of the project's own scripts on made-up inputs
 script-tests:

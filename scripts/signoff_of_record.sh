@@ -59,6 +59,7 @@ run_step signoff-re_encoder "SIGNOFF PASS" signoff run signoff/re_encoder.toml -
 # Static drop at the partitions' cells through both levels' grids, on the
 # layouts and power that both sign-off runs above judged
 run_step two-level-drop - make two-level-drop
+run_step cell-classes - make cell-classes
 run_step own-checks - make -f tools/checks.mk checks CHECK_THREADS="$threads"
 run_step views - make views THREADS="$threads"
 
