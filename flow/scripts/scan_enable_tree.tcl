@@ -25,7 +25,8 @@ namespace eval scan_tree {
 set block $scan_tree::block
 
 # Existing buffers and inverter pairs below a net, and the loads behind them.
-# Repair may have split a net with pairs of inverters, so each load's parity is
+# Repair may have split a net with pairs of inverters, clock inverters among
+# them (CKINVDC), so each load's parity is
 # tracked and a load behind an odd number of them stops the script. The buffers
 # and their nets are removed and the loads left unconnected.
 proc scan_tree::take_loads {root_net} {
@@ -42,8 +43,8 @@ proc scan_tree::take_loads {root_net} {
       }
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
-      if {[string match BUF* $master] || [string match INV* $master]} {
-        set next_parity [expr {[string match INV* $master] ? 1 - $parity : $parity}]
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        set next_parity [expr {[regexp {^(INV|CKINV)} $master] ? 1 - $parity : $parity}]
         lappend old_buffers $inst
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
