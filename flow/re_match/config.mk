@@ -25,9 +25,10 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
 
 # Floorplan
-# outline.tcl sizes the outline from the netlist, 180 um tall, with the standard
-# cells and taps at OUTLINE_UTILIZATION of the core less the memories and their
-# halos. It is never
+# outline.tcl sizes the outline from the netlist, 180 um tall, in whole sites,
+# with the standard cells and taps at OUTLINE_UTILIZATION of the core less the
+# memories and their halos. It places the memory columns and counts the taps
+# as the later steps will (re_match_columns.tcl, tap_estimate.tcl). It is never
 # narrower than the row of six memory columns needs: 109.1 um of memories, 14 um
 # of halos, five logic strips of 3.5 um and the core margins make about 142 um.
 # DIE_AREA and CORE_AREA hold the plan's outline until outline.tcl replaces them.
@@ -48,6 +49,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/re_match_macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# The tap step and the outline's tap estimate both take their distance from here.
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/re_match_pdn.tcl
 # Joins the M4 pieces of the memory supply vias on each stripe, so that the
 # partition's M4 is legal without the memories' layout (memory_landings.tcl).

@@ -4,52 +4,99 @@
 # flow's list is applied here first.
 set_dont_use $::env(DONT_USE_CELLS)
 
+source $::env(FLOW_SCRIPTS)/re_match_columns.tcl
+source $::env(FLOW_SCRIPTS)/tap_estimate.tcl
+
+# The flow sources this file inside a procedure, and planned_utilization below
+# reads these sizes.
+global halo cell_area tap_area site_width row_height
+
+set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set site_width 0.054
-set row_height 0.27
 set halo 1.0
 
-# Standard cells are counted at their scan size, since the scan swap follows the floorplan.
-set db [ord::get_db]
+# Standard cells are counted at their scan size, since the scan swap follows
+# the floorplan. The floorplan also gives every load of a tie cell a tie of its
+# own, so each tie counts once for each load.
+proc master_area {master} {
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  return [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+}
+
+set tie_masters [list [lindex $::env(TIEHI_CELL_AND_PORT) 0] [lindex $::env(TIELO_CELL_AND_PORT) 0]]
 set cell_area 0.0
-set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set width [expr {[$master getWidth] / double($dbu)}]
-  set height [expr {[$master getHeight] / double($dbu)}]
   if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + ($width + 2 * $halo) * ($height + 2 * $halo)}]
     continue
   }
+  set area [master_area $master]
   if {[regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> strength vt]} {
-    set scan_master [$db findMaster SDFHx${strength}_ASAP7_75t_$vt]
-    set width [expr {[$scan_master getWidth] / double($dbu)}]
+    set area [master_area [$db findMaster SDFHx${strength}_ASAP7_75t_$vt]]
   }
-  set cell_area [expr {$cell_area + $width * $height}]
+  if {[$master getName] in $tie_masters} {
+    set loads 0
+    foreach iterm [[[lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    set area [expr {$area * max($loads, 1)}]
+  }
+  set cell_area [expr {$cell_area + $area}]
 }
 
-# Taps stand at both ends of each stretch of row between two memory columns, and
-# about every 25 um along a row, two sites each.
+set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
+set tap_area [master_area $tap_master]
+set site_width [expr {[[$tap_master getSite] getWidth] / double($dbu)}]
+set row_height [expr {[[$tap_master getSite] getHeight] / double($dbu)}]
+
+# The core keeps 16 sites and 4 rows from the die edge, and ends on the last
+# whole row, as the floorplan draws it.
+proc core_of {width} {
+  global site_width row_height
+  set x0 [expr {16 * $site_width}]
+  set y0 [expr {4 * $row_height}]
+  set rows [expr {floor(($::env(OUTLINE_HEIGHT) - 2 * $y0) / $row_height + 1e-9)}]
+  return [list $x0 $y0 [expr {$width - $x0}] [format %.3f [expr {$y0 + $rows * $row_height}]]]
+}
+
+# Utilization as the floorplan measures it: cells and taps over the core less
+# the memories and their halos
+proc planned_utilization {width} {
+  global site_width row_height halo cell_area tap_area
+  set core [core_of $width]
+  lassign $core cx0 cy0 cx1 cy1
+  set macros [re_match_column_boxes [re_match_columns $cx0 $cx1 $cy1 $halo] $halo]
+  set free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
+  foreach box $macros {
+    lassign $box x0 y0 x1 y1
+    set free_area [expr {$free_area - ($x1 - $x0 + 2 * $halo) * ($y1 - $y0 + 2 * $halo)}]
+  }
+  set taps [tap_estimate $core $macros $core]
+  return [list [expr {100.0 * ($cell_area + $taps * $tap_area) / $free_area}] $taps $free_area]
+}
+
+# The narrowest width in whole sites from the minimum up, then the nearer of
+# the two widths around the target
+set target $::env(OUTLINE_UTILIZATION)
+set width [expr {ceil($::env(OUTLINE_MIN_WIDTH) / $site_width - 1e-9) * $site_width}]
+set planned [planned_utilization $width]
+while {[lindex $planned 0] > $target} {
+  set previous $planned
+  set width [expr {$width + $site_width}]
+  set planned [planned_utilization $width]
+}
+if {[info exists previous] && [lindex $previous 0] - $target < $target - [lindex $planned 0]} {
+  set width [expr {$width - $site_width}]
+  set planned $previous
+}
+set width [format %.3f $width]
 set height $::env(OUTLINE_HEIGHT)
-set core_margin_x [expr {16 * $site_width}]
-set core_margin_y [expr {4 * $row_height}]
-set core_height [expr {$height - 2 * $core_margin_y}]
-set rows [expr {floor($core_height / $row_height)}]
-set tap_area [expr {2 * $site_width * $row_height}]
-set tap_ends [expr {$rows * 2 * ($::env(OUTLINE_MEMORY_COLUMNS) - 1) * $tap_area}]
-set tap_share [expr {$rows * $tap_area / 25.0}]
-set utilization [expr {$::env(OUTLINE_UTILIZATION) / 100.0}]
-set core_width [expr {(($cell_area + $tap_ends) / $utilization + $macro_area) \
-  / ($core_height - $tap_share / $utilization)}]
-set width [expr {$core_width + 2 * $core_margin_x}]
-if {$width < $::env(OUTLINE_MIN_WIDTH)} {
-  set width $::env(OUTLINE_MIN_WIDTH)
-}
-set width [expr {ceil($width / (4 * $site_width)) * 4 * $site_width}]
 
-puts [format "outline: cells %.0f um2, memories with halos %.0f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $width $height]
+lassign $planned utilization taps free_area
+puts [format "outline: cells %.1f um2, %d taps, free %.1f um2, die %.3f x %.3f um, planned utilization %.2f%%" \
+  $cell_area $taps $free_area $width $height $utilization]
 set ::env(DIE_AREA) [list 0 0 $width $height]
-set ::env(CORE_AREA) [list $core_margin_x $core_margin_y \
-  [expr {$width - $core_margin_x}] [expr {$height - $core_margin_y}]]
+set ::env(CORE_AREA) [core_of $width]
