@@ -53,7 +53,7 @@ MATCH_RTL ?= $(ROOT)/rtl/re_pkg.sv $(sort $(wildcard $(ROOT)/rtl/re_match*.sv)) 
 MATCH_NETLIST := $(MATCH)/synth/re_match.v
 
 MATCH_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,outline.tcl re_match_columns.tcl tap_estimate.tcl taps.tcl \
-	re_match_pins.tcl re_match_macros.tcl re_match_pdn.tcl memory_landings.tcl scan_swap.tcl stage_timing.tcl)
+	re_match_pins.tcl re_match_macros.tcl re_match_pdn.tcl memory_stripes.tcl memory_landings.tcl scan_swap.tcl stage_timing.tcl)
 MATCH_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl stage_timing.tcl)
 
 .PHONY: synth-re_match floorplan-re_match place-re_match abstract-re_match check-re_match

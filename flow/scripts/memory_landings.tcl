@@ -19,51 +19,8 @@ set min_length [expr {round(0.504 * $dbu)}]
 set end_margin [expr {round(0.240 * $dbu)}]
 
 # Supply stripes of the memories, in die coordinates
-set stripes {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock]} {
-    continue
-  }
-  set width [$master getWidth]
-  set height [$master getHeight]
-  set origin_x [[$inst getBBox] xMin]
-  set origin_y [[$inst getBBox] yMin]
-  set orient [$inst getOrient]
-  foreach mterm [$master getMTerms] {
-    set type [$mterm getSigType]
-    if {$type != "POWER" && $type != "GROUND"} {
-      continue
-    }
-    set net [[$inst findITerm [$mterm getName]] getNet]
-    if {$net == "NULL"} {
-      error "memory_landings: [$inst getName]/[$mterm getName] has no supply net"
-    }
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] == "NULL" || [[$box getTechLayer] getName] != "M4"} {
-          continue
-        }
-        set x0 [$box xMin]
-        set x1 [$box xMax]
-        set y0 [$box yMin]
-        set y1 [$box yMax]
-        switch $orient {
-          R0 {}
-          MY {lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1}
-          MX {lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1}
-          R180 {
-            lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-            lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-          }
-          default {error "memory_landings: [$inst getName] has orientation $orient"}
-        }
-        lappend stripes [list [$net getName] [expr {$origin_x + $x0}] [expr {$origin_y + $y0}] \
-          [expr {$origin_x + $x1}] [expr {$origin_y + $y1}]]
-      }
-    }
-  }
-}
+source $::env(FLOW_SCRIPTS)/memory_stripes.tcl
+set stripes [memory_supply_stripes $block]
 if {[llength $stripes] == 0} {
   error "memory_landings: no memory supply stripe on M4"
 }
@@ -91,6 +48,57 @@ foreach net_name [lsort -unique [lmap stripe $stripes {lindex $stripe 0}]] {
     }
   }
 }
+
+# Every M5 strap that crosses a stripe of its own net must land on it. The grid
+# step only warns where it cannot place such a via, so we count the crossings
+# here and stop the flow on any without one.
+array set straps {}
+foreach stripe $stripes {
+  set net_name [lindex $stripe 0]
+  if {![info exists straps($net_name)]} {
+    set straps($net_name) {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] && [[$sbox getTechLayer] getName] eq "M5"} {
+          lappend straps($net_name) [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+      }
+    }
+  }
+}
+set crossings 0
+set bare {}
+foreach stripe $stripes {
+  lassign $stripe net_name sx0 sy0 sx1 sy1
+  foreach strap $straps($net_name) {
+    lassign $strap tx0 ty0 tx1 ty1
+    if {$tx0 >= $sx1 || $tx1 <= $sx0 || $ty0 > $sy0 || $ty1 < $sy1} {
+      continue
+    }
+    incr crossings
+    set landed 0
+    foreach landing $landings($net_name) {
+      lassign $landing lx0 ly0 lx1 ly1
+      if {$lx0 < min($sx1, $tx1) && $lx1 > max($sx0, $tx0) && $ly0 < $sy1 && $ly1 > $sy0} {
+        set landed 1
+        break
+      }
+    }
+    if {!$landed} {
+      lappend bare [format "%s at (%.3f %.3f)" $net_name [expr {max($sx0, $tx0) / double($dbu)}] \
+        [expr {$sy0 / double($dbu)}]]
+    }
+  }
+}
+if {[llength $bare] > 0} {
+  set by_net {}
+  foreach net_name [lsort [array names straps]] {
+    lappend by_net "$net_name [llength [lsearch -all $bare "$net_name *"]]"
+  }
+  error "memory_landings: [llength $bare] of $crossings crossings of an M5 strap and a memory supply\
+    stripe have no via ([join $by_net {, }]), first [lrange $bare 0 4]"
+}
+puts "memory_landings: every one of $crossings strap crossings over memory supply stripes has its via"
 
 # One shape over each stripe's run of landings
 set shapes 0
