@@ -26,9 +26,10 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/re_encoder_timing.tcl
 # Floorplan
 # One row, west to east: outer, inner, spine column, inner, outer. The partitions
 # stand on a 10 um channel along the south edge, 5.4 um apart. The spine column is
-# sized in re_encoder_outline.tcl for 54% of its free area, but never below the
-# plan's 51 um, as a staging memory with its halos and an 8 um logic strip on its
-# pin side already take 47 um. DIE_AREA and CORE_AREA hold the plan's outline
+# sized in re_encoder_outline.tcl, in whole sites, for 54% of its free area with
+# the taps that the tap step will place in it, but never below the plan's 51 um,
+# as a staging memory with its halos and an 8 um logic strip on its pin side
+# already take 47 um. DIE_AREA and CORE_AREA hold the plan's outline
 # until the script replaces them.
 export SPINE_UTILIZATION = 54
 export SPINE_MIN_WIDTH = 51
@@ -51,6 +52,9 @@ export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/re_encoder_macros.tcl
 export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
+# The tap step and the outline's tap estimate both take their distance from here.
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
+export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/re_encoder_pdn.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
