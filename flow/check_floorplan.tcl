@@ -52,6 +52,16 @@ proc setting {name} {
   return [dict get $settings $name]
 }
 
+# Liberty tells buffers and inverters by their function, wherever a chain
+# passes through one
+if {![info exists ::env(LIB_FILES)] || [llength $::env(LIB_FILES)] == 0} {
+  puts "FAIL: no Liberty files (LIB_FILES) to tell buffers and inverters by"
+  puts "check_floorplan: $level $stage FAILED (no Liberty)"
+  exit 1
+}
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -442,6 +452,27 @@ proc clock_port_of {net} {
   return ""
 }
 
+# A cell passes a chain on when its Liberty function is a buffer or an inverter.
+# A standard cell without Liberty fails the check, because a chain through it
+# could not be followed.
+set pass_through [dict create]
+proc passes_through {master} {
+  global pass_through
+  set name [$master getName]
+  if {![dict exists $pass_through $name]} {
+    set lib_cell [lindex [get_lib_cells -quiet */$name] 0]
+    if {$lib_cell eq ""} {
+      if {![$master isBlock]} {
+        fail "no Liberty view of $name, so a chain through it cannot be followed"
+      }
+      dict set pass_through $name 0
+    } else {
+      dict set pass_through $name [expr {[get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter]}]
+    }
+  }
+  return [dict get $pass_through $name]
+}
+
 # Input pins and output ports that a net reaches, also through the buffers and
 # inverters that placement puts on long nets and at ports
 proc loads_of {net} {
@@ -466,7 +497,7 @@ proc loads_of {net} {
         continue
       }
       set inst [$iterm getInst]
-      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {[passes_through [$inst getMaster]]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
