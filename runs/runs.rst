@@ -461,6 +461,17 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - 19,973 to 24,588 (3,679.1 to 4,293.3 um2)
+   * - o1
+     - ``62dae13`` and ``780949a``, outlines and memory straps at 16 bytes
+     - both
+     - floorplan at 52.07% and 54.06%; the partition's global route
+       failed on congestion
+     - n.a.
+     - n.a.
+     - n.a.
+     - up to 149% of capacity
+     - n.a.
+     - 17,318 (re_match) and 37,829 (re_encoder) at the floorplan
    * - r35 drop
      - ``22f881f``, ``make two-level-drop`` on r35's build
      - both
