@@ -34,10 +34,9 @@ export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/stage_timing.tcl
 # DIE_AREA and CORE_AREA hold the plan's outline until outline.tcl replaces them.
 export OUTLINE_HEIGHT = 180
 export OUTLINE_MIN_WIDTH = 142
-export OUTLINE_MEMORY_COLUMNS = 6
 # The specification's starting utilization. With even strips it overflowed in
 # global route, 521 of 560 gcells in the strip between the west store pair and
-# the copies (run r11); re_match_macros.tcl now gives that strip the largest
+# the copies (run r11); re_match_columns.tcl now gives that strip the largest
 # share, and global route left 91 (run r12).
 export OUTLINE_UTILIZATION = 52
 export DIE_AREA = 0 0 142 180
