@@ -52,8 +52,8 @@ MATCH_RTL ?= $(ROOT)/rtl/re_pkg.sv $(sort $(wildcard $(ROOT)/rtl/re_match*.sv)) 
 	$(addprefix $(ROOT)/rtl/,re_sram_256x34.sv re_sram_256x128.sv re_sram_64x256.sv re_clock_gate.sv re_sync.sv)
 MATCH_NETLIST := $(MATCH)/synth/re_match.v
 
-MATCH_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,outline.tcl re_match_pins.tcl re_match_macros.tcl \
-	re_match_pdn.tcl memory_landings.tcl scan_swap.tcl stage_timing.tcl)
+MATCH_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,outline.tcl re_match_columns.tcl tap_estimate.tcl taps.tcl \
+	re_match_pins.tcl re_match_macros.tcl re_match_pdn.tcl memory_stripes.tcl memory_landings.tcl scan_swap.tcl stage_timing.tcl)
 MATCH_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl stage_timing.tcl)
 
 .PHONY: synth-re_match floorplan-re_match place-re_match abstract-re_match check-re_match
@@ -161,7 +161,7 @@ ENCODER_RTL ?= $(ROOT)/rtl/re_pkg.sv $(filter-out $(ROOT)/rtl/re_pkg.sv $(ROOT)/
 ENCODER_NETLIST := $(ENCODER)/synth/re_encoder.v
 MATCH_VIEWS := $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_TT.lib $(MATCH)/views/re_match_FF.lib
 
-ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.tcl re_encoder_pins.tcl \
+ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.tcl tap_estimate.tcl taps.tcl re_encoder_pins.tcl \
 	re_encoder_macros.tcl re_encoder_pdn.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)
 ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl re_encoder_place.tcl \
 	place_repair.tcl re_encoder_timing.tcl stage_timing.tcl)
