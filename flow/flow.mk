@@ -162,7 +162,7 @@ ENCODER_NETLIST := $(ENCODER)/synth/re_encoder.v
 MATCH_VIEWS := $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_TT.lib $(MATCH)/views/re_match_FF.lib
 
 ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.tcl re_encoder_pins.tcl \
-	re_encoder_macros.tcl re_encoder_pdn.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)
+	re_encoder_macros.tcl re_encoder_pdn.tcl partition_landings.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)
 ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl re_encoder_place.tcl \
 	place_repair.tcl re_encoder_timing.tcl stage_timing.tcl)
 
@@ -209,6 +209,14 @@ $(ENCODER)/%.png: $(ENCODER_RESULTS)/%.def $(LAYOUT_SCRIPTS)/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen $(call orfs,re_encoder,$(ENCODER_SDC)) run \
 		OPENROAD_EXE=$(LAYOUT_VIEWER) RUN_SCRIPT=$(LAYOUT_SCRIPTS)/layout_image.tcl \
 		DEF_FILE=$< IMAGE_FILE=$@ RUN_LOG_NAME_STEM=$*_image
+
+# Vias of the top's grid on each partition supply strap, in the final layout
+.PHONY: landings-re_encoder
+landings-re_encoder: $(ENCODER)/reports/6_final_landings.txt
+
+$(ENCODER)/reports/6_final_landings.txt: $(ENCODER_RESULTS)/6_final.odb $(LAYOUT_SCRIPTS)/partition_landings.tcl
+	$(call orfs,re_encoder,$(ENCODER_SDC)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/partition_landings.tcl \
+		ODB_FILE=$< LANDINGS_REPORT=$@ RUN_LOG_NAME_STEM=6_final_landings
 
 check-re_encoder: $(ENCODER_RESULTS)/2_floorplan.def $(ENCODER_RESULTS)/3_place.def
 	$(call floorplan_check,re_encoder,$(ENCODER_SDC)) DEF_FILE=$(ENCODER_RESULTS)/2_floorplan.def RUN_LOG_NAME_STEM=check_2_floorplan

@@ -52,6 +52,7 @@ export MACRO_PLACE_HALO = 1 1
 export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(FLOW_SCRIPTS)/re_encoder_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/partition_landings.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7

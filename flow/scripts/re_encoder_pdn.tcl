@@ -33,16 +33,75 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Partitions: their M6 pins take via stacks from the M9 straps above. The halo
-# stops the spine's M5 and M6 straps 1 um short of them: ending at the edge, two
-# straps broke M6 spacing to the partitions' own metal.
-define_pdn_grid -name partitions -voltage_domains CORE -macro -cells re_match -halo {1 1 1 1}
-# The core grid's M8 stops at every partition, so over them the M9 straps between
-# two bump pads were fed only through the partitions' own thin M6 (3.5% drop on
-# VDD and 4.8% on VSS at the bumps in run r19). M8 straps of their own cross them.
-add_pdn_stripe -grid partitions -layer M8 -width 1.6 -spacing 1.0 -pitch 10.0 -offset 2.0
-add_pdn_connect -grid partitions -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
-add_pdn_connect -grid partitions -layers {M8 M9} -cut_pitch 0.114
+# Partitions
+# Each M6 supply strap of a placement takes a via stack from every M9 strap of
+# its net that crosses it. pdngen leaves out a stack whose M8 pad would lie under
+# an M8 strap or within about 1 um of one, which with straps at a 10 um pitch
+# left 28 of the 41 straps of each net bare. So the M8 straps here lie only in
+# the wide gaps between the partition's pairs of M6 straps, 1.05 um clear of
+# both (M8 over 1 um wide needs 1 um of spacing), and take the two nets in turn.
+# They are placed from the partition's pins, so they follow its outline and
+# orientation, and partition_landings.tcl stops the floorplan if a strap is
+# still bare. The halo stops the spine's M5 and M6 straps 1 um short of the
+# partition, since two straps that ended at its edge broke M6 spacing to the
+# partition's own metal.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set m8_clearance [expr {round(1.05 * $units)}]
+set m8_widest [expr {round(1.6 * $units)}]
+set m8_narrowest [expr {round(1.0 * $units)}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getName] ne "re_match"} {
+    continue
+  }
+  set name [$inst getName]
+  set inst_box [$inst getBBox]
+  set flipped [expr {[$inst getOrient] in {MX R180}}]
+
+  # M6 supply straps of the placement as y ranges, the abstract's pieces merged
+  set straps {}
+  foreach net_name {VDD VSS} {
+    foreach mpin [[$master findMTerm $net_name] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[[$shape getTechLayer] getName] ne "M6"} {
+          continue
+        }
+        if {$flipped} {
+          set low [expr {[$inst_box yMax] - [$shape yMax]}]
+        } else {
+          set low [expr {[$inst_box yMin] + [$shape yMin]}]
+        }
+        lappend straps [list $low [expr {$low + [$shape dy]}]]
+      }
+    }
+  }
+  set straps [lsort -integer -index 0 [lsort -unique $straps]]
+  if {[llength $straps] < 2} {
+    error "re_encoder_pdn: re_match has fewer than two M6 supply straps"
+  }
+
+  define_pdn_grid -name partition_$name -voltage_domains CORE -macro -instances "^${name}\$" \
+    -halo {1 1 1 1}
+  set nets {VDD VSS}
+  set placed 0
+  foreach strap [lrange $straps 0 end-1] next [lrange $straps 1 end] {
+    set gap [expr {[lindex $next 0] - [lindex $strap 1]}]
+    set width [expr {min($m8_widest, $gap - 2 * $m8_clearance)}]
+    if {$width < $m8_narrowest} {
+      continue
+    }
+    set centre [expr {([lindex $strap 1] + [lindex $next 0]) / 2.0}]
+    add_pdn_stripe -grid partition_$name -layer M8 -nets [lindex $nets [expr {$placed % 2}]] \
+      -number_of_straps 1 -width [expr {double($width) / $units}] \
+      -pitch [expr {double([$inst_box dy]) / $units}] \
+      -offset [expr {($centre - [$inst_box yMin]) / $units}]
+    incr placed
+  }
+  puts "re_encoder_pdn: $placed M8 straps over $name"
+  add_pdn_connect -grid partition_$name -layers {M6 M9} -cut_pitch {0.34 0.08} -max_columns 1
+  add_pdn_connect -grid partition_$name -layers {M8 M9} -cut_pitch 0.114
+}
 
 # Staging memories
 define_pdn_grid -name memories -voltage_domains CORE -macro -cells fakeram7_64x256 -halo {1 1 1 1}
