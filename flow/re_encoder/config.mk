@@ -56,6 +56,7 @@ export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/taps.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(FLOW_SCRIPTS)/re_encoder_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/partition_landings.tcl
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
