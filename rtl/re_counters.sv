@@ -36,7 +36,10 @@ module re_counters
   localparam int PARTITIONS = 4;
   localparam int STEP_BITS = 12;
 
-  // increments in register order
+  // Increments in register order, each registered only as wide as it can be. The
+  // rate drops are at most 6 a beat and the queue drops at most 3.
+  localparam int STEP_WIDTH [COUNTERS] = '{1, 4, 1, 12, 4, 1, 4, 3, 1, 3, 1, 1, 12, 1, 4, 1};
+
   logic [STEP_BITS-1:0] step [COUNTERS];
 
   assign step[0] = STEP_BITS'(packets_in);
@@ -59,15 +62,17 @@ module re_counters
   logic [31:0] count [COUNTERS];
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
-    logic [STEP_BITS-1:0] step_q;
-    logic [31:0]          count_q;
-    logic                 gclk;
+    localparam int WIDTH = STEP_WIDTH[i];
+
+    logic [WIDTH-1:0] step_q;
+    logic [31:0]      count_q;
+    logic             gclk;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         step_q <= '0;
       end else begin
-        step_q <= step[i];
+        step_q <= step[i][WIDTH-1:0];
       end
     end
 

@@ -151,13 +151,17 @@ module re_op_packets
     assign region_len[tag] = region_stored;
   end
 
+  logic [ROW_BITS-1:0] head_row;
+
+  assign head_start = {head_row, 3'b000};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      head_start <= '0;
+      head_row <= '0;
       head_region <= '0;
       head_final <= 1'b0;
     end else begin
-      head_start <= {start_row[start_tag], 3'b000};
+      head_row <= start_row[start_tag];
       if (head_tag == cur_tag && cur_open)
         head_region <= REGION_MAX;
       else

@@ -273,6 +273,11 @@ module re_winnow
 
   assign anchor_tag = {tag_q, tag_q};
 
+  // At most eight found, so at most six dropped
+  logic [2:0] rate_drop_q;
+
+  assign rate_drop_count = {1'b0, rate_drop_q};
+
   always_ff @(posedge clk) begin
     if (rst || !select_valid_q) begin
       anchor_valid <= '0;
@@ -280,14 +285,14 @@ module re_winnow
       tag_q <= '0;
       anchor_fp <= '0;
       found_count <= '0;
-      rate_drop_count <= '0;
+      rate_drop_q <= '0;
     end else begin
       anchor_valid <= {second != '0, first != '0};
       anchor_offset <= offset_next & {{OFFSET_BITS{second != '0}}, {OFFSET_BITS{first != '0}}};
       tag_q <= select_tag_q;
       anchor_fp <= {pick_min[1], pick_min[0]};
       found_count <= found;
-      rate_drop_count <= found > 4'd2 ? found - 4'd2 : 4'd0;
+      rate_drop_q <= found > 4'd2 ? 3'(found - 4'd2) : 3'd0;
     end
   end
 
