@@ -172,7 +172,7 @@ module re_op_packets
 
   // Starts of the most recent packets for anchors. An anchor comes at most 6
   // cycles after its beat, so its packet is always among the last 8 started.
-  logic [TAG_BITS-1:0]    recent_tag [RECENT];
+  // Tags are given out in order, so entry k holds the start of tag cur_tag - k.
   logic [ROW_BITS-1:0]    recent_row [RECENT];
   logic                   recent_clk;
 
@@ -184,29 +184,17 @@ module re_op_packets
   );
 
   always_ff @(posedge recent_clk) begin
-    if (rst) begin
-      for (int index = 0; index < RECENT; index++)
-        recent_tag[index] <= '0;
-    end else begin
-      recent_tag[0] <= beat_tag;
-      for (int index = 1; index < RECENT; index++)
-        recent_tag[index] <= recent_tag[index-1];
-    end
-  end
-
-  always_ff @(posedge recent_clk) begin
     recent_row[0] <= beat_pos[STREAM_BITS-1:3];
     for (int index = 1; index < RECENT; index++)
       recent_row[index] <= recent_row[index-1];
   end
 
-  // the newest entry with the tag wins
   always_comb begin
     for (int anchor = 0; anchor < 2; anchor++) begin
-      anchor_start[anchor] = '0;
-      for (int index = RECENT - 1; index >= 0; index--)
-        if (recent_tag[index] == anchor_tag[anchor])
-          anchor_start[anchor] = {recent_row[index], 3'b000};
+      logic [TAG_BITS-1:0] age;
+
+      age = cur_tag - anchor_tag[anchor];
+      anchor_start[anchor] = {recent_row[age[2:0]], 3'b000};
     end
   end
 
