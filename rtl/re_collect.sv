@@ -16,7 +16,7 @@ module re_collect
   input  logic                        marker_pair_q,
   input  logic                        orphan_q,
 
-  // The sidecar holds the operation, so the tag and offset echoes are not used.
+  // The sidecar holds the operation. Only the west outer partition's offset echo is used.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [RES_BITS-1:0]         res_west_outer,
   input  logic [RES_BITS-1:0]         res_west_inner,
@@ -67,7 +67,7 @@ module re_collect
   localparam int KEEP_LSB = RES_FWD_LSB;
   localparam int KEEP_BITS = RES_BITS - KEEP_LSB;
   localparam int SIDE_STAGES = (OP_LATENCY + 1) / 2;
-  localparam int SIDE_BITS = 4 + OFFSET_BITS;
+  localparam int SIDE_BITS = 4;
   localparam int PACKET_BITS = TAG_BITS + STREAM_BITS;
   localparam int HALF_COUNT = COUNT_BITS - 1;
   localparam logic [HALF_COUNT-1:0] LOOKUP_FULL = HALF_COUNT'(EXT_BYTES);
@@ -81,6 +81,7 @@ module re_collect
   logic [1:0]                   west_station_valid;
   logic [1:0]                   east_station_valid;
   logic [3:0]                   res_valid;
+  logic [OFFSET_BITS-1:0]       west_offset;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -100,6 +101,7 @@ module re_collect
     east_station[0] <= res_east_inner[RES_VALID-1:KEEP_LSB];
     east_station[1] <= east_station[0];
     result[0] <= res_west_outer[RES_VALID-1:KEEP_LSB];
+    west_offset <= res_west_outer[RES_OFFSET_LSB +: OFFSET_BITS];
     result[1] <= west_station[1];
     result[2] <= east_station[1];
     result[3] <= res_east_outer[RES_VALID-1:KEEP_LSB];
@@ -134,6 +136,7 @@ module re_collect
   assign marker_direct = marker_q & none_reserved & (lookups_in_flight == '0);
 
   // The sidecar shifts once a slot, so its last stage lines up with the result registers.
+  // The offset is not carried, because every result echoes it.
   logic [SIDE_STAGES-1:0]       side_valid_q;
   logic [SIDE_STAGES-1:0]       side_marker_q;
   logic [SIDE_STAGES-1:0]       side_pair_q;
@@ -172,7 +175,7 @@ module re_collect
   end
 
   always_ff @(posedge side_clk) begin
-    side[0] <= {op_q[OP_KIND], op_q[OP_DIR], op_q[OP_PART_LSB +: 2], op_q[OP_OFFSET_LSB +: OFFSET_BITS]};
+    side[0] <= {op_q[OP_KIND], op_q[OP_DIR], op_q[OP_PART_LSB +: 2]};
     side_packet[0] <= {op_q[OP_TAG_LSB +: TAG_BITS], op_span_q};
     for (int stage = 1; stage < SIDE_STAGES; stage++) begin
       side[stage] <= side[stage-1];
@@ -187,7 +190,7 @@ module re_collect
   assign side_kind = side[SIDE_STAGES-1][SIDE_BITS-1];
   assign side_dir = side[SIDE_STAGES-1][SIDE_BITS-2];
   assign side_part = side[SIDE_STAGES-1][SIDE_BITS-3 -: 2];
-  assign side_offset = side[SIDE_STAGES-1][OFFSET_BITS-1:0];
+  assign side_offset = west_offset;
 
   // better of each pair
   logic [COUNT_BITS-1:0]        sum [4];
