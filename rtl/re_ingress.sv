@@ -46,7 +46,6 @@ module re_ingress
 
   logic                   ready_q;
   logic                   open_q;
-  logic [TAG_BITS-1:0]    tag_q;
   logic [TAG_BITS-1:0]    next_tag_q;
   logic [STREAM_BITS-1:0] pos_q;
   logic [OFFSET_BITS:0]   offset_q;
@@ -80,6 +79,11 @@ module re_ingress
   assign bytes_in_range = (in_bytes != 4'd0) & (in_bytes <= 4'd8);
   assign bytes = (in_end & bytes_in_range) ? in_bytes : 4'd8;
 
+  // The open packet is always the last one numbered.
+  logic [TAG_BITS-1:0]    tag_q;
+
+  assign tag_q = next_tag_q - 1'b1;
+
   // packet fields of this beat
   logic [TAG_BITS-1:0]    tag;
   logic [OFFSET_BITS:0]   offset;
@@ -101,7 +105,6 @@ module re_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       open_q <= 1'b0;
-      tag_q <= '0;
       next_tag_q <= '0;
       pos_q <= '0;
       offset_q <= '0;
@@ -110,7 +113,6 @@ module re_ingress
       open_q <= ~in_end;
       pos_q <= pos_q + STREAM_BITS'(8);
       if (in_start) begin
-        tag_q <= next_tag_q;
         next_tag_q <= next_tag_q + 1'b1;
       end
       if (offset[OFFSET_BITS]) begin
