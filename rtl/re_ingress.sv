@@ -32,7 +32,7 @@ module re_ingress
   output logic                   close_valid,
   output logic [TAG_BITS-1:0]    close_tag,
   output logic [15:0]            close_len,
-  output logic [STREAM_BITS-1:0] close_end,
+  output logic [12:0]            close_end,
 
   output logic                   packets_in,
   output logic [3:0]             bytes_in,
@@ -55,7 +55,7 @@ module re_ingress
   logic                   deferred_q;
   logic [TAG_BITS-1:0]    deferred_tag_q;
   logic [15:0]            deferred_len_q;
-  logic [STREAM_BITS-1:0] deferred_end_q;
+  logic [12:0]            deferred_end_q;
 
   // transfer classes
   logic take;
@@ -168,7 +168,7 @@ module re_ingress
       deferred_q <= double_close | (deferred_q & ends);
       deferred_tag_q <= tag;
       deferred_len_q <= length_saturated;
-      deferred_end_q <= end_pos;
+      deferred_end_q <= end_pos[12:0];
     end
   end
 
@@ -188,12 +188,12 @@ module re_ingress
       close_valid <= 1'b1;
       close_tag <= tag_q;
       close_len <= open_length_saturated;
-      close_end <= pos_q;
+      close_end <= pos_q[12:0];
     end else begin
       close_valid <= ends;
       close_tag <= tag;
       close_len <= length_saturated;
-      close_end <= end_pos;
+      close_end <= end_pos[12:0];
     end
   end
 

@@ -99,7 +99,7 @@ module re_spine
   logic                   close_valid;
   logic [TAG_BITS-1:0]    close_tag;
   logic [15:0]            close_len;
-  logic [STREAM_BITS-1:0] close_end;
+  logic [12:0]            close_end;
 
   // flow control from egress
   logic [STREAM_BITS-1:0] egress_row;

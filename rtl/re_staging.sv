@@ -18,7 +18,7 @@ module re_staging
   input  logic [STREAM_BITS-1:0] beat_pos,
   input  logic                   close_valid,
   input  logic [TAG_BITS-1:0]    close_tag,
-  input  logic [STREAM_BITS-1:0] close_end,
+  input  logic [12:0]            close_end,
 
   input  logic                   read_valid,
   input  logic [6:0]             read_row,
@@ -164,8 +164,10 @@ module re_staging
     end
   end
 
-  // packet descriptors
-  logic [STREAM_BITS-1:0] end_q [PACKET_SLOTS];
+  // Packet descriptors. An end is kept in 13 bits, because egress reads only the
+  // ends of packets still in the ring, and the full end is rebuilt from the newest
+  // beat's end as it is read.
+  logic [12:0]             end_q [PACKET_SLOTS];
   logic [PACKET_SLOTS-1:0] closed_q;
   logic                    end_gclk;
 
@@ -207,6 +209,23 @@ module re_staging
 
   assign following_tag = egress_tag + 1'b1;
 
+  // An end that egress reads lies at most 4,096 positions behind the newest end,
+  // so the top two of its 13 bits tell whether it is from the previous 8 KB. The
+  // test is exact up to 6,143 positions behind. It is made for every descriptor
+  // ahead of the read, to keep it off the 64-way selection.
+  logic [PACKET_SLOTS-1:0] wrapped;
+  logic [2:0]              newest_upper;
+  logic [2:0]              previous_upper;
+
+  always_comb begin
+    for (int t = 0; t < PACKET_SLOTS; t++) begin
+      wrapped[t] = end_q[t][12:11] > last_end_q[12:11];
+    end
+  end
+
+  assign newest_upper = last_end_q[STREAM_BITS-1:13];
+  assign previous_upper = newest_upper - 3'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       last_end_q <= '0;
@@ -221,9 +240,9 @@ module re_staging
       end
       received_end <= last_end_q;
       head_closed <= closed_q[egress_tag];
-      head_end <= end_q[egress_tag];
+      head_end <= {wrapped[egress_tag] ? previous_upper : newest_upper, end_q[egress_tag]};
       next_closed <= closed_q[following_tag];
-      next_end <= end_q[following_tag];
+      next_end <= {wrapped[following_tag] ? previous_upper : newest_upper, end_q[following_tag]};
     end
   end
 
