@@ -12,6 +12,7 @@ module re_fingerprint
   input  logic [TAG_BITS-1:0] beat_tag,
   input  logic [OFFSET_BITS-1:0] beat_offset,
   input  logic        beat_beyond,
+  input  logic [63:0] next_leaving,
   output logic [1:0]  anchor_valid,
   output logic [2*OFFSET_BITS-1:0] anchor_offset,
   output logic [2*TAG_BITS-1:0] anchor_tag,
@@ -20,9 +21,10 @@ module re_fingerprint
   output logic [3:0]  rate_drop_count
 );
 
-  // Beats past the matchable region are not fingerprinted. Packets start at
-  // offset 0 in whole beats, so the beat index carries all that beat_start and
-  // the low offset bits would tell.
+  // The hash steps on every beat, because the bytes that leave its window come
+  // from the staging ring, but beats past the matchable region are not winnowed.
+  // Packets start at offset 0 in whole beats, so the beat index carries all that
+  // beat_start and the low offset bits would tell.
   logic unused_inputs;
   logic hash_load;
 
@@ -33,12 +35,13 @@ module re_fingerprint
   logic [255:0] fingerprint;
 
   re_fp_hash u_hash (
-    .clk         (clk),
-    .rst         (rst),
-    .scan_en     (scan_en),
-    .load        (hash_load),
-    .data        (beat_data),
-    .fingerprint (fingerprint)
+    .clk          (clk),
+    .rst          (rst),
+    .scan_en      (scan_en),
+    .load         (beat_valid),
+    .data         (beat_data),
+    .next_leaving (next_leaving),
+    .fingerprint  (fingerprint)
   );
 
   logic       hash_valid_q;

@@ -7,6 +7,7 @@ module re_fp_hash
   input  logic         scan_en,
   input  logic         load,
   input  logic [63:0]  data,
+  input  logic [63:0]  next_leaving,
   output logic [255:0] fingerprint
 );
 
@@ -40,7 +41,7 @@ module re_fp_hash
   localparam logic [31:0][31:0] LEAVING_BYTE = power_columns(8 * WINDOW_BYTES);
 
   logic         state_clk;
-  logic [255:0] recent_q;
+  logic [63:0]  leaving_q;
   logic [31:0]  residue;
   logic [31:0]  leaving [8];
   logic [31:0]  window [8];
@@ -56,10 +57,12 @@ module re_fp_hash
   // four-beat window, so it is not kept twice.
   assign residue = fingerprint[255:224];
 
-  // leaving bytes, four beats back
+  // Leaving bytes, four beats back. The staging ring hands over each word a beat
+  // ahead, from its holding registers. Both start from zeros at reset and step on
+  // every beat, so the word is always the one the window saw 32 bytes before.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      leaving[lane] = multiply(LEAVING_BYTE, {24'd0, recent_q[192 + 8*lane +: 8]});
+      leaving[lane] = multiply(LEAVING_BYTE, {24'd0, leaving_q[8*lane +: 8]});
     end
   end
 
@@ -73,10 +76,10 @@ module re_fp_hash
 
   always_ff @(posedge state_clk) begin
     if (rst) begin
-      recent_q <= '0;
+      leaving_q <= '0;
       fingerprint <= '0;
     end else begin
-      recent_q <= {recent_q[191:0], data};
+      leaving_q <= next_leaving;
       for (int lane = 0; lane < 8; lane++) begin
         fingerprint[32*lane +: 32] <= window[lane];
       end

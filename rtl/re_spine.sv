@@ -224,6 +224,7 @@ module re_spine
   end
 
   // fingerprint and winnowing
+  logic [63:0]               next_leaving;
   logic [1:0]                anchor_valid;
   logic [2*OFFSET_BITS-1:0]  anchor_offset;
   logic [2*TAG_BITS-1:0]     anchor_tag;
@@ -240,6 +241,7 @@ module re_spine
     .beat_tag        (beat_tag),
     .beat_offset     (beat_offset),
     .beat_beyond     (beat_beyond),
+    .next_leaving    (next_leaving),
     .anchor_valid    (anchor_valid),
     .anchor_offset   (anchor_offset),
     .anchor_tag      (anchor_tag),
@@ -332,6 +334,7 @@ module re_spine
     .close_valid  (close_valid),
     .close_tag    (close_tag),
     .close_end    (close_end),
+    .next_leaving (next_leaving),
     .read_valid   (read_valid),
     .read_row     (read_row),
     .read_data    (read_data),

@@ -20,6 +20,8 @@ module re_staging
   input  logic [TAG_BITS-1:0]    close_tag,
   input  logic [12:0]            close_end,
 
+  output logic [63:0]            next_leaving,
+
   input  logic                   read_valid,
   input  logic [6:0]             read_row,
   output logic [255:0]           read_data,
@@ -48,6 +50,7 @@ module re_staging
   logic [1:0]   hold_pending;
   logic [1:0]   egress_reads;
   logic [255:0] memory_rdata [2];
+  logic [255:0] hold_data [2];
   logic         read_memory_q;
 
   for (genvar m = 0; m < 2; m++) begin : g_memory
@@ -104,6 +107,7 @@ module re_staging
     assign write_busy[m] = pending_q & aged_q;
     assign hold_pending[m] = pending_q;
     assign hold_row[m] = row_q;
+    assign hold_data[m] = data_q;
 
     re_sram_64x256 u_ring (
       .clk   (clk),
@@ -124,6 +128,24 @@ module re_staging
   end
 
   assign read_data = memory_rdata[read_memory_q];
+
+  // The hash takes the word that leaves its window from the holding registers.
+  // Each beat selects the word that leaves with the next one, 24 positions behind
+  // this beat, which is the next word of the other memory's row or, after the last
+  // word of a row, the first word of this row. The hash registers it.
+  logic [1:0] leaving_word;
+  logic       leaving_memory;
+
+  assign leaving_word = beat_word + 2'd1;
+  assign leaving_memory = (beat_word == 2'd3) ? beat_memory : ~beat_memory;
+  always_comb begin
+    next_leaving = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (leaving_word == 2'(w)) begin
+        next_leaving = hold_data[leaving_memory][64 * w +: 64];
+      end
+    end
+  end
 
   // Words below stored_word are in the memories. A pending row holds the mark at its
   // first word, even where an earlier part of the row was written before.
