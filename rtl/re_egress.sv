@@ -79,48 +79,14 @@ module re_egress
     logic [63:0] data;
   } record_t;
 
-  // match queue input
-  localparam int QUEUE_DEPTH = 4;
-
-  entry_t     queue_q [QUEUE_DEPTH];
-  logic [1:0] queue_read_q;
-  logic [1:0] queue_write_q;
-  logic [2:0] queue_count_q;
-  logic       queue_ready_q;
-  logic       queue_push;
-  logic       queue_pop;
-  logic [2:0] queue_count_next;
+  // The match queue's head is popped directly.
   entry_t     head;
   logic       head_valid;
+  logic       queue_pop;
 
-  assign queue_push = mq_valid & queue_ready_q;
-  assign queue_count_next = queue_count_q + 3'(queue_push) - 3'(queue_pop);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue_q[i] <= '0;
-      end
-      queue_read_q <= '0;
-      queue_write_q <= '0;
-      queue_count_q <= '0;
-      queue_ready_q <= 1'b0;
-    end else begin
-      if (queue_push) begin
-        queue_q[queue_write_q] <= '{marker: mq_end, start: mq_start, len: mq_len, part: mq_part, addr: mq_addr};
-        queue_write_q <= queue_write_q + 1'b1;
-      end
-      if (queue_pop) begin
-        queue_read_q <= queue_read_q + 1'b1;
-      end
-      queue_count_q <= queue_count_next;
-      queue_ready_q <= queue_count_next <= 3'(QUEUE_DEPTH - 2);
-    end
-  end
-
-  assign mq_ready = queue_ready_q;
-  assign head = queue_q[queue_read_q];
-  assign head_valid = queue_count_q != 3'd0;
+  assign head = '{marker: mq_end, start: mq_start, len: mq_len, part: mq_part, addr: mq_addr};
+  assign head_valid = mq_valid;
+  assign mq_ready = queue_pop;
 
   // formatter state
   logic [STREAM_BITS-1:0] pos_q;

@@ -1,4 +1,8 @@
 // Match queue to egress, eight entries
+// The oldest entry is held in a head register and the other seven in a ring behind
+// it, so that egress reads the head from registers and its pop only steers 2-to-1
+// selects. An entry pushed while the ring is empty and the head leaves goes straight
+// to the head.
 module re_op_match_queue
   import re_pkg::*;
 (
@@ -26,72 +30,109 @@ module re_op_match_queue
 );
 
   localparam int DEPTH = 8;
+  localparam int RING = DEPTH - 1;
   localparam int INDEX_BITS = 3;
-  localparam int FIELD_BITS = TAG_BITS + OFFSET_BITS + 12 + 2 + STORE_ADDR_BITS;
+  localparam int FIELD_BITS = 1 + TAG_BITS + OFFSET_BITS + 12 + 2 + STORE_ADDR_BITS;
 
-  logic [DEPTH-1:0]        entry_end;
-  logic [FIELD_BITS-1:0]   entry [DEPTH];
-  logic [FIELD_BITS-1:0]   head_entry;
+  logic [FIELD_BITS-1:0]   push_entry;
+  logic [FIELD_BITS-1:0]   ring [RING];
+  logic [FIELD_BITS-1:0]   head_q;
   logic [INDEX_BITS-1:0]   write_index;
   logic [INDEX_BITS-1:0]   read_index;
-  logic [INDEX_BITS:0]     count;
+  logic [INDEX_BITS-1:0]   ring_count;
+  logic                    ring_empty;
   logic                    pop;
+  logic                    ring_write;
 
+  function automatic logic [INDEX_BITS-1:0] next_index(logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(RING - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  assign push_entry = {push_end, push_tag, push_start, push_len, push_part, push_addr};
   assign pop = mq_valid & mq_ready;
+  assign ring_empty = ring_count == '0;
 
-  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+  // A push behind a valid head is written to the ring even if the head leaves in the
+  // same cycle, so that the write does not wait for the pop. If the ring was empty, the
+  // head takes the entry instead and the written slot is left unused.
+  assign ring_write = push_valid & mq_valid;
+
+  for (genvar index = 0; index < RING; index++) begin : g_entry
     logic write;
     logic entry_clk;
 
-    assign write = push_valid & (write_index == INDEX_BITS'(index));
+    assign write = ring_write & (write_index == INDEX_BITS'(index));
 
     re_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (rst | write),
+      .enable      (write),
       .test_enable (scan_en),
       .gclk        (entry_clk)
     );
 
-    logic                  end_stored;
     logic [FIELD_BITS-1:0] stored;
 
-    always_ff @(posedge entry_clk) begin
-      if (rst)
-        end_stored <= 1'b0;
-      else
-        end_stored <= push_end;
-    end
-
     always_ff @(posedge entry_clk)
-      stored <= {push_tag, push_start, push_len, push_part, push_addr};
+      stored <= push_entry;
 
-    assign entry_end[index] = end_stored;
-    assign entry[index] = stored;
+    assign ring[index] = stored;
   end
+
+  // ring and head, with both outcomes of the pop worked out ahead of it
+  logic                    ring_keep_push;
+  logic [INDEX_BITS-1:0]   count_stay;
+  logic [INDEX_BITS-1:0]   count_pop;
+  logic [FIELD_BITS-1:0]   ring_head;
+  logic [FIELD_BITS-1:0]   head_refill;
+  logic                    valid_refill;
+
+  assign ring_keep_push = ring_write & ~(pop & ring_empty);
+  assign count_stay = ring_count + INDEX_BITS'(ring_write);
+  assign count_pop = ring_empty ? '0 : ring_count - 1'b1 + INDEX_BITS'(push_valid);
+
+  always_comb begin
+    ring_head = ring[0];
+    for (int index = 1; index < RING; index++)
+      if (read_index == INDEX_BITS'(index))
+        ring_head = ring[index];
+  end
+
+  assign head_refill = ring_empty ? push_entry : ring_head;
+  assign valid_refill = ~ring_empty | push_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= '0;
       read_index <= '0;
-      count <= '0;
-      mq_valid <= 1'b0;
+      ring_count <= '0;
       full <= 1'b0;
     end else begin
-      write_index <= write_index + INDEX_BITS'(push_valid);
-      read_index <= read_index + INDEX_BITS'(pop);
-      count <= count + (INDEX_BITS+1)'(push_valid) - (INDEX_BITS+1)'(pop);
-      mq_valid <= (count + (INDEX_BITS+1)'(push_valid) - (INDEX_BITS+1)'(pop)) != '0;
-      full <= (count + (INDEX_BITS+1)'(push_valid) - (INDEX_BITS+1)'(pop)) == (INDEX_BITS+1)'(DEPTH);
+      if (ring_keep_push)
+        write_index <= next_index(write_index);
+      if (pop & ~ring_empty)
+        read_index <= next_index(read_index);
+      ring_count <= pop ? count_pop : count_stay;
+      full <= pop ? (count_pop == INDEX_BITS'(RING)) : (count_stay == INDEX_BITS'(RING));
     end
   end
 
-  // The head fields come straight from the entry mux. Only mq_valid and full are registers.
-  assign head_entry = entry[read_index];
-  assign mq_end = entry_end[read_index];
-  assign mq_tag = head_entry[FIELD_BITS-1 -: TAG_BITS];
-  assign mq_start = head_entry[12 + 2 + STORE_ADDR_BITS +: OFFSET_BITS];
-  assign mq_len = head_entry[2 + STORE_ADDR_BITS +: 12];
-  assign mq_part = head_entry[STORE_ADDR_BITS +: 2];
-  assign mq_addr = head_entry[STORE_ADDR_BITS-1:0];
+  // An empty head takes the push. A pop is never made with an empty head.
+  logic [FIELD_BITS-1:0]   head_stay;
+  logic                    valid_stay;
+
+  assign head_stay = mq_valid ? head_q : push_entry;
+  assign valid_stay = mq_valid | push_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mq_valid <= 1'b0;
+      head_q <= '0;
+    end else begin
+      mq_valid <= pop ? valid_refill : valid_stay;
+      head_q <= pop ? head_refill : head_stay;
+    end
+  end
+
+  assign {mq_end, mq_tag, mq_start, mq_len, mq_part, mq_addr} = head_q;
 
 endmodule
