@@ -1,8 +1,8 @@
 // Match queue to egress, eight entries
 // The oldest entry is held in a head register and the other seven in a ring behind
-// it, so that egress reads the head from registers and its pop only steers 2-to-1
-// selects. An entry pushed while the ring is empty and the head leaves goes straight
-// to the head.
+// it, so that egress reads the head from registers, and its pop only opens the head's
+// clock gate and steers the pointers. An entry pushed while the ring is empty and the
+// head leaves goes straight to the head.
 module re_op_match_queue
   import re_pkg::*;
 (
@@ -78,17 +78,22 @@ module re_op_match_queue
     assign ring[index] = stored;
   end
 
-  // ring and head, with both outcomes of the pop worked out ahead of it
-  logic                    ring_keep_push;
+  // Ring state for both outcomes of the pop, worked out ahead of it, so that the
+  // pop only selects
+  logic [INDEX_BITS-1:0]   write_stay;
+  logic [INDEX_BITS-1:0]   write_pop;
+  logic [INDEX_BITS-1:0]   read_pop;
   logic [INDEX_BITS-1:0]   count_stay;
   logic [INDEX_BITS-1:0]   count_pop;
   logic [FIELD_BITS-1:0]   ring_head;
-  logic [FIELD_BITS-1:0]   head_refill;
   logic                    valid_refill;
 
-  assign ring_keep_push = ring_write & ~(pop & ring_empty);
+  assign write_stay = ring_write ? next_index(write_index) : write_index;
+  assign write_pop = ring_empty ? write_index : write_stay;
+  assign read_pop = ring_empty ? read_index : next_index(read_index);
   assign count_stay = ring_count + INDEX_BITS'(ring_write);
   assign count_pop = ring_empty ? '0 : ring_count - 1'b1 + INDEX_BITS'(push_valid);
+  assign valid_refill = ~ring_empty | push_valid;
 
   always_comb begin
     ring_head = ring[0];
@@ -97,9 +102,6 @@ module re_op_match_queue
         ring_head = ring[index];
   end
 
-  assign head_refill = ring_empty ? push_entry : ring_head;
-  assign valid_refill = ~ring_empty | push_valid;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       write_index <= '0;
@@ -107,30 +109,42 @@ module re_op_match_queue
       ring_count <= '0;
       full <= 1'b0;
     end else begin
-      if (ring_keep_push)
-        write_index <= next_index(write_index);
-      if (pop & ~ring_empty)
-        read_index <= next_index(read_index);
+      write_index <= pop ? write_pop : write_stay;
+      read_index <= pop ? read_pop : read_index;
       ring_count <= pop ? count_pop : count_stay;
       full <= pop ? (count_pop == INDEX_BITS'(RING)) : (count_stay == INDEX_BITS'(RING));
     end
   end
 
-  // An empty head takes the push. A pop is never made with an empty head.
-  logic [FIELD_BITS-1:0]   head_stay;
-  logic                    valid_stay;
+  // The head register loads through its own clock gate, so that the pop reaches only
+  // the gate's enable and the valid bit. An empty head takes the push, and a pop is
+  // never made with an empty head.
+  logic                    head_load;
+  logic                    head_clk;
+  logic [FIELD_BITS-1:0]   head_next;
 
-  assign head_stay = mq_valid ? head_q : push_entry;
-  assign valid_stay = mq_valid | push_valid;
+  assign head_load = pop | (~mq_valid & push_valid);
+  assign head_next = (~mq_valid | ring_empty) ? push_entry : ring_head;
+
+  re_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rst | head_load),
+    .test_enable (scan_en),
+    .gclk        (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst)
+      head_q <= '0;
+    else
+      head_q <= head_next;
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       mq_valid <= 1'b0;
-      head_q <= '0;
-    end else begin
-      mq_valid <= pop ? valid_refill : valid_stay;
-      head_q <= pop ? head_refill : head_stay;
-    end
+    else
+      mq_valid <= pop ? valid_refill : (mq_valid | push_valid);
   end
 
   assign {mq_end, mq_tag, mq_start, mq_len, mq_part, mq_addr} = head_q;
