@@ -1,8 +1,8 @@
 // Match queue to egress, eight entries
 // The oldest entry is held in a head register and the other seven in a ring behind
-// it, so that egress reads the head from registers, and its pop only opens the head's
-// clock gate and steers the pointers. An entry pushed while the ring is empty and the
-// head leaves goes straight to the head.
+// it, so that egress reads the head from registers and its pop only makes the last
+// 2-to-1 select of the head and the pointers. An entry pushed while the ring is
+// empty and the head leaves goes straight to the head.
 module re_op_match_queue
   import re_pkg::*;
 (
@@ -116,35 +116,22 @@ module re_op_match_queue
     end
   end
 
-  // The head register loads through its own clock gate, so that the pop reaches only
-  // the gate's enable and the valid bit. An empty head takes the push, and a pop is
-  // never made with an empty head.
-  logic                    head_load;
-  logic                    head_clk;
-  logic [FIELD_BITS-1:0]   head_next;
+  // The head register takes the pop as its last select. An empty head takes the push,
+  // and a pop is never made with an empty head.
+  logic [FIELD_BITS-1:0]   head_stay;
+  logic [FIELD_BITS-1:0]   head_refill;
 
-  assign head_load = pop | (~mq_valid & push_valid);
-  assign head_next = (~mq_valid | ring_empty) ? push_entry : ring_head;
-
-  re_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (rst | head_load),
-    .test_enable (scan_en),
-    .gclk        (head_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    if (rst)
-      head_q <= '0;
-    else
-      head_q <= head_next;
-  end
+  assign head_stay = mq_valid ? head_q : push_entry;
+  assign head_refill = ring_empty ? push_entry : ring_head;
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       mq_valid <= 1'b0;
-    else
+      head_q <= '0;
+    end else begin
       mq_valid <= pop ? valid_refill : (mq_valid | push_valid);
+      head_q <= pop ? head_refill : head_stay;
+    end
   end
 
   assign {mq_end, mq_tag, mq_start, mq_len, mq_part, mq_addr} = head_q;
