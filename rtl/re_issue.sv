@@ -36,6 +36,7 @@ module re_issue
 
   input  logic [TAG_BITS-1:0]          head_tag,
   input  logic [TAG_BITS-1:0]          start_tag,
+  input  logic [OFFSET_BITS-1:0]       head_end,
   output logic [STREAM_BITS-1:0]       head_start,
   output logic [11:0]                  head_region,
   output logic                         head_final,
@@ -121,6 +122,7 @@ module re_issue
     .anchor_start   (anchor_start),
     .head_tag       (head_tag),
     .start_tag      (start_tag),
+    .head_end       (head_end),
     .head_start     (head_start),
     .head_region    (head_region),
     .head_final     (head_final)

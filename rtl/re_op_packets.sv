@@ -26,6 +26,7 @@ module re_op_packets
 
   input  logic [TAG_BITS-1:0]             head_tag,
   input  logic [TAG_BITS-1:0]             start_tag,
+  input  logic [OFFSET_BITS-1:0]          head_end,
   output logic [STREAM_BITS-1:0]          head_start,
   output logic [11:0]                     head_region,
   output logic                            head_final
@@ -113,16 +114,13 @@ module re_op_packets
   end
 
   // Per-tag table. Packets start on 8-byte positions, so we keep position / 8.
-  // The region length is rewritten on every beat, which leaves the right value
-  // behind when a packet is cut. While the head packet is open its region is
-  // taken as 2048, and forward steps wait for their bytes instead, so that the
-  // outcome does not depend on how far the packet has arrived.
+  // A flag per tag says that the packet reached the whole region. It is rewritten
+  // on every beat, which leaves the right value behind when a packet is cut.
   logic [ROW_BITS-1:0]    start_row [PACKET_SLOTS];
-  logic [SEEN_BITS-1:0]   region_len [PACKET_SLOTS];
+  logic [PACKET_SLOTS-1:0] region_full;
 
   for (genvar tag = 0; tag < PACKET_SLOTS; tag++) begin : g_table
     logic start_clk;
-    logic region_clk;
 
     re_clock_gate u_start_gate (
       .clk         (clk),
@@ -131,29 +129,33 @@ module re_op_packets
       .gclk        (start_clk)
     );
 
-    re_clock_gate u_region_gate (
-      .clk         (clk),
-      .enable      (beat_valid & (beat_tag == TAG_BITS'(tag))),
-      .test_enable (scan_en),
-      .gclk        (region_clk)
-    );
-
     logic [ROW_BITS-1:0]  start_stored;
-    logic [SEEN_BITS-1:0] region_stored;
 
     always_ff @(posedge start_clk)
       start_stored <= beat_pos[STREAM_BITS-1:3];
 
-    always_ff @(posedge region_clk)
-      region_stored <= region_next;
-
     assign start_row[tag] = start_stored;
-    assign region_len[tag] = region_stored;
   end
 
-  logic [ROW_BITS-1:0] head_row;
+  always_ff @(posedge clk) begin
+    for (int tag = 0; tag < PACKET_SLOTS; tag++)
+      if (beat_valid && beat_tag == TAG_BITS'(tag))
+        region_full[tag] <= region_next == REGION_MAX;
+  end
+
+  // Region of the resolver's head packet. While it is open the region is taken as
+  // 2048, and forward steps wait for their bytes instead, so that the outcome does
+  // not depend on how far the packet has arrived. The newest packet's region is
+  // its bytes seen, because a one-beat packet that cut another reaches the
+  // descriptors a cycle late. Any other packet has closed, and its region is its
+  // descriptor end less its start, below 2048 unless the flag is set.
+  logic [ROW_BITS-1:0]    head_row;
+  logic [OFFSET_BITS-1:0] head_length;
+  logic [SEEN_BITS-1:0]   cur_region;
 
   assign head_start = {head_row, 3'b000};
+  assign head_length = head_end - {start_row[head_tag][OFFSET_BITS-4:0], 3'b000};
+  assign cur_region = (cur_seen > REGION_MAX) ? REGION_MAX : cur_seen;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -162,11 +164,13 @@ module re_op_packets
       head_final <= 1'b0;
     end else begin
       head_row <= start_row[start_tag];
-      if (head_tag == cur_tag && cur_open)
+      if (head_tag == cur_tag)
+        head_region <= cur_open ? REGION_MAX : cur_region;
+      else if (region_full[head_tag])
         head_region <= REGION_MAX;
       else
-        head_region <= region_len[head_tag];
-      head_final <= (head_tag != cur_tag) | !cur_open | (region_len[head_tag] == REGION_MAX);
+        head_region <= {1'b0, head_length};
+      head_final <= (head_tag != cur_tag) | !cur_open | region_full[head_tag];
     end
   end
 

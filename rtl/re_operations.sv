@@ -31,6 +31,9 @@ module re_operations
 
   output logic [OP_BITS-1:0]          op_out,
 
+  output logic [TAG_BITS-1:0]         region_tag,
+  input  logic [OFFSET_BITS-1:0]      region_end,
+
   input  logic [RES_BITS-1:0]         res_west_outer,
   input  logic [RES_BITS-1:0]         res_west_inner,
   input  logic [RES_BITS-1:0]         res_east_inner,
@@ -123,6 +126,7 @@ module re_operations
   logic [STORE_ADDR_BITS-1:0]  push_addr;
 
   assign op_out = op_q;
+  assign region_tag = head_tag;
 
   re_issue u_issue (
     .clk                  (clk),
@@ -150,6 +154,7 @@ module re_operations
     .fifo_room            (fifo_room),
     .head_tag             (head_tag),
     .start_tag            (start_tag),
+    .head_end             (region_end),
     .head_start           (head_start),
     .head_region          (head_region),
     .head_final           (head_final),

@@ -259,6 +259,8 @@ module re_spine
   logic [11:0]            mq_len;
   logic [1:0]             mq_part;
   logic [14:0]            mq_addr;
+  logic [TAG_BITS-1:0]    region_tag;
+  logic [OFFSET_BITS-1:0] region_end;
 
   re_operations u_operations (
     .clk                  (clk),
@@ -282,6 +284,8 @@ module re_spine
     .anchor_tag           (anchor_tag),
     .anchor_fp            (anchor_fp),
     .op_out               (anc_out),
+    .region_tag           (region_tag),
+    .region_end           (region_end),
     .res_west_outer       (res_west_outer),
     .res_west_inner       (res_west_inner),
     .res_east_inner       (res_east_inner),
@@ -335,6 +339,8 @@ module re_spine
     .close_tag    (close_tag),
     .close_end    (close_end),
     .next_leaving (next_leaving),
+    .region_tag   (region_tag),
+    .region_end   (region_end),
     .read_valid   (read_valid),
     .read_row     (read_row),
     .read_data    (read_data),

@@ -28,6 +28,9 @@ module re_staging
   output logic [1:0]             write_busy,
   output logic [12:0]            stored_word,
 
+  input  logic [TAG_BITS-1:0]    region_tag,
+  output logic [OFFSET_BITS-1:0] region_end,
+
   input  logic [TAG_BITS-1:0]    egress_tag,
   output logic                   head_closed,
   output logic [STREAM_BITS-1:0] head_end,
@@ -223,6 +226,9 @@ module re_staging
       end
     end
   end
+
+  // The resolver's head packet takes its region from the low end bits.
+  assign region_end = end_q[region_tag][OFFSET_BITS-1:0];
 
   // The end of the newest beat is delayed once more, so that egress sees it from the
   // same cycle as the descriptors and a packet never looks open after it has closed.
