@@ -10,34 +10,238 @@ with 11,233 registers, not counting the two staging memories and the
 partitions, and the same synthesis repeated here (run s3) gives them
 6,012 um\ :sup:`2` of cell area. This audit counts those cells
 unit by unit, names the register arrays and the section of the
-specification that needs each, and measures what can be recovered without
-losing any of the specification's function.
+specification that needs each, and recovers what the specification's
+function does not need.
 
-In short, the specification's function and the 1.0 GHz pipeline need about
-9,650 registers, 14% fewer than synthesized. Six recoveries were measured
-together and take 1,487 cells, 867 registers and 283 um\ :sup:`2` (4.0%,
-7.7% and 4.7%). A seventh, estimated by hand, would take about 700
-registers more. The spine therefore stays near 36,000 cells, and the
-17,000 of the first estimate could not have held, because the register
-floor alone is 2,800 um\ :sup:`2` of flops, against 3,100 um\ :sup:`2`
-planned for the whole spine.
+The audit was first made at 32 bytes on copies of the RTL (runs s1 to s3 and
+vA to vX). It found that the function and the 1.0 GHz pipeline need about
+9,650 registers, 14% fewer than synthesized, and measured six recoveries
+together at 1,487 cells (4.0%). The design's width is now 16 bytes, and the
+requirements size the whole design at about 101,000 placed cells, which it
+still exceeds at 16 bytes (run w1, *Width sweep: the extension width at
+synthesis and placement*). We have therefore made all eight recoveries,
+A to H, in the RTL, one commit each, and measured them at 16 bytes (runs t0
+to tB, see `Runs`_). The width moves only the partition, so at 16 the spine
+before the recoveries has the same 11,233 registers and nearly the same
+cells, 37,556 (6,022.5 um\ :sup:`2`). After them it has 35,515 cells, 9,715 registers and
+5,524.5 um\ :sup:`2`, that is 2,041 cells (5.4%), 1,518 registers (13.5%)
+and 498.0 um\ :sup:`2` (8.3%) less. Every function of the specification is
+kept. Only recovery D changes what the bench sees, because egress now has
+exactly the specification's eight-entry match queue and no more.
 
-No RTL was changed. The runs named in the tables are described in `Runs`_.
+The 17,000 cells of the first estimate could not have held, because the
+register floor alone is 2,800 um\ :sup:`2` of flops, against
+3,100 um\ :sup:`2` planned for the whole spine.
 
 Cells by unit
 =============
 
-Run s1 keeps every module but optimises across the module borders as the
-flat run does, and then gives each cell to its module. Its cells of each
-type and its area are exactly those of the flat netlist, so its units add up
-to r32's 37,569 cells. Run s2 builds each module apart. It needs 679 cells
-(1.8%) more, because constants and shared terms no longer cross the
-borders. The clock gates, synchronizers and memory wrappers are counted in
-the unit that holds them, and only standard cells are counted. The units'
-areas add up to about 0.1 um\ :sup:`2` less than the whole design's, given in
-`Runs`_, because the report rounds the area of each cell type.
+Runs t0 and tB synthesize the spine at 16 bytes before and after the
+recoveries. Each keeps every module but optimises across the module borders
+as the flat run does, and then gives each cell to its module, so its units
+add up to the flat netlist's standard cells. The clock gates, synchronizers
+and memory wrappers are counted in the unit that holds them, and only
+standard cells are counted.
 
-.. list-table:: Cells, registers and cell area by unit, runs s1 and s2
+.. list-table:: Cells, registers and cell area by unit at 16 bytes, runs t0 and tB
+   :header-rows: 1
+   :widths: 24 18 9 9 10 9 9 10
+
+   * - unit
+     - instance
+     - cells, t0
+     - registers, t0
+     - area (um\ :sup:`2`), t0
+     - cells, tB
+     - registers, tB
+     - area (um\ :sup:`2`), tB
+   * - top glue
+     - ``re_encoder``
+     - 238
+     - 0
+     - 11.61
+     - 236
+     - 0
+     - 11.52
+   * - spine's own logic
+     - ``u_spine``
+     - 467
+     - 79
+     - 60.61
+     - 832
+     - 79
+     - 100.20
+   * - ingress
+     - ``u_ingress``
+     - 642
+     - 209
+     - 101.77
+     - 611
+     - 197
+     - 96.22
+   * - fingerprint stage
+     - ``u_fingerprint``
+     - 92
+     - 19
+     - 10.53
+     - 93
+     - 19
+     - 10.57
+   * - fingerprint hash
+     - ``u_hash``
+     - 1,867
+     - 512
+     - 319.78
+     - 1,767
+     - 320
+     - 284.37
+   * - winnowing
+     - ``u_winnow``
+     - 1,636
+     - 168
+     - 198.36
+     - 1,643
+     - 167
+     - 198.04
+   * - window minima
+     - ``u_window``
+     - 7,176
+     - 1,832
+     - 1,066.45
+     - 7,064
+     - 1,832
+     - 1,062.66
+   * - operations glue
+     - ``u_operations``
+     - 670
+     - 0
+     - 68.75
+     - 714
+     - 0
+     - 70.20
+   * - issue
+     - ``u_issue``
+     - 710
+     - 121
+     - 103.50
+     - 698
+     - 121
+     - 102.93
+   * - packet table
+     - ``u_packets``
+     - 3,228
+     - 1,843
+     - 721.88
+     - 2,816
+     - 1,088
+     - 536.67
+   * - anchor queue
+     - ``u_anchor_queue``
+     - 1,193
+     - 584
+     - 235.15
+     - 1,136
+     - 584
+     - 226.63
+   * - result collection
+     - ``u_collect``
+     - 1,440
+     - 709
+     - 262.25
+     - 1,329
+     - 654
+     - 243.85
+   * - hit FIFO
+     - ``u_hit_fifo``
+     - 1,421
+     - 737
+     - 299.69
+     - 1,420
+     - 737
+     - 298.98
+   * - resolver
+     - ``u_resolve``
+     - 2,145
+     - 392
+     - 309.05
+     - 2,086
+     - 392
+     - 301.97
+   * - match queue
+     - ``u_match_queue``
+     - 559
+     - 340
+     - 124.04
+     - 867
+     - 339
+     - 156.35
+   * - latency monitor
+     - ``u_latency_mon``
+     - 818
+     - 187
+     - 125.06
+     - 818
+     - 187
+     - 124.74
+   * - staging ring
+     - ``u_staging``
+     - 6,389
+     - 1,719
+     - 947.43
+     - 5,878
+     - 1,527
+     - 860.22
+   * - egress
+     - ``u_egress``
+     - 3,826
+     - 992
+     - 589.61
+     - 2,620
+     - 820
+     - 435.60
+   * - counters
+     - ``u_counters``
+     - 2,486
+     - 704
+     - 384.77
+     - 2,318
+     - 566
+     - 320.32
+   * - APB slave
+     - ``u_apb``
+     - 553
+     - 86
+     - 82.26
+     - 569
+     - 86
+     - 82.48
+   * - total
+     -
+     - 37,556
+     - 11,233
+     - 6,022.54
+     - 35,515
+     - 9,715
+     - 5,524.51
+
+The spine's own level grows by 365 cells in run tB, because synthesis groups
+there the path from the egress decision to the match queue, which now
+crosses from egress into the operations side (recovery D). The match queue
+grows too, because it now presents its head from a register. Units that no
+recovery changed move by up to 112 cells between t0 and tB, which is the
+draw of synthesis.
+
+At 32 bytes
+-----------
+
+The audit's first count was at 32 bytes. Run s1 keeps every module as run
+t0 does, so its units add up to r32's 37,569 cells. Run s2 builds each
+module apart. It needs 679 cells (1.8%) more, because constants and shared
+terms no longer cross the borders. The units' areas add up to about
+0.1 um\ :sup:`2` less than the whole design's, given in `Runs`_, because the
+report rounds the area of each cell type.
+
+.. list-table:: Cells, registers and cell area by unit at 32 bytes, runs s1 and s2
    :header-rows: 1
    :widths: 30 14 9 9 10 9 10
 
@@ -206,8 +410,8 @@ places the shared logic of the operations units (701 cells) in
 ``u_operations`` and the counters' read selection in ``u_apb``, which s2
 builds inside ``u_counters``.
 
-The fingerprint unit (hash, winnowing and window minima) takes 10,757 cells
-and 2,531 registers, 29% of the spine. The tables indexed by tag take 2,688
+At 32 bytes the fingerprint unit (hash, winnowing and window minima) takes
+10,757 cells and 2,531 registers, 29% of the spine. The tables indexed by tag take 2,688
 registers in the packet table and the staging descriptors. Both are what
 *Melilite-RE encoder specification*, section Sizes and margins, names as the
 cause of the spine's growth.
@@ -215,12 +419,14 @@ cause of the spine's growth.
 Register arrays
 ===============
 
-Every register of run s1 is listed below by array. A state array holds
-something the named section needs. A stage is a pipeline register that the
+Every register of run s1 is listed below by array, as the RTL was before the
+recoveries. Run t0 at 16 bytes has the same arrays and the same 11,233
+registers. A state array holds something the named section needs. A stage is a pipeline register that the
 RTL adds to meet the 1.0 GHz clock. Sections are those of *Melilite-RE
 encoder specification* unless *Melilite-RE ports and registers* (*ports and
 registers* in the table) is named.
-The letters refer to the recoveries in `Recoveries`_.
+The letters refer to the recoveries in `Recoveries`_, whose registers are
+gone in run tB.
 
 .. list-table:: Register arrays, run s1
    :header-rows: 1
@@ -618,167 +824,188 @@ instead of looking at ``out_ready``, so five beats can be in flight.
 Floor
 =====
 
-The floor below counts the registers that remain when every recovery in
-`Recoveries`_ is made, including the estimated ones (B and the ingress tag of
-H). Each of them is a state array that a section needs at that section's
-bounds, or a stage that the 1.0 GHz pipeline needs as the RTL is built. The
-cells after recovery are the unit's cells in run s1 less the measured savings
-of its own recoveries. The audit did not bound the combinational logic
-below that, so the cell figure is an upper bound on the floor.
+The floor counts the registers that remain when every recovery in
+`Recoveries`_ is made. Each of them is a state array that a section needs at
+that section's bounds, or a stage that the 1.0 GHz pipeline needs as the RTL
+is built. The audit set it at 9,652 registers at 32 bytes, and it is the same
+at 16. Run tB, with all recoveries made, has 63 registers more: the 64 of
+the hash's ``leaving_q``, which recovery F keeps so that the path from the
+staging holding registers ends in a register (see `F. Leaving bytes`_), and
+one fewer in the match queue. The audit did not bound the combinational
+logic, so the cells of tB are an upper bound on the floor's cells.
 
-.. list-table:: Registers and cells at the floor, run s1 and runs vA to vG
+.. list-table:: Registers and cells at the floor at 16 bytes, runs t0 and tB
    :header-rows: 1
-   :widths: 28 14 14 14 16 14
+   :widths: 24 12 12 12 12 12 16
 
    * - unit
-     - registers
+     - registers, t0
      - register floor
-     - cells
-     - cells after recovery
+     - registers, tB
+     - cells, t0
+     - cells, tB
      - recoveries
    * - top glue
      - 0
      - 0
-     - 236
+     - 0
+     - 238
      - 236
      -
    * - spine's own
      - 79
      - 79
-     - 454
-     - 454
+     - 79
+     - 467
+     - 832
      -
    * - ingress
      - 209
      - 197
-     - 632
-     - 622
+     - 197
+     - 642
+     - 611
      - C, H
    * - fingerprint stage
      - 19
      - 19
-     - 83
-     - 83
+     - 19
+     - 92
+     - 93
      -
    * - fingerprint hash
      - 512
      - 256
-     - 1,859
-     - 1,646
+     - 320
+     - 1,867
+     - 1,767
      - F
    * - winnowing
      - 168
      - 167
-     - 1,644
-     - 1,644
+     - 167
+     - 1,636
+     - 1,643
      - A
    * - window minima
      - 1,832
      - 1,832
-     - 7,171
-     - 7,171
+     - 1,832
+     - 7,176
+     - 7,064
      -
    * - operations glue
      - 0
      - 0
-     - 701
-     - 701
+     - 0
+     - 670
+     - 714
      -
    * - issue
      - 121
      - 121
+     - 121
      - 710
-     - 710
+     - 698
      -
    * - packet table
      - 1,843
      - 1,088
-     - 3,229
-     - 3,137
+     - 1,088
+     - 3,228
+     - 2,816
      - A, B, E
    * - anchor queue
      - 584
      - 584
-     - 1,190
-     - 1,190
+     - 584
+     - 1,193
+     - 1,136
      -
    * - result collection
      - 709
      - 654
-     - 1,439
-     - 1,330
+     - 654
+     - 1,440
+     - 1,329
      - G
    * - hit FIFO
      - 737
      - 737
-     - 1,426
-     - 1,426
+     - 737
+     - 1,421
+     - 1,420
      -
    * - resolver
      - 392
      - 392
-     - 2,125
-     - 2,125
+     - 392
+     - 2,145
+     - 2,086
      -
    * - match queue
      - 340
      - 340
-     - 570
-     - 570
-     -
+     - 339
+     - 559
+     - 867
+     - D
    * - latency monitor
      - 187
      - 187
-     - 813
-     - 813
+     - 187
+     - 818
+     - 818
      -
    * - staging ring
      - 1,719
      - 1,527
-     - 6,391
-     - 5,967
-     - C, F
+     - 1,527
+     - 6,389
+     - 5,878
+     - B, C, F
    * - egress
      - 992
      - 820
-     - 3,787
-     - 3,250
+     - 820
+     - 3,826
+     - 2,620
      - D
    * - counters
      - 704
      - 566
-     - 2,537
-     - 2,244
+     - 566
+     - 2,486
+     - 2,318
      - A
    * - APB slave
      - 86
      - 86
-     - 572
-     - 572
+     - 86
+     - 553
+     - 569
      -
    * - total
      - 11,233
      - 9,652
-     - 37,569
-     - 35,891
+     - 9,715
+     - 37,556
+     - 35,515
      -
-
-The cells after recovery add up to 35,891, while run vX, which makes the
-measured recoveries together, gives 36,082. The difference is the draw of
-synthesis, which any change of the text redraws. In runs vA to vG the units
-that were not changed moved by up to 311 cells in either direction.
 
 Recoveries
 ==========
 
-Each recovery was measured in a run of its own on a copy of the RTL changed
-for that purpose, and all measured ones together in run vX. The savings are
-those of the changed units, so that the draw elsewhere is left out. The
-copies were also run in the testbench (see `Runs`_).
+The recoveries were made in the order A, E, G, H, C, F, D, B, one commit
+each, and each was synthesized after its commit. The savings below are
+those of the units that the recovery changed, from the run before it to its
+own, so that the draw elsewhere is left out. The last row is the whole
+spine from t0 to tB, draw included. "Equal" means that the bench gave the
+same counters and the same cycle counts in every test as before.
 
-.. list-table:: Recoveries and their savings
+.. list-table:: Recoveries and their savings at 16 bytes
    :header-rows: 1
-   :widths: 5 15 34 10 9 11 8 8
+   :widths: 5 16 33 10 9 11 8 8
 
    * - id
      - unit
@@ -789,105 +1016,126 @@ copies were also run in the testbench (see `Runs`_).
      - run
      - bench
    * - A
-     - counters
-     - increment registers as wide as the increments
-     - -138
-     - -293
-     - -68.7
-     - vA
+     - counters, winnowing, packet table
+     - increment registers as wide as the increments, and four constant
+       registers
+     - -142
+     - -315
+     - -70.8
+     - tA
      - equal
-   * - B
-     - packet table, staging ring
-     - region taken from the descriptor's end and the start, with a flag per
-       tag for 2048 bytes reached
-     - -704
-     - about -300
-     - about -100
-     - estimate
-     - not run
-   * - C
-     - staging ring, ingress
-     - descriptor end positions in 13 bits
-     - -198
-     - -491
-     - -88.0
-     - vC
-     - equal
-   * - D
-     - egress
-     - egress takes the match queue's head, without a queue of its own
-     - -172
-     - -537
-     - -92.3
-     - vD
-     - passes
    * - E
      - packet table
-     - tags of the last eight starts taken from the current tag
+     - starts of recent packets selected by their age from the current tag
      - -48
-     - -92
-     - -18.3
-     - vE
-     - equal
-   * - F
-     - hash, staging ring
-     - leaving bytes read from the staging holding registers
-     - -256
-     - -156
-     - -45.7
-     - vF
+     - -101
+     - -18.5
+     - tE
      - equal
    * - G
      - result collection
      - sidecar offset taken from the result's offset echo
      - -55
-     - -109
-     - -18.7
-     - vG
+     - -114
+     - -18.2
+     - tG
      - equal
-   * - A, C to G
+   * - H
+     - ingress
+     - open tag taken as the next tag less one
+     - -6
+     - -18
+     - -2.5
+     - tH
+     - equal
+   * - C
+     - staging ring, ingress
+     - descriptor end positions in 13 bits
+     - -198
+     - -516
+     - -88.7
+     - tC
+     - equal
+   * - F
+     - hash, staging ring
+     - leaving bytes taken from the staging holding registers
+     - -192
+     - -88
+     - -29.1
+     - tF
+     - equal
+   * - D
+     - egress, match queue
+     - egress pops the match queue's head, without a queue of its own
+     - -173
+     - -466
+     - -79.8
+     - tD
+     - passes
+   * - B
+     - packet table, staging ring
+     - region taken from the descriptor's end and the start, with a flag per
+       tag for 2048 bytes reached
+     - -704
+     - -334
+     - -166.6
+     - tB
+     - equal
+   * - A to H
      - spine
-     - all measured recoveries together
-     - -867
-     - -1,487
-     - -283.2
-     - vX
+     - all recoveries together
+     - -1,518
+     - -2,041
+     - -498.0
+     - t0 to tB
      - passes
 
-"Equal" means that the tests gave the same counters and the same cycle
-count as the unchanged RTL. Note that D saved 1,051 cells in ``u_egress``
-alone, but run vD places 521 cells of the new path from the match queue to
-egress in the spine's own level, so the table gives the net.
+The recoveries' own units add up to 1,952 cells and 474.2 um\ :sup:`2`. At
+32 bytes, on copies of the RTL, the audit had measured A at 293 cells, C at
+491, D at 537, E at 92, F at 156 and G at 109, and estimated B at about 300.
+F saves 64 registers fewer than the audit's 256, because the leaving word is
+registered beside the hash, and D 1 more, because the match queue's head
+register is one of its eight entries.
+
+Each recovery's new path is listed in `Timing of the new paths`_.
 
 A. Increment registers
 ----------------------
 
-Each counter registers its increment in a 12-bit ``step_q`` before the
+Each counter registered its increment in a 12-bit ``step_q`` before the
 adder. Only BYTES_OUT and BYTES_REPLACED need 12 bits, and the others need
-1 to 4 bits, because their increments arrive that wide. The other 138 bits
-are tied to 0, and because synthesis keeps every register, they stay, and so
-do the adder bits behind them. Cutting each ``step_q`` to its
-increment's width leaves every count the same in every cycle. Four more
-registers hold a constant in the same way, bit 3 of the winnowing's dropped
-count and bits 2:0 of the packet table's ``head_start``. They were not part
-of run vA.
+1 to 4 bits, because their increments arrive that wide (the drop count is
+at most 6 rate drops and 2 queue drops a cycle). The other 138 bits were
+tied to 0, and because synthesis keeps every register, they stayed, and so
+did the adder bits behind them. Each ``step_q`` is now as wide as its
+increment, which leaves every count the same in every cycle. Four more
+registers held a constant in the same way, bit 3 of the winnowing's dropped
+count (at most six of eight found) and bits 2:0 of the packet table's
+``head_start``. Both are now left out of the registers.
 
 B. Region by tag
 ----------------
 
-The packet table rewrites each packet's region, min(length, 2048), on
-every beat, in 64 x 12 registers. The staging descriptors already hold the
+The packet table rewrote each packet's region, min(length, 2048), on every
+beat, in 64 x 12 registers. The staging descriptors already hold the
 packet's end position and the packet table its start, so the region of a
 closed packet is the end less the start, or 2048 once that many bytes were
-seen. A flag per tag records the latter, and it also covers packets of
-64 KB and more, whose end wraps the 16-bit position. The resolver's reads
-of the region then need a third read port on the descriptor ends and a
-second read port on the starts, each a 64-to-1 selection of 13 bits.
-Removing the table saves its 768 flops, 64 clock gates and 12-bit read port,
-about 1,250 cells. The two new ports, the flags and the subtraction add
-about 950, by the cost per bit of the descriptor table seen in run vC, so the
-estimate is about 300 cells and 100 um\ :sup:`2`, mostly the flops' area.
-This recovery was not built or run.
+seen. A flag per tag records the latter, rewritten on every beat of its
+packet, and it also covers packets of 8 KB and more, whose 13-bit end (see
+C) wraps. The resolver's head region is now the low 11 bits of the head
+packet's descriptor end, from a third read port of the descriptors, less the
+low 11 bits of its start, from a second read port of the starts. While the
+head packet is the newest one, its region comes from the bytes seen instead
+(2048 while it is open, as before). That case also covers a one-beat packet
+that cuts an open one, whose close reaches the descriptors a cycle after its
+beat, because ingress defers it.
+
+The table's 768 registers and 64 clock gates are gone, and the packet table
+keeps 64 flag registers. Run tB saves 334 cells and 704 registers in the
+changed units, with the same bench notes as run tD. We kept B, because it
+saves cells and its new path meets the clock by the estimate (see
+`Timing of the new paths`_). The bench does not reach the one-beat case,
+so the bytes-seen path for the newest packet rests on the reasoning above.
 
 C. Descriptor end positions
 ---------------------------
@@ -895,95 +1143,230 @@ C. Descriptor end positions
 Egress only compares an end position with its own position and the newest
 beat's end. Ingress holds ``in_ready`` low before the ring holds more than
 4,096 bytes, so every descriptor that egress reads (its own packet and the
-next) ends inside the ring, less than 4,096 positions behind the newest
-beat's end. The low 13 bits of the end therefore give the full position, as
-the newest end less (newest end - stored end) mod 8192. Run vC stores 13
-bits and rebuilds the 16-bit end as it reads the head and next descriptors.
-Ingress then loses the top three bits of its close and deferred end
-positions, because nothing reads them. In run vX the rebuilt end of the
-next descriptor is the latest path, met with 0 ps by the estimate, so the
-subtraction may have to move behind the descriptor's read register.
+next) ends inside the ring, at most 4,096 positions behind the newest beat's
+end. The descriptors now store the low 13 bits of each end, and ingress
+loses the top three bits of its close and deferred end positions. As the
+head and next descriptors are read, the full end takes the newest end's top
+three bits, less one when the stored end lies in the previous 8 KB. That is
+the case exactly when the stored end's top two bits exceed the newest end's,
+which holds for ends up to 6,143 positions behind. The test is made for all
+64 descriptors beside the selection, so that the rebuilt bits leave the
+64-way selection through one 2-to-1 select, like the stored bits. Making the
+test after the selection instead (run tC1) took 171 cells fewer, but left
+the rebuilt bits of the next end 24 ps later by the path report. With the
+test forced off, the bench failed 9 of its 16 items.
 
 D. Second match queue
 ---------------------
 
-The specification gives the match queue 8 entries. The RTL has those in
+The specification gives the match queue 8 entries. The RTL had those in
 ``u_match_queue`` and a further 4-entry queue at the input of egress, so
-more matches can wait than the specification allows for. Run vD lets egress
-pop the match queue's head directly, which gives exactly the specification's
-queue. Every test passes, but the
-queue fills a little earlier under load, and the resolver then waits, so
-counts that depend on timing change. This is the one recovery that changes
-what the bench sees.
+more matches could wait than the specification allows for. Egress now pops
+the match queue's head directly, which gives exactly the specification's
+queue. To keep the entry selection out of the egress decision, the match
+queue holds its oldest entry in a head register and the other seven in a
+ring behind it. Egress reads the head from registers, and its pop is the
+last 2-to-1 select of the head, the ring pointers, the count and full,
+whose other values are worked out ahead of it. Letting egress read the
+queue's 8-way selection instead (run tD1) took 102 cells fewer in the three
+units than run tD, but put the selection in front of the egress decision. Loading the
+head through a clock gate (run tDg) missed the gate's enable by 29.6 ps by
+the estimate in a later run, because a gate needs its enable earlier than a
+register its input, so the head is a plain register again.
 
-.. list-table:: Counters that differ with D, runs v0 and vD
+Every test of the bench passes that passed before, but the queue fills a
+little earlier under load, and the resolver then waits, so counts that
+depend on timing change. This is the one recovery that changes what the
+bench sees. The three tests that already failed on ``in_ready`` low fail
+with fewer such edges.
+
+.. list-table:: Counters at the end of each test that differ with D, runs t0 and tD
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 14 43 43
 
    * - test
-     - unchanged RTL
+     - before D
      - with D
+   * - ``workload``
+     - 7,031 issued, 2,480 dropped, 2,665 hits, 2,928 continuations, 168
+       matches, 67,644 bytes replaced, 24,057 cycles, ``in_ready`` low at
+       25 edges
+     - 6,997 issued, 2,514 dropped, 2,647 hits, 2,995 continuations, 169
+       matches, 68,793 bytes replaced, 24,167 cycles, ``in_ready`` low at
+       17 edges
+   * - ``repeat``
+     - 39 continuations, 16,864 cycles, ``in_ready`` low at 29 edges
+     - 43 continuations, 17,984 cycles, ``in_ready`` low at 15 edges
+   * - ``short``
+     - 6,001 cycles, ``in_ready`` low at 119 edges
+     - 5,991 cycles, ``in_ready`` low at 117 edges
    * - ``long``
-     - 3,224 issued, 72 dropped
-     - 3,223 issued, 73 dropped
-   * - ``equal``
-     - 313 continuations, 31 matches, 102 hits lost, 7,077 cycles
-     - 259 continuations, 32 matches, 105 hits lost, 6,867 cycles
+     - 2,695 issued, 494 dropped, 819 hits, 563 continuations, 21,798 cycles
+     - 2,692 issued, 497 dropped, 810 hits, 565 continuations, 21,768 cycles
    * - ``stalls``
-     - 1,056 hits, 126 continuations, 154 hits lost
-     - 1,051 hits, 118 continuations, 144 hits lost
+     - 3,478 issued, 580 dropped, 814 hits, 947 continuations, 47 skipped,
+       193 hits lost
+     - 3,486 issued, 572 dropped, 818 hits, 938 continuations, 59 skipped,
+       187 hits lost
    * - ``partitions``
-     - 6,187 issued, 111 dropped, 2,307 hits, 221 continuations
-     - 6,194 issued, 110 dropped, 2,311 hits, 217 continuations
+     - 5,669 issued, 429 dropped, 1,979 hits, 797 continuations, 53,724
+       cycles
+     - 5,681 issued, 421 dropped, 1,989 hits, 784 continuations, 53,514
+       cycles
+   * - ``core_reset``
+     - 26 found, 0 dropped, 17,769 cycles
+     - 28 found, 2 dropped, 17,759 cycles
 
-The path from the match queue's entry selection into the egress decision is
-new, and its timing was not studied.
+The counts of ``epoch`` and ``resets_min`` differ only before their end
+(one anchor more issued) or in the cycle count (61,493 to 61,443). At 32
+bytes the audit's run vD had changed ``long``, ``equal``, ``stalls`` and
+``partitions``.
 
 E. Tags of recent starts
 ------------------------
 
-The packet table keeps the tag and start of the last eight packets, so that
-each anchor finds its packet's start. Tags are given out in order, so the
-k-th newest start always belongs to tag ``cur_tag`` - k, and the eight
-stored tags repeat what ``cur_tag`` already says. Run vE selects the entry
-by that difference instead of comparing stored tags. Anchors only come from
-the last eight packets, so both forms select the same entry, also right
-after a reset.
+The packet table keeps the start of the last eight packets, so that each
+anchor finds its packet's start. Tags are given out in order, so the k-th
+newest start always belongs to tag ``cur_tag`` - k, and the eight stored
+tags repeated what ``cur_tag`` already says. The entry is now selected by
+that difference. Anchors only come from the last eight packets, so both
+forms select the same entry, also right after a reset.
 
 F. Leaving bytes
 ----------------
 
-The hash keeps the last four beats (``recent_q``) for the bytes that leave
+The hash kept the last four beats (``recent_q``) for the bytes that leave
 each window. The byte 32 positions back lies in the same word of the
 previous 32-byte row, and that row is still in the other staging holding
 register, which is overwritten only when the row after the current one
-arrives. Run vF reads the leaving word there and lets the hash step on every
-beat, also past the matchable region, so that the bytes it sees are those of
-the stream. The rolling residue is exact after 32 bytes whatever it started
-from, so the fingerprints of each packet's matchable region are unchanged.
-The new path runs from the holding registers, beside the staging memories,
-to the hash at the south edge, and its timing was not studied.
+arrives. With each beat the staging ring now selects the word that leaves
+with the next beat, 24 positions back, which is the next word of the other
+memory's row, or the first word of this row after a row's last word. The
+hash registers it in ``leaving_q`` (64 registers), so the path from the
+holding registers beside the staging memories to the hash at the south edge
+ends in a register, and the hash's own path starts from ``leaving_q`` as it
+did from ``recent_q``. Run tF1, without the register, saved 64 registers
+and 61 cells more in the hash but put the selection into the hash's
+fingerprint path.
+
+The hash now steps on every beat, also past the matchable region, so that
+its state and the holding registers follow the same bytes. Both are zero
+after a reset, which is a consistent start, and from there the leaving word
+is always the one that entered 32 bytes earlier. Beats past the region are
+still not winnowed. The fingerprints of each packet's matchable region are
+unchanged. Note that the rolling residue does not correct itself: a state
+that disagreed with the holding registers would stay wrong, so the two must
+keep stepping on the same beats.
 
 G. Sidecar offset
 -----------------
 
-The sidecar carries each operation's tag, offset and span for 11 cycles,
+The sidecar carried each operation's tag, offset and span for 11 cycles,
 while every result echoes the offset (*Melilite-RE encoder specification*,
-section Result bus). Run vG registers the west outer partition's offset echo
-beside its result register and drops the offset from the six sidecar
-stages. The tag echo has only five bits and the span is not echoed, so
-those stay.
+section Result bus). Result collection now registers the west outer
+partition's offset echo beside its result register, and the sidecar no
+longer carries the offset through its six stages. The tag echo has only
+five bits and the span is not echoed, so those stay.
 
-H. Small ones, not measured
----------------------------
+H. Small ones
+-------------
 
-The ingress keeps ``tag_q``, which always equals ``next_tag_q`` - 1 while a
-packet is open (6 registers). The APB slave registers the read word twice,
-once in each clock domain, and ``apb_prdata`` could come from the ``clk``
-side's word, which is held still through the handshake, at the cost of a
-crossing that the constraints must then time (about 30 registers). The hit
-FIFO keeps a registered copy of its head entry for the resolver's timing
-(42 registers). Only the first is counted in the floor.
+The ingress kept ``tag_q``, which always equals ``next_tag_q`` - 1 while a
+packet is open (6 registers). It is now taken from ``next_tag_q``, and it
+differs from the old register only before the first packet after a reset,
+when no beat is valid. Two more were not built. The APB slave registers the
+read word twice, once in each clock domain, and ``apb_prdata`` could come
+from the ``clk`` side's word, which is held still through the handshake, at
+the cost of a crossing that the constraints must then time (about 30
+registers). The hit FIFO keeps a registered copy of its head entry for the
+resolver's timing (42 registers).
+
+Timing of the new paths
+-----------------------
+
+The new paths were timed in synthesis in two ways. The estimate of the
+layout buffers nets of high fan-out and gives the clock's slack and the
+four latest register paths of a run. The path report gives the worst path
+into any group of registers, but with ideal clocks and wires by fan-out
+before any buffering, so a select that drives many registers is far slower
+there than after layout. Between runs the same unchanged path moves by up
+to about 60 ps in the path report and 30 ps in the estimate, so a figure
+counts only against the same path in the run before. None of these paths
+has a timing exception.
+
+.. list-table:: New paths by the synthesis path report (slack in ps)
+   :header-rows: 1
+   :widths: 10 42 16 16 16
+
+   * - id
+     - path
+     - before
+     - after
+     - with all, tB
+   * - C
+     - egress tag, descriptor selection and rebuild, to the head and next
+       end registers
+     - +62.0, +68.4 (tH)
+     - -8.6, +2.4 (tC)
+     - +0.3, +11.4
+   * - C
+     - the same, with the test after the selection (tC1)
+     - +68.4 (tH)
+     - -21.7 (tC1)
+     -
+   * - D
+     - match queue entries or read pointer into egress
+     - +8.2 from egress's own queue (tF)
+     - no path (tD); -116.1 without the head register (tD1)
+     - no path
+   * - D
+     - match queue head register into egress
+     -
+     - -27.9 (tD)
+     - -28.4
+   * - D
+     - egress decision into the match queue
+     - -32.8 into egress's own queue (tF)
+     - -113.0 (tD)
+     - -38.7
+   * - F
+     - holding registers to ``leaving_q``, data
+     -
+     - +683.4 (tF)
+     - +704.2
+   * - F
+     - beat position's word select to ``leaving_q``
+     -
+     - -243.6 (tF)
+     - -419.4
+   * - F
+     - hash fingerprint registers
+     - -50.4 (tC)
+     - -39.3 (tF); -65.6 without ``leaving_q`` (tF1)
+     - -33.8
+   * - B
+     - resolver's head tag, both selections and the subtraction, to
+       ``head_region``
+     - +102.8 (tD)
+     - -29.5 (tB)
+     - -29.5
+   * - E
+     - current tag, age and start selection, to the anchor queue's input
+     - -95.8 (tA)
+     - -89.8 (tE)
+     - -69.9
+
+By the estimate none of the paths of C, B, E and F's selection is among the
+four latest register paths of its run, which in tB all meet the clock by
+16 ps or more. The hash's path from ``leaving_q`` is the third latest in tF
+at +14.1 ps, as the hash's path from its own registers was in t0 at +3.0 ps.
+The path from the egress decision into the match queue was not among the
+latest four in tD and tB, and in a run of B over the clock-gated head of tDg
+its gate's enable was the second latest at -29.6 ps, which is why that form
+was dropped. The worst path of the beat position's word select is its
+select net of up to 131 loads, unbuffered in the path report. Only four cells
+lie behind it, so the layout's buffers should bring it in, but it is the
+path to read first after placement.
 
 Left as they are
 ----------------
@@ -999,7 +1382,174 @@ against.
 Runs
 ====
 
-All runs use the RTL of commit ``badbacc``, whose spine is that of r32's
+At 16 bytes
+-----------
+
+Runs t0 to tB synthesized the spine of the commits below with
+``RE_EXT_BYTES=16``. Synthesis read the slow-corner Liberty of LVT and RVT
+cells and the partition's slow view of run r41, which is a 32-byte
+partition. Its ports do not depend on the width (``rtl/re_match.sv`` sizes
+them by ``BC_BITS``, ``OP_BITS``, ``RES_BITS`` and ``PART_CHAINS`` alone), so
+the view holds at 16. The other settings are those of the runs at 32 below,
+on 2 threads. ``tools/synth_paths.tcl`` runs ``tools/synth_units.tcl`` and
+then writes the estimate's latest paths and the path reports of
+`Timing of the new paths`_::
+
+    SYNTH_KEEP=across SYNTH_VT="LVT RVT" SYNTH_EFFORT=medium SYNTH_THREADS=2 \
+    SYNTH_DEFINES="RE_EXT_BYTES=16" \
+    SYNTH_BLOCK_LIBS=build/flow/re_match/views/re_match_SS.lib \
+    SYNTH_PATHS_TO="ENDPOINT PATTERNS" SYNTH_PATH_PAIRS="FROM>TO PATTERNS" \
+      $(SYNTH) tools/synth_paths.tcl re_encoder constraints/re_encoder_func.sdc \
+      NETLIST REPORT_DIR $(ENCODER_RTL)
+    python3 tools/unit_counts.py REPORT_DIR/synth_cells.txt
+
+The runs were made with a copy of the wrapper outside the repository, which
+was then committed as ``tools/synth_paths.tcl``. Run tB repeated with the
+committed wrapper gave the same cells in every unit and the same path
+figures. Runs tC1, tF1 and tD1 synthesized copies of the RTL that were not
+committed, each the commit of tC, tF or tF with the change named.
+
+.. list-table:: Synthesis runs at 16 bytes
+   :header-rows: 1
+   :widths: 8 12 34 12 11 12 13
+
+   * - run
+     - commit
+     - what
+     - cells
+     - registers
+     - area (um\ :sup:`2`)
+     - clock by the estimate
+   * - t0
+     - ``0adb6dd``
+     - before the recoveries
+     - 37,556
+     - 11,233
+     - 6,022.5
+     - missed, 73 ps
+   * - tA
+     - ``7bb4484``
+     - A
+     - 37,031
+     - 11,091
+     - 5,921.2
+     - missed, 45 ps
+   * - tE
+     - ``be99eb8``
+     - and E
+     - 37,029
+     - 11,043
+     - 5,912.5
+     - met, 1 ps
+   * - tG
+     - ``f59112c``
+     - and G
+     - 36,807
+     - 10,988
+     - 5,893.0
+     - missed, 63 ps
+   * - tH
+     - ``bfc07c0``
+     - and H
+     - 37,033
+     - 10,982
+     - 5,898.8
+     - met, 1 ps
+   * - tC1
+     - copy
+     - C with its test after the selection
+     - 36,152
+     - 10,784
+     - 5,772.9
+     - missed, 7 ps
+   * - tC
+     - ``4a4c04b``
+     - and C
+     - 36,476
+     - 10,784
+     - 5,806.6
+     - missed, 4 ps
+   * - tF1
+     - copy
+     - F without ``leaving_q``
+     - 36,102
+     - 10,528
+     - 5,759.4
+     - missed, 11 ps
+   * - tF
+     - ``5e96591``
+     - and F
+     - 36,386
+     - 10,592
+     - 5,779.9
+     - missed, 63 ps
+   * - tD1
+     - copy
+     - D without the head register
+     - 35,685
+     - 10,420
+     - 5,681.7
+     - missed, 61 ps
+   * - tD0
+     - ``36fa1ac``
+     - and D
+     - 36,002
+     - 10,419
+     - 5,699.5
+     - met, 1 ps
+   * - tDg
+     - ``5a251af``
+     - D's head through a clock gate
+     - 35,924
+     - 10,419
+     - 5,696.2
+     - met, 3 ps
+   * - tD
+     - ``366ad1f``
+     - D's head by the pop again
+     - 35,797
+     - 10,419
+     - 5,689.8
+     - missed, 63 ps
+   * - tB
+     - ``0753a36``
+     - and B, all recoveries
+     - 35,515
+     - 9,715
+     - 5,524.5
+     - missed, 59 ps
+
+The cells are the units' standard cells. Every miss of the clock in the
+table but one is on the egress port path from ``out_q`` to ``out_data``,
+``out_bytes`` or ``out_valid``, which no recovery changes. The one is run
+tA, whose latest path is the 32-bit adder of a counter with a 1-bit
+increment (45 ps short). Such adders are among the estimate's latest paths
+in some later runs too (tD1, 40.7 ps short), and in none before A, so
+synthesis may build them slower once the increment is narrow. They are
+paths to check after placement.
+
+Each commit from ``7bb4484`` on ran the bench through the sign-off command at
+16 bytes (``signoff run signoff/re_encoder.toml --only design,bench`` with an
+output folder of its own). ``design`` passed with 14 of 14 items and
+``bench`` gave 13 of 16 on every commit, as on ``0adb6dd``: ``workload``,
+``repeat`` and ``short`` fail on ``in_ready`` low while ``out_ready`` is high,
+before and after the recoveries. Up to recovery F every test's notes
+(counters and cycle counts) were those of ``0adb6dd``. With D they changed as
+the table under D gives, and the three failing tests had fewer edges with
+``in_ready`` low. With B they were those of D. ``make bench-width EXT_BYTES=16
+BENCH_JOBS=2`` on ``0753a36`` passed 14 of its 15 runs, the four-state
+``xprop_tb`` among them. ``test=short,seed=3`` failed at cycle 2802 with
+0.766 short-packet beats a cycle and ``in_ready`` low at 117 edges, where
+*Bench at extension widths 16, 24 and 32* records cycle 2805 before the
+recoveries. The RTL lint gives the same 76 warnings as on ``0adb6dd``.
+
+No recovery was run through equivalence, layout or sign-off beyond the
+bench. The timing of the new paths comes from synthesis alone.
+
+At 32 bytes
+-----------
+
+All runs at 32 use the RTL of commit ``badbacc``, whose spine is that of r32's
 commit ``92a44e4`` (the extension width became a build-time setting, left at
 32). Synthesis read the slow-corner Liberty of LVT and RVT cells and the
 partition's slow view from ``build/flow/re_match/views/re_match_SS.lib``,
@@ -1019,7 +1569,7 @@ by unit::
 ``SYNTH``, ``SYNTH_SDC_DIR``, ``FLOW_HOME`` and ``ENCODER_RTL`` are those of
 ``tools/tools.mk`` and ``flow/flow.mk``.
 
-.. list-table:: Synthesis runs
+.. list-table:: Synthesis runs at 32 bytes
    :header-rows: 1
    :widths: 8 40 14 12 12 14
 
@@ -1073,7 +1623,5 @@ run vX it ran all twelve tests, and on each of the copies of runs vA to vG
 the tests ``workload``, ``long``, ``equal``, ``stalls`` and ``partitions``.
 Every run passed.
 
-Recovery B and the small ones of H were not built. No recovery was run
-through equivalence, layout or sign-off, and the timing of the new paths of
-C, D and F was not studied. The changed copies of the RTL are not
-committed.
+At 32 bytes recovery B and the small ones of H were not built, and the
+changed copies of the RTL were not committed.
