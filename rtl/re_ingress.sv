@@ -32,7 +32,7 @@ module re_ingress
   output logic                   close_valid,
   output logic [TAG_BITS-1:0]    close_tag,
   output logic [15:0]            close_len,
-  output logic [STREAM_BITS-1:0] close_end,
+  output logic [12:0]            close_end,
 
   output logic                   packets_in,
   output logic [3:0]             bytes_in,
@@ -46,7 +46,6 @@ module re_ingress
 
   logic                   ready_q;
   logic                   open_q;
-  logic [TAG_BITS-1:0]    tag_q;
   logic [TAG_BITS-1:0]    next_tag_q;
   logic [STREAM_BITS-1:0] pos_q;
   logic [OFFSET_BITS:0]   offset_q;
@@ -56,7 +55,7 @@ module re_ingress
   logic                   deferred_q;
   logic [TAG_BITS-1:0]    deferred_tag_q;
   logic [15:0]            deferred_len_q;
-  logic [STREAM_BITS-1:0] deferred_end_q;
+  logic [12:0]            deferred_end_q;
 
   // transfer classes
   logic take;
@@ -80,6 +79,11 @@ module re_ingress
   assign bytes_in_range = (in_bytes != 4'd0) & (in_bytes <= 4'd8);
   assign bytes = (in_end & bytes_in_range) ? in_bytes : 4'd8;
 
+  // The open packet is always the last one numbered.
+  logic [TAG_BITS-1:0]    tag_q;
+
+  assign tag_q = next_tag_q - 1'b1;
+
   // packet fields of this beat
   logic [TAG_BITS-1:0]    tag;
   logic [OFFSET_BITS:0]   offset;
@@ -101,7 +105,6 @@ module re_ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       open_q <= 1'b0;
-      tag_q <= '0;
       next_tag_q <= '0;
       pos_q <= '0;
       offset_q <= '0;
@@ -110,7 +113,6 @@ module re_ingress
       open_q <= ~in_end;
       pos_q <= pos_q + STREAM_BITS'(8);
       if (in_start) begin
-        tag_q <= next_tag_q;
         next_tag_q <= next_tag_q + 1'b1;
       end
       if (offset[OFFSET_BITS]) begin
@@ -166,7 +168,7 @@ module re_ingress
       deferred_q <= double_close | (deferred_q & ends);
       deferred_tag_q <= tag;
       deferred_len_q <= length_saturated;
-      deferred_end_q <= end_pos;
+      deferred_end_q <= end_pos[12:0];
     end
   end
 
@@ -186,12 +188,12 @@ module re_ingress
       close_valid <= 1'b1;
       close_tag <= tag_q;
       close_len <= open_length_saturated;
-      close_end <= pos_q;
+      close_end <= pos_q[12:0];
     end else begin
       close_valid <= ends;
       close_tag <= tag;
       close_len <= length_saturated;
-      close_end <= end_pos;
+      close_end <= end_pos[12:0];
     end
   end
 

@@ -99,7 +99,7 @@ module re_spine
   logic                   close_valid;
   logic [TAG_BITS-1:0]    close_tag;
   logic [15:0]            close_len;
-  logic [STREAM_BITS-1:0] close_end;
+  logic [12:0]            close_end;
 
   // flow control from egress
   logic [STREAM_BITS-1:0] egress_row;
@@ -224,6 +224,7 @@ module re_spine
   end
 
   // fingerprint and winnowing
+  logic [63:0]               next_leaving;
   logic [1:0]                anchor_valid;
   logic [2*OFFSET_BITS-1:0]  anchor_offset;
   logic [2*TAG_BITS-1:0]     anchor_tag;
@@ -240,6 +241,7 @@ module re_spine
     .beat_tag        (beat_tag),
     .beat_offset     (beat_offset),
     .beat_beyond     (beat_beyond),
+    .next_leaving    (next_leaving),
     .anchor_valid    (anchor_valid),
     .anchor_offset   (anchor_offset),
     .anchor_tag      (anchor_tag),
@@ -257,6 +259,8 @@ module re_spine
   logic [11:0]            mq_len;
   logic [1:0]             mq_part;
   logic [14:0]            mq_addr;
+  logic [TAG_BITS-1:0]    region_tag;
+  logic [OFFSET_BITS-1:0] region_end;
 
   re_operations u_operations (
     .clk                  (clk),
@@ -280,6 +284,8 @@ module re_spine
     .anchor_tag           (anchor_tag),
     .anchor_fp            (anchor_fp),
     .op_out               (anc_out),
+    .region_tag           (region_tag),
+    .region_end           (region_end),
     .res_west_outer       (res_west_outer),
     .res_west_inner       (res_west_inner),
     .res_east_inner       (res_east_inner),
@@ -332,6 +338,9 @@ module re_spine
     .close_valid  (close_valid),
     .close_tag    (close_tag),
     .close_end    (close_end),
+    .next_leaving (next_leaving),
+    .region_tag   (region_tag),
+    .region_end   (region_end),
     .read_valid   (read_valid),
     .read_row     (read_row),
     .read_data    (read_data),

@@ -18,13 +18,18 @@ module re_staging
   input  logic [STREAM_BITS-1:0] beat_pos,
   input  logic                   close_valid,
   input  logic [TAG_BITS-1:0]    close_tag,
-  input  logic [STREAM_BITS-1:0] close_end,
+  input  logic [12:0]            close_end,
+
+  output logic [63:0]            next_leaving,
 
   input  logic                   read_valid,
   input  logic [6:0]             read_row,
   output logic [255:0]           read_data,
   output logic [1:0]             write_busy,
   output logic [12:0]            stored_word,
+
+  input  logic [TAG_BITS-1:0]    region_tag,
+  output logic [OFFSET_BITS-1:0] region_end,
 
   input  logic [TAG_BITS-1:0]    egress_tag,
   output logic                   head_closed,
@@ -48,6 +53,7 @@ module re_staging
   logic [1:0]   hold_pending;
   logic [1:0]   egress_reads;
   logic [255:0] memory_rdata [2];
+  logic [255:0] hold_data [2];
   logic         read_memory_q;
 
   for (genvar m = 0; m < 2; m++) begin : g_memory
@@ -104,6 +110,7 @@ module re_staging
     assign write_busy[m] = pending_q & aged_q;
     assign hold_pending[m] = pending_q;
     assign hold_row[m] = row_q;
+    assign hold_data[m] = data_q;
 
     re_sram_64x256 u_ring (
       .clk   (clk),
@@ -124,6 +131,24 @@ module re_staging
   end
 
   assign read_data = memory_rdata[read_memory_q];
+
+  // The hash takes the word that leaves its window from the holding registers.
+  // Each beat selects the word that leaves with the next one, 24 positions behind
+  // this beat, which is the next word of the other memory's row or, after the last
+  // word of a row, the first word of this row. The hash registers it.
+  logic [1:0] leaving_word;
+  logic       leaving_memory;
+
+  assign leaving_word = beat_word + 2'd1;
+  assign leaving_memory = (beat_word == 2'd3) ? beat_memory : ~beat_memory;
+  always_comb begin
+    next_leaving = '0;
+    for (int w = 0; w < 4; w++) begin
+      if (leaving_word == 2'(w)) begin
+        next_leaving = hold_data[leaving_memory][64 * w +: 64];
+      end
+    end
+  end
 
   // Words below stored_word are in the memories. A pending row holds the mark at its
   // first word, even where an earlier part of the row was written before.
@@ -164,8 +189,10 @@ module re_staging
     end
   end
 
-  // packet descriptors
-  logic [STREAM_BITS-1:0] end_q [PACKET_SLOTS];
+  // Packet descriptors. An end is kept in 13 bits, because egress reads only the
+  // ends of packets still in the ring, and the full end is rebuilt from the newest
+  // beat's end as it is read.
+  logic [12:0]             end_q [PACKET_SLOTS];
   logic [PACKET_SLOTS-1:0] closed_q;
   logic                    end_gclk;
 
@@ -200,12 +227,32 @@ module re_staging
     end
   end
 
+  // The resolver's head packet takes its region from the low end bits.
+  assign region_end = end_q[region_tag][OFFSET_BITS-1:0];
+
   // The end of the newest beat is delayed once more, so that egress sees it from the
   // same cycle as the descriptors and a packet never looks open after it has closed.
   logic [STREAM_BITS-1:0] last_end_q;
   logic [TAG_BITS-1:0]    following_tag;
 
   assign following_tag = egress_tag + 1'b1;
+
+  // An end that egress reads lies at most 4,096 positions behind the newest end,
+  // so the top two of its 13 bits tell whether it is from the previous 8 KB. The
+  // test is exact up to 6,143 positions behind. It is made for every descriptor
+  // ahead of the read, to keep it off the 64-way selection.
+  logic [PACKET_SLOTS-1:0] wrapped;
+  logic [2:0]              newest_upper;
+  logic [2:0]              previous_upper;
+
+  always_comb begin
+    for (int t = 0; t < PACKET_SLOTS; t++) begin
+      wrapped[t] = end_q[t][12:11] > last_end_q[12:11];
+    end
+  end
+
+  assign newest_upper = last_end_q[STREAM_BITS-1:13];
+  assign previous_upper = newest_upper - 3'd1;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -221,9 +268,9 @@ module re_staging
       end
       received_end <= last_end_q;
       head_closed <= closed_q[egress_tag];
-      head_end <= end_q[egress_tag];
+      head_end <= {wrapped[egress_tag] ? previous_upper : newest_upper, end_q[egress_tag]};
       next_closed <= closed_q[following_tag];
-      next_end <= end_q[following_tag];
+      next_end <= {wrapped[following_tag] ? previous_upper : newest_upper, end_q[following_tag]};
     end
   end
 
