@@ -99,6 +99,7 @@ module re_resolve
   commit_t                      commit_step;
   logic                         commit_start;
   logic                         forward_due;
+  logic                         inside_last;
   logic                         idle_marker;
   logic                         marker_commit;
   logic                         commit_busy;
@@ -669,7 +670,12 @@ module re_resolve
 
   // commit engine, owner of L and the floor
   // A candidate closed by its packet's marker is committed straight from IDLE.
-  assign forward_due = open_fwd_full & (({1'b0, open_end} + 12'd1) < head_region);
+  // Once L reaches the end of the packet's final region, a forward chain cannot
+  // take a candidate that starts inside L past L's end, so the candidate is
+  // dropped at commit whatever the chain finds. It is committed without one.
+  assign inside_last = last_valid & !commit_busy & head_final & (open_start >= last_start)
+                       & (({1'b0, last_end} + 12'd1) == head_region);
+  assign forward_due = open_fwd_full & (({1'b0, open_end} + 12'd1) < head_region) & !inside_last;
   assign idle_marker = (state == IDLE) & !chain_finish & !(covered & open_valid & !chain_active) & !fifo_empty
                        & fifo_marker & !chain_waits;
   assign marker_commit = idle_marker & open_valid & !forward_due & !commit_busy;
