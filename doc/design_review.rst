@@ -23,7 +23,8 @@ supply landings of the partition's grid and rebuilt both layouts, and the
 sign-off of record of release 1.1 (run r41) judged them. The model tests are
 those of the reference model (``make refmodel``), and all 40 of them pass on
 commit ``5f98709``. Rows D3 to D5 come from running the bench at extension
-widths other than 32 (``runs/bench-width.rst``).
+widths other than 32 (``runs/bench-width.rst``), and row D6 from the
+sign-off command's bench at 16.
 
 Findings
 ========
@@ -289,6 +290,24 @@ Findings
        run can fail on 2016. ``re_match_tb`` cannot reach the horizon,
        because it broadcasts 512 bytes and takes only a seed and a clock
        period.
+   * - D6
+     - medium
+     - At 16 bytes ``test=repeat,seed=2`` filled the staging ring at cycle
+       9591 in the sign-off command's bench. Hits of back-to-back repeats
+       that land in a partition other than L's open candidates inside L,
+       and each ran a forward chain to the packet end before the commit
+       dropped it. Two 1496-byte repeats took 428 and 534 cycles from their
+       first beat to their end marker, and 330 hits were lost.
+     - Once L reaches the end of the packet's final region, a candidate that
+       starts at or above L's start is committed without a forward chain,
+       because it is dropped whatever the chain finds. The matches do not
+       change. Its backward chain still runs.
+     - Closed on commit ``1eb73fb`` by the sign-off command's bench at 16,
+       16 of 16 items, and by ``make bench-width EXT_BYTES=16`` (run record
+       *Back-to-back repeats at 16 bytes (row D6)*). The two repeats take
+       334 and 312 cycles. The margin is thin, because the last three
+       repeats of the run now take up to 758 cycles and pass only because
+       no traffic follows them.
 
 Changes after the review
 ========================

@@ -396,7 +396,10 @@ n is handled as follows.
 
 The pushes therefore come in ascending position. Once L reaches from the
 floor to the region end of a closed packet, later candidates of that packet
-are dropped without chains.
+are dropped without chains. Once L reaches only the region end, a candidate
+that starts at or above L.start gets no forward chain, because it ends inside
+L and is dropped whatever the chain finds. Its backward chain still runs,
+because it may take the candidate below L.start.
 
 Three examples, with byte ranges given inclusive:
 
