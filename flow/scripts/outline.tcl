@@ -63,18 +63,28 @@ proc core_of {width} {
 }
 
 # Utilization as the floorplan measures it: cells and taps over the core less
-# the memories and their halos
+# the memories, their halos and the pin lane
 proc planned_utilization {width} {
   global site_width row_height halo cell_area tap_area
   set core [core_of $width]
   lassign $core cx0 cy0 cx1 cy1
-  set macros [re_match_column_boxes [re_match_columns $cx0 $cx1 $cy1 $halo] $halo]
+  set columns [re_match_columns $cx0 $cx1 $cy1 $halo]
+  set macros [re_match_column_boxes $columns $halo]
   set free_area [expr {($cx1 - $cx0) * ($cy1 - $cy0)}]
   foreach box $macros {
     lassign $box x0 y0 x1 y1
     set free_area [expr {$free_area - ($x1 - $x0 + 2 * $halo) * ($y1 - $y0 + 2 * $halo)}]
   }
-  set taps [tap_estimate $core $macros $core]
+  lassign [re_match_lane_box $columns $halo] x0 y0 x1 y1
+  set free_area [expr {$free_area - ($x1 - $x0) * ($y1 - $y0)}]
+
+  # The tap estimate grows each box by the row halo, and the lane's rows are cut
+  # at its own edges
+  set halo_x $::env(MACRO_ROWS_HALO_X)
+  set halo_y $::env(MACRO_ROWS_HALO_Y)
+  set cuts [concat $macros [list [list [expr {$x0 + $halo_x}] [expr {$y0 + $halo_y}] \
+    [expr {$x1 - $halo_x}] [expr {$y1 - $halo_y}]]]]
+  set taps [tap_estimate $core $cuts $core]
   return [list [expr {100.0 * ($cell_area + $taps * $tap_area) / $free_area}] $taps $free_area]
 }
 
