@@ -167,12 +167,30 @@ if {$halo_misses == 0} {
 
 # Pins of a memory face logic: the strip beside its pin edge holds cells and no macro.
 # The kit's memories have their pins on the west edge in R0, on the east edge when mirrored.
+# A hard placement blockage against the halo (a pin lane) moves the strip past it.
 proc pin_strip {inst} {
+  global block
   lassign [box_um [$inst getBBox]] x0 y0 x1 y1
-  if {[$inst getOrient] in {MY R180}} {
-    return [list [expr {$x1 + 1.0}] $y0 [expr {$x1 + 3.0}] $y1]
+  set east [expr {[$inst getOrient] in {MY R180}}]
+  set edge [expr {$east ? $x1 + 1.0 : $x0 - 1.0}]
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+      continue
+    }
+    lassign [box_um [$blockage getBBox]] bx0 by0 bx1 by1
+    if {$by0 >= $y1 || $by1 <= $y0} {
+      continue
+    }
+    if {$east && abs($bx0 - $edge) < 0.01} {
+      set edge $bx1
+    } elseif {!$east && abs($bx1 - $edge) < 0.01} {
+      set edge $bx0
+    }
   }
-  return [list [expr {$x0 - 3.0}] $y0 [expr {$x0 - 1.0}] $y1]
+  if {$east} {
+    return [list $edge $y0 [expr {$edge + 2.0}] $y1]
+  }
+  return [list [expr {$edge - 2.0}] $y0 $edge $y1]
 }
 
 foreach memory $memories {
@@ -297,7 +315,7 @@ if {$arrangement_ok} {
 }
 
 # Utilization: standard cells and taps over the core (top: the spine column) less the
-# memories and their halos
+# memories, their halos and hard placement blockages
 set free_area [expr {([lindex $core 2] - [lindex $core 0]) * ([lindex $core 3] - [lindex $core 1])}]
 if {$level ne "re_match" && [info exists spine]} {
   set free_area [expr {([lindex $spine 2] - [lindex $spine 0]) * ([lindex $spine 3] - [lindex $spine 1])}]
@@ -306,10 +324,18 @@ foreach memory $memories {
   lassign [grow [box_um [$memory getBBox]] $halo] x0 y0 x1 y1
   set free_area [expr {$free_area - ($x1 - $x0) * ($y1 - $y0)}]
 }
+
+# Hard placement blockages (the partition's pin lane) hold no cells either
+foreach blockage [$block getBlockages] {
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0} {
+    lassign [box_um [$blockage getBBox]] x0 y0 x1 y1
+    set free_area [expr {$free_area - ($x1 - $x0) * ($y1 - $y0)}]
+  }
+}
 set utilization [expr {100.0 * $std_area / $free_area}]
 if {$stage eq "2_floorplan"} {
-  set low [expr {$utilization_target - 2.0}]
-  set high [expr {$utilization_target + 2.0}]
+  set low [expr {$utilization_target - 0.2}]
+  set high [expr {$utilization_target + 0.2}]
 } else {
   # Placement adds port buffers and timing repair, up to 10 points.
   set low [expr {$utilization_target - 2.0}]

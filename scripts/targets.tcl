@@ -101,6 +101,14 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + $area}]
   }
 }
+# Hard placement blockages hold no cells, so they leave the free area as the
+# halos do. Soft and partial ones stay in it.
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} {
+    continue
+  }
+  set free_area [expr {$free_area - [clipped_area [box_um [$blockage getBBox]] $region]}]
+}
 if {$free_area <= 0 || $logic_cells == 0} {
   puts "targets: FAIL, no free area or no cells in $layout"
   exit 1
@@ -115,12 +123,14 @@ puts [format "targets: %s, SLVT %d of %d cells (%.1f%%), %.1f um2" \
 
 # Limits, each applied where it is given
 set failures 0
-if {[info exists ::env(UTILIZATION_LIMIT)] && $::env(UTILIZATION_LIMIT) ne ""} {
-  if {$utilization > $::env(UTILIZATION_LIMIT)} {
-    puts [format "targets: FAIL, utilization %.1f%% is above %s%%" $utilization $::env(UTILIZATION_LIMIT)]
+if {[info exists ::env(UTILIZATION_TARGET)] && $::env(UTILIZATION_TARGET) ne ""} {
+  set tolerance [expr {[info exists ::env(UTILIZATION_TOLERANCE)] ? $::env(UTILIZATION_TOLERANCE) : 0.2}]
+  if {abs($utilization - $::env(UTILIZATION_TARGET)) > $tolerance} {
+    puts [format "targets: FAIL, utilization %.2f%% is not within %s points of %s%%" \
+      $utilization $tolerance $::env(UTILIZATION_TARGET)]
     incr failures
   } else {
-    puts "targets: utilization within $::env(UTILIZATION_LIMIT)%"
+    puts [format "targets: utilization %.2f%% within %s points of %s%%" $utilization $tolerance $::env(UTILIZATION_TARGET)]
   }
 }
 if {[info exists ::env(SLVT_LIMIT)] && $::env(SLVT_LIMIT) ne ""} {
