@@ -102,20 +102,21 @@ check-clock-tree: $(MATCH_NETLIST_FILE) $(ENCODER_NETLIST_FILE)
 		$(CHECK_ROUTER) $(CHECK_SCRIPTS)/clock_tree.tcl 2>&1 | tee $(REPORTS)/clock_tree.log \
 		| grep -v $(HIDDEN_LINES)
 
-# Utilization at the floorplan and SLVT share of the newest layout
-MATCH_UTILIZATION_LIMIT := 52
-SPINE_UTILIZATION_LIMIT := 54
+# Utilization at the floorplan, within 0.2 points of the starting targets, and SLVT
+# share of the newest layout
+MATCH_UTILIZATION_TARGET := 52
+SPINE_UTILIZATION_TARGET := 54
 SLVT_SHARE_LIMIT := 28
 
 check-targets: check-targets-re_match check-targets-re_encoder
 
 check-targets-re_match:
-	$(CHECK_ENV) LAYOUT=$(MATCH_START) UTILIZATION_LIMIT=$(MATCH_UTILIZATION_LIMIT) \
+	$(CHECK_ENV) LAYOUT=$(MATCH_START) UTILIZATION_TARGET=$(MATCH_UTILIZATION_TARGET) \
 		$(CHECK_ROUTER) $(CHECK_SCRIPTS)/targets.tcl
 	$(CHECK_ENV) LAYOUT=$(MATCH_LAYOUT) SLVT_LIMIT=$(SLVT_SHARE_LIMIT) $(CHECK_ROUTER) $(CHECK_SCRIPTS)/targets.tcl
 
 check-targets-re_encoder:
-	$(CHECK_ENV) LAYOUT=$(ENCODER_START) UTILIZATION_LIMIT=$(SPINE_UTILIZATION_LIMIT) \
+	$(CHECK_ENV) LAYOUT=$(ENCODER_START) UTILIZATION_TARGET=$(SPINE_UTILIZATION_TARGET) \
 		$(CHECK_ROUTER) $(CHECK_SCRIPTS)/targets.tcl
 	$(CHECK_ENV) LAYOUT=$(ENCODER_LAYOUT) SLVT_LIMIT=$(SLVT_SHARE_LIMIT) $(CHECK_ROUTER) $(CHECK_SCRIPTS)/targets.tcl
 
