@@ -198,9 +198,12 @@ descriptors could fill. With ``out_ready`` high the encoder takes a beat
 every cycle, packet boundaries included, and that also holds for a one-beat
 packet that cuts an open packet. Note that egress keeps packets in order, so
 a matched packet's resolution lag is carried by the packets behind it. In the
-``short`` run a matched 64-byte packet followed by forty one-beat packets
-leaves its end marker 45 cycles after its close, and at most 42 of the 64
-descriptors are in use.
+``short`` run a matched 64-byte packet is followed by forty one-beat packets.
+At the design's extension width of 16 bytes the repeat needs a backward and
+a forward step, it is done at egress about 75 cycles after its first beat,
+and up to 63 of the 64 descriptors are in use, so ingress keeps one
+descriptor to spare (run record *Descriptors behind short repeats at 16
+bytes*, commit ``0ad59f3``).
 
 Egress
 ======
