@@ -515,6 +515,18 @@ are given once the clock tree and routing exist.
      - n.a.
      - 0
      - 29,699 and 47,976
+   * - c1
+     - ``fca48a3`` at 16 and 32 bytes, ``5f98709`` at 32, top bench
+     - re_encoder (RTL)
+     - bench 16 of 16 at each; 8.000 bytes a cycle, latency 11 with no
+       spread and 1.000 one-beat packets a cycle at all three; workload
+       bytes replaced 44.9% at 16 against 47.5% and 45.0% at 32
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
