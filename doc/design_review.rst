@@ -398,13 +398,14 @@ design, so the timing of C6 is an estimate from the RTL.
        167.616) all lie in the free bands between M8 pairs. Method B's
        bound, 3.245% on VDD and 3.781% on VSS in r41, is therefore worked
        against a grid that cannot be drawn.
-     - Place the M8 straps over the partitions at 8.64 um per net, twice
-       the M6 pitch, each in the gap between M6 straps of the other net,
-       and let the stacks join the same net's M8 where they meet it. Then
-       land every strap and run the two-level drop again. With the
-       partition at 0.273% and 0.324% (all straps ideal, r41), B closes
-       if no landing drops more than 2.72% on VDD and 2.67% on VSS.
-     - Open.
+     - Each placement got a grid of its own over the partition, with M8
+       straps only in the wide gaps between the partition's strap pairs,
+       placed from the partition's pins, so that stacks land on all 41
+       straps of each net (commit ``afa92f9``). A floorplan step counts
+       the vias on every strap and stops the flow on a bare one.
+     - Closed. At 16 bytes the top's floorplan lands on all 328 straps of
+       the four placements (run t1), and the two-level drop of the
+       sign-off of record is in the README.
    * - C2
      - medium
      - The partition outline's estimate does not give the floorplan's
@@ -420,11 +421,12 @@ design, so the timing of C6 is an estimate from the RTL.
        cache column, so a row has 1 to 6 segments, not 6. The free area is
        also taken over a core 177.84 um high, while the 658 rows cover
        177.66 um, which is 26.9 um\ :sup:`2` less.
-     - Count the taps from the memories' placement by the tap step's rule
-       (segments per row, the 50 um checkerboard, full density in the
-       edge rows), or run the tap step and count. Take the core height as
-       the rows' height.
-     - Open.
+     - The outline script now places the memory columns as the macro step
+       will, counts the taps by the tap step's rule and takes the core as
+       the rows cover it (commit ``6de2b52``).
+     - Closed. At 16 bytes the estimate gives 51.97% and the floorplan
+       measures 52.05% (run l2, which also keeps the pin lane of
+       ``runs/l2-pin-lane.rst``).
    * - C3
      - medium
      - The top's spine column misses in the same way. In run r41 the
@@ -438,11 +440,10 @@ design, so the timing of C6 is an estimate from the RTL.
        um\ :sup:`2`. The floorplan also holds 20.1 um\ :sup:`2` more cell
        area than the script counted, and where it comes from was not
        traced.
-     - Taps by the tap step's rule in the column, including the channel
-       rows that run through it, and the partitions' keepouts over their
-       own height. Count the cells after the floorplan stage's repair, or
-       size with a margin for it.
-     - Open.
+     - The spine column's outline counts the taps where the tap step places
+       them, the channel rows included, and clips the keepouts as the
+       floorplan count does (commit ``780949a``).
+     - Closed. The spine column measures 54.09% at the floorplan (run t1).
    * - C4
      - medium
      - The 0.2-point tolerance cannot be held by rounding the partition's
@@ -452,10 +453,10 @@ design, so the timing of C6 is an estimate from the RTL.
        the start lands anywhere from 51.72% to 52.0%. Any netlist whose exact width lies more than 0.15 um below a
        step starts under 51.8%. In run r41 the exact width 150.886 um was
        rounded to 150.984 um, 0.11 points down.
-     - Round the width to the nearest step, which keeps the start within
-       0.15 points, or use a finer step if the strap pattern allows. The
-       spine column's step is 0.17 points and holds.
-     - Open.
+     - The width now steps by one site and takes the width nearest the
+       target (commit ``6de2b52``).
+     - Closed. Runs l2 and t1 start at 52.05% and 54.09%, within 0.2
+       points, which ``scripts/targets.tcl`` now checks.
    * - C5
      - medium
      - Two of the waits that the change means to shorten for D4 are fixed.
@@ -470,13 +471,11 @@ design, so the timing of C6 is an estimate from the RTL.
        next, so stalls start in round 1, and 119 stall cycles over rounds
        1 to 7 mean that the repeat's descriptor is held about 17 cycles
        too long in every round.
-     - Keep the 11 cycles and the slot. Find the 17 cycles in the stages
-       that may change (the two best-of-four stages, the hit FIFO's head
-       register, the resolver's states before the step, commit, the match
-       queue and egress's release), and budget them by stage before the
-       RTL changes. If they are not there, limit the Ingress statement on
-       one-beat packets at 16 bytes, the other fix that D4 names.
-     - Open.
+     - The 11 cycles and the slot stay. The forward step now follows the
+       backward step in the next slot, and a lone hit is launched as it is
+       written (commits ``10219d8`` and ``0ad59f3``, row D4).
+     - Closed. ``test=short`` passes at 16 bytes in the sign-off's bench,
+       1.000 one-beat packets a cycle (``runs/d4-descriptors.rst``).
    * - C6
      - medium
      - Recovery C's rebuilt end is long. The path runs from ``tag_q`` in
@@ -490,12 +489,13 @@ design, so the timing of C6 is an estimate from the RTL.
        length, then a 16-bit equality) and ``queue_pop``, and with D that
        path ends in the match queue's read index, count and ``full``,
        which feeds the resolver.
-     - Do not rebuild the 16-bit end. Egress uses an end only as a
-       difference with its own position, which is less than 4,096 apart,
-       so ``remaining``, ``tail_behind``, ``tail_short`` and ``token_last``
-       can be formed modulo 8,192 on 13 bits (the sign is bit 12). No
-       subtraction is added to any path.
-     - Open.
+     - The ends are still rebuilt, but the test for the previous 8 KB is
+       made for every descriptor beside the read, so no compare follows
+       the 64-to-1 selection (commit ``4a4c04b``).
+     - Closed by run t1. Routed and extracted, the rebuilt ends of the head
+       and next descriptors keep +128.2 ps and +124.7 ps at SS. The
+       latest new path is D's, from the staging ring's closed flag into
+       the match queue's head, at +19.7 ps.
 
 The review found these cases of the change sound.
 
