@@ -202,6 +202,18 @@ class TwoLevelDrop(unittest.TestCase):
         self.assertEqual(result.returncode, 2, result.stdout + result.stderr)
         self.assertIn("reach no source, the most at (30.000, 5.000) on M2", result.stderr)
 
+    def test_top_via_inside_the_outline_off_the_pins_is_no_landing(self):
+        # a second M3 strap at y 8 with a V2 bar onto a short M2 wire of the top, inside u_a but off its pin
+        extra = TOP_DEF.replace("      NEW M2 0 + SHAPE STRIPE ( 30000 5000 ) v23 ;",
+                                "      NEW M2 0 + SHAPE STRIPE ( 30000 5000 ) v23\n"
+                                "      NEW M3 200 + SHAPE STRIPE ( 0 8000 ) ( 40000 8000 )\n"
+                                "      NEW M2 200 + SHAPE STRIPE ( 1000 8000 ) ( 3000 8000 )\n"
+                                "      NEW M2 0 + SHAPE STRIPE ( 2000 8000 ) v23 ;")
+        result = self.run_case(top_def=extra, judged_top=extra)
+        self.assertEqual(result.returncode, 0, result.stdout + result.stderr)
+        self.assertIn("1 via(s) of the top inside u_a's outline stand on no VDD pin", result.stdout)
+        self.assertRegex(result.stdout, r"fed at the 1 landings of u_a")
+
     def test_layout_other_than_the_judged_one_fails(self):
         result = self.run_case(judged_top=TOP_DEF.replace("40000 10000", "40000 10001"))
         self.assertEqual(result.returncode, 2)

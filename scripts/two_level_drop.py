@@ -1244,8 +1244,11 @@ def analyse(args):
         out(f"  abstract bound: {abstract_pct:.3f} % at the worst reached pin piece + {own_pct:.3f} % of the "
             f"partition's own sign-off (all pins ideal) = {abstract_pct + own_pct:.3f} %")
 
-        # the partition's grid fed at the points where the top's vias land on its pins
+        # the partition's grid fed at the points where the top's vias land on its pins. A via of the top
+        # inside the outline that stands on none of them (a channel strap that runs in over the edge) is
+        # the top's own.
         landings = {name: [] for name in partitions}
+        off_pin = defaultdict(int)
         for via_net, via_name, x, y, line_number in top["via_places"]:
             via = top["vias"][via_name]
             if via_net != net or via["bottom"] != pin_layer:
@@ -1253,11 +1256,18 @@ def analyse(args):
             for name, (_, px, py, orient) in placed.items():
                 width, height = (size[1], size[0]) if orient in ("E", "W", "FE", "FW") else size
                 if px <= x <= px + width and py <= y <= py + height:
+                    lx, ly = unplace_point(x - px, y - py, size[0], size[1], orient)
+                    if not any(x1 <= lx <= x2 and y1 <= ly <= y2 for _, x1, y1, x2, y2 in pieces):
+                        off_pin[name] += 1
+                        continue
                     box = via["box"]
                     landings[name].append((x, y, box))
         for name in partitions:
             if not landings[name]:
                 fail(f"no via of the top lands on {name}'s {net} pins")
+            if off_pin[name]:
+                out(f"  {off_pin[name]} via(s) of the top inside {name}'s outline stand on no {net} pin of it "
+                    f"and count as the top's own")
         ideal = []
         for index, (wire_net, layer, width, x1, y1, x2, y2, _) in enumerate(inner["wires"]):
             if wire_net == net and layer == pin_layer:
