@@ -622,6 +622,24 @@ the top's grid drop its via stacks anywhere along it. The pieces make an
 IR analysis that draws a block's current at the centre of each pin shape
 spread the load along the strap, as the partition's cells draw it.
 
+The top's grid lands on every one of these straps. Each M9 strap of the top
+(1.6 um wide, 5.2 um per net) takes a via stack onto each M6 strap of its
+net that it crosses. On the partition of release 1.1 that is 29 stacks a
+strap and 1,189 a net in each of the four placements (run g1, in *Two-level
+static drop: the partition cells at the top*). Between each pair of M6
+straps (``VSS`` and ``VDD``, 0.096 um apart) and the next lies a 3.648 um
+gap, and the top's M8 straps over the partition run only there. They are
+1.548 um wide, centred in the gap, and ``VDD`` and ``VSS`` take the gaps in
+turn, 20 straps of each net. An M8 strap over a pin, or within about 1 um
+of it, would keep pdngen from stacking onto that pin, which is why the grid
+of release 1.1, with M8 at a 10 um pitch, reached only 13 of the 41 straps
+of each net. The M8 straps are placed from the pins of the partition's
+abstract in each placement, so they follow its outline and orientation.
+``flow/scripts/partition_landings.tcl`` counts the vias on every strap after
+the grid is built and stops the floorplan if a strap has none, and ``make
+-f flow/flow.mk landings-re_encoder`` writes the same count for the final
+layout.
+
 Keep-outs
 ---------
 
@@ -642,9 +660,12 @@ The top's flow scripts hold these around each placement.
        of the partition's LEF
    * - the spine's M5 and M6 straps stop 1 um short of the partition
      - the partitions' grid halo in ``flow/scripts/re_encoder_pdn.tcl``
-   * - M8 straps of the top's grid cross the partition, with M6 to M9 via
-       stacks, one cut column wide, onto its M6 pins
-     - ``flow/scripts/re_encoder_pdn.tcl``
+   * - a via stack, one cut column wide, from every M9 strap of the top's
+       grid onto every M6 supply pin of its net that it crosses, and M8
+       straps only in the gaps between the partition's pairs of M6 pins,
+       at least 1.05 um from them
+     - ``flow/scripts/re_encoder_pdn.tcl``, checked on the floorplan by
+       ``flow/scripts/partition_landings.tcl``
    * - no global placement in the 10 um south channel outside the spine
        column (soft blockages), which leaves it to clock and repair buffers
      - ``flow/scripts/re_encoder_macros.tcl``

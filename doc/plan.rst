@@ -1122,8 +1122,12 @@ Power grid and IR drop
 
 The partition has M1 rails, straps on M5 and M6, and its supply pins on M6
 over the whole partition. The top has straps on M8 and M9, joined to the
-partition pins and the spine grid through M7 via stacks. Power enters at
-bumps on a 50 um pitch, with VDD and VSS in separate interleaved arrays, and
+partition pins and the spine grid through M7 via stacks. Every M9 strap
+lands a stack on every partition pin of its net that it crosses. Over a
+partition the top's M8 straps lie only in the gaps between the partition's
+pairs of pins, since an M8 strap over a pin, or close to it, would leave
+that pin without a stack. Power enters at bumps on a 50 um pitch, with VDD
+and VSS in separate interleaved arrays, and
 each bump is given to sign-off as the feed points under its 16 um pad.
 
 The drop at a partition cell is the top's drop at the partition pin plus the

@@ -11,7 +11,9 @@ is the project's own analysis of both levels, ``scripts/two_level_drop.py``
 (``make two-level-drop``, commit ``22f881f``), on the layouts and the
 sign-off power of run r35 at SS, 0.63 V. It ran as ``make two-level-drop``
 with ``LEVELS_BUILD`` set to r35's kept build, on one thread, in 430 s. The
-requirement is 3% per rail.
+requirement is 3% per rail. The sections from Method to Not analysed are
+that run's. Run g1, at the end, repeats the analysis with the top's grid
+landing on every partition strap.
 
 Method
 ======
@@ -190,3 +192,191 @@ Not analysed
   lie on its straps and were not added again.
 - The layout now in ``build/``. Its partition was rebuilt after r35, so the
   figures here hold for r35's layouts only (read from that run's build).
+
+g1: the top's grid on every strap
+=================================
+
+Commit ``afa92f9`` changes the partitions' part of the top's grid
+(``flow/scripts/re_encoder_pdn.tcl``). In r35 and r41, pdngen left out every
+M6-to-M9 stack whose M8 pad would have fallen under one of the top's 1.6 um
+M8 straps (10 um pitch) or within about 1 um of one, and only 13 of the 41
+M6 straps of each net were clear. Each placement now has a grid of its own.
+Its M8 straps lie only in the 3.648 um gaps between the partition's strap
+pairs, 1.548 um wide and 1.05 um clear of the pins on both sides, with the
+two nets taking the gaps in turn (20 straps a net). They are placed from
+the abstract's pins, so they follow the outline and orientation of each
+placement. Per unit height this is 0.172 um of M8 a net, against 0.16 um
+before. ``flow/scripts/partition_landings.tcl`` runs after pdngen in the
+floorplan and stops the flow if any strap has no via.
+
+How it ran
+----------
+
+No layout of both levels exists at the width of 16 bytes yet. The partition
+built at 16 bytes in this branch stopped in global route (GRT-0116, 33% of
+the die over capacity near its memory columns) at the current outline, which
+is being resized separately. So g1 is release 1.1's routed top of run r41,
+at 32 bytes, with the new grid in place of the old one and the signal wiring
+kept as it was:
+
+#. laypnr read r41's ``6_final.odb``, ran ``pdngen -ripup`` and built the
+   grid of commit ``afa92f9``, then wrote the database and the DEF. Outside
+   the special nets and vias, the DEF differs from r41's only in 24 routing
+   blockage lines over the partitions, which r41's final DEF leaves out.
+#. ``signoff run signoff/re_encoder.toml --only power,grid,ir -j 4`` ran on
+   a copy of commit ``7cb731f`` (release 1.1), with that DEF, r41's
+   netlists and partition views, r41's partition sign-off beside it and a
+   GDS merged from the new DEF. power, grid and ir passed.
+#. ``make two-level-drop`` ran with ``LEVELS_BUILD`` set to that build, on
+   one thread, in 517 s. It needed commit ``2ed807a`` first (see below).
+
+Landings, counted by ``partition_landings.tcl`` on the rebuilt database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Straps a net and placement
+     - Straps landed
+     - Stacks a net and placement
+     - Stacks a strap
+   * - r41
+     - 41
+     - 13
+     - 377
+     - 0 or 29
+   * - g1
+     - 41
+     - 41
+     - 1,189
+     - 29
+
+This holds for both nets in all four placements, the two mirrored ones
+included. The same check on r41's floorplan and on its final database
+fails with ``224 of 328 partition supply straps have no landing from the
+top's grid`` (exit 1). On r41's floorplan with two placements turned to
+``MX`` and ``R180``, the new grid again landed on all 328 straps.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, % of 0.63 V
+     - VDD r41
+     - VDD g1
+     - VSS r41
+     - VSS g1
+   * - top, sign-off (pins tied)
+     - 0.862
+     - 0.861
+     - 1.111
+     - 1.084
+   * - A: worst reached pin piece
+     - 0.901
+     - 0.579
+     - 1.221
+     - 0.945
+   * - A: plus the partition's own 0.236 and 0.349
+     - 1.136
+     - 0.814
+     - 1.570
+     - 1.294
+   * - B: partition fed at its landings
+     - 1.296
+     - 0.288
+     - 1.286
+     - 0.339
+   * - B: worst landing at the top
+     - 1.958
+     - 1.823
+     - 2.506
+     - 2.097
+   * - B: bound for any partition cell
+     - 3.245
+     - 2.109
+     - 3.781
+     - 2.432
+   * - C: worst partition cell
+     - 2.212
+     - 1.109
+     - 2.478
+     - 1.435
+   * - C: worst spine cell
+     - 0.876
+     - 0.878
+     - 1.264
+     - 1.274
+
+Fed at the top's landings, the partition now drops 0.29% on VDD and 0.34%
+on VSS, close to its drop with every pin ideal (0.27% and 0.32%) and inside
+its 0.5% share. Bound B and C are under 3% on both rails. The worst cells
+of C are at (311.936, 187.680) in ``u_match_west_inner`` on VDD (6.99 mV)
+and at (560.488, 187.296) in ``u_match_east_outer`` on VSS (9.04 mV), at the
+same top-left corners as before. With the old grid these corners were 20 um
+above the last landed strap. The spine's cells are unchanged within 0.01
+points, as expected from a change over the partitions only.
+
+One via stack of the new grid lies inside ``u_match_east_outer``'s outline
+without standing on a pin. A VSS strap of the core grid in the 5.4 um
+channel between the two east partitions (y = 10.32 um) runs 0.428 um over
+the partition's south-west corner to an M9 strap, and takes its stack there.
+The partition has no M6 within 1.2 um of that corner. The drop script took
+every top via with its foot on M6 inside an outline as a landing, and
+stopped on this one (``source 0 at (0.266, 0.288) on M6 lies on no VSS
+wire``). Commit ``2ed807a`` counts only vias on a pin of the net as
+landings, reports the others as the top's own (here exactly one), and adds
+a test with such a via, on which the old script stopped in the same way.
+``make script-tests`` now runs eleven tests, all passing.
+
+Routing cost
+------------
+
+The new stacks add M7 pads over the partitions: 19,026 against 6,032 in
+r41 (two a stack). They all sit under the top's M9 straps, whose columns
+held stacks in r41 already, and r41's routed top has no M7 signal wire over
+any partition. We routed r41's clock-tree layout
+(``4_cts.odb``) globally twice, with the flow's layer adjustment and
+blockages, once with its own grid and once with the new one built in its
+place:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route of r41's 4_cts
+     - old grid
+     - new grid
+   * - M7 resources, raw
+     - 3,701,000
+     - 3,622,424
+   * - M7 resources, derated
+     - 2,493,688
+     - 2,441,550
+   * - M7 demand
+     - 64,215
+     - 64,215
+   * - M7 overflow
+     - 0
+     - 0
+   * - total wirelength
+     - 395,145 um
+     - 395,145 um
+
+The new landings take 2.1% of M7's capacity, all of it over the partitions,
+where the top routes nothing on M7. The route guides of the two runs are
+identical byte for byte, and so are their congestion reports, each with the
+same two gcells one track over, both in the spine, at (366.5, 60.4) and
+(365.4, 100.9).
+
+Not done in g1
+--------------
+
+- A layout at 16 bytes. The figures hold for release 1.1's layouts with the
+  new grid, and the partition at 16 bytes is narrower, so it will have
+  fewer stacks a strap (about one for each 5.2 um of width).
+- A routed top with the new grid. Its signal wiring is r41's, not routed
+  again, and only power, grid and ir of the sign-off ran on it. A DRC run
+  of the sign-off on the merged GDS had not finished when this record was
+  written.
+- Everything listed under Not analysed above.
