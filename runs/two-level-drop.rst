@@ -252,10 +252,25 @@ Landings, counted by ``partition_landings.tcl`` on the rebuilt database:
      - 29
 
 This holds for both nets in all four placements, the two mirrored ones
-included. The same check on r41's floorplan and on its final database
-fails with ``224 of 328 partition supply straps have no landing from the
-top's grid`` (exit 1). On r41's floorplan with two placements turned to
-``MX`` and ``R180``, the new grid again landed on all 328 straps.
+included. The check writes one line a strap, for example::
+
+    instance               orient net    strap y (own, um)   strap y (top, um)   vias
+    u_match_west_inner     MY    VDD      1.920     2.208    11.952    12.240     29
+    u_match_west_inner     MY    VDD    174.720   175.008   184.752   185.040     29
+    u_match_west_inner     MY    VSS      1.536     1.824    11.568    11.856     29
+
+The flow's own grid step (``do-2_4_floorplan_pdn``) ran on r41's floorplan
+with the config of this branch, once with the new grid script, which passed,
+and once with the old one, where the check stopped the step::
+
+    partition_landings: 328 straps in 4 placements, 224 without a landing
+    Error: pdn.tcl, 9 partition_landings: 224 of 328 partition supply straps have no landing from the top's grid
+
+It fails in the same way on r41's final database. On r41's floorplan with
+two placements turned to ``MX`` and ``R180``, the new grid again landed on
+all 328 straps. The partition's floorplan at 16 bytes has the same 41
+straps a net at the same heights, 143.2 um long against 150.1 um, so it
+should take 27 or 28 stacks a strap.
 
 Results
 -------
