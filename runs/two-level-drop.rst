@@ -391,7 +391,13 @@ Not done in g1
   new grid, and the partition at 16 bytes is narrower, so it will have
   fewer stacks a strap (about one for each 5.2 um of width).
 - A routed top with the new grid. Its signal wiring is r41's, not routed
-  again, and only power, grid and ir of the sign-off ran on it. A DRC run
-  of the sign-off on the merged GDS had not finished when this record was
-  written.
+  again, and only power, grid, ir and drc of the sign-off ran on it.
+- DRC beyond the sign-off's draw. ``signoff run ... --only drc -j 3`` on the
+  GDS merged from the rebuilt DEF passed in 3,081 s. It ran on the same 288
+  of 1,440 windows as r41, about 130 of them over a partition, and found
+  164,054 markers in the rules that stock blocks break, against r41's
+  159,355. In every window that differs from r41's the whole difference
+  lies in two of those rules, V7.M8.AUX.2 and M8.W.2, which every stack of
+  one cut column gives on its M8 pad. No window covered the channel strap
+  over ``u_match_east_outer``'s corner.
 - Everything listed under Not analysed above.
