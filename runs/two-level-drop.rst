@@ -397,7 +397,7 @@ Not done in g1
   of 1,440 windows as r41, about 130 of them over a partition, and found
   164,054 markers in the rules that stock blocks break, against r41's
   159,355. In every window that differs from r41's the whole difference
-  lies in two of those rules, V7.M8.AUX.2 and M8.W.2, which every stack of
-  one cut column gives on its M8 pad. No window covered the channel strap
+  lies in two of those rules, V7.M8.AUX.2 and M8.W.2, at the V7 cuts and
+  the narrow M8 pads of the added stacks. No window covered the channel strap
   over ``u_match_east_outer``'s corner.
 - Everything listed under Not analysed above.
