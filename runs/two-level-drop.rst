@@ -219,7 +219,7 @@ is being resized separately. So g1 is release 1.1's routed top of run r41,
 at 32 bytes, with the new grid in place of the old one and the signal wiring
 kept as it was:
 
-#. laypnr read r41's ``6_final.odb``, ran ``pdngen -ripup`` and built the
+#. The router read r41's ``6_final.odb``, ran ``pdngen -ripup`` and built the
    grid of commit ``afa92f9``, then wrote the database and the DEF. Outside
    the special nets and vias, the DEF differs from r41's only in 24 routing
    blockage lines over the partitions, which r41's final DEF leaves out.
