@@ -213,9 +213,9 @@ How it ran
 ----------
 
 No layout of both levels exists at the width of 16 bytes yet. The partition
-built at 16 bytes in this branch stopped in global route (GRT-0116, 33% of
-the die over capacity near its memory columns) at the current outline, which
-is being resized separately. So g1 is release 1.1's routed top of run r41,
+built at 16 bytes in this branch stopped in global route with congestion
+(33% of the die over capacity, near its memory columns) at the current
+outline, which is being resized separately. So g1 is release 1.1's routed top of run r41,
 at 32 bytes, with the new grid in place of the old one and the signal wiring
 kept as it was:
 
@@ -264,7 +264,7 @@ with the config of this branch, once with the new grid script, which passed,
 and once with the old one, where the check stopped the step::
 
     partition_landings: 328 straps in 4 placements, 224 without a landing
-    Error: pdn.tcl, 9 partition_landings: 224 of 328 partition supply straps have no landing from the top's grid
+    partition_landings: 224 of 328 partition supply straps have no landing from the top's grid
 
 It fails in the same way on r41's final database. On r41's floorplan with
 two placements turned to ``MX`` and ``R180``, the new grid again landed on
