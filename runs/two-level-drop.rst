@@ -213,13 +213,13 @@ How it ran
 ----------
 
 No layout of both levels exists at the width of 16 bytes yet. The partition
-built at 16 bytes in this branch stopped in global route (GRT-0116, 33% of
-the die over capacity near its memory columns) at the current outline, which
-is being resized separately. So g1 is release 1.1's routed top of run r41,
+built at 16 bytes in this branch stopped in global route with congestion
+(33% of the die over capacity, near its memory columns) at the current
+outline, which is being resized separately. So g1 is release 1.1's routed top of run r41,
 at 32 bytes, with the new grid in place of the old one and the signal wiring
 kept as it was:
 
-#. laypnr read r41's ``6_final.odb``, ran ``pdngen -ripup`` and built the
+#. The router read r41's ``6_final.odb``, ran ``pdngen -ripup`` and built the
    grid of commit ``afa92f9``, then wrote the database and the DEF. Outside
    the special nets and vias, the DEF differs from r41's only in 24 routing
    blockage lines over the partitions, which r41's final DEF leaves out.
@@ -264,7 +264,7 @@ with the config of this branch, once with the new grid script, which passed,
 and once with the old one, where the check stopped the step::
 
     partition_landings: 328 straps in 4 placements, 224 without a landing
-    Error: pdn.tcl, 9 partition_landings: 224 of 328 partition supply straps have no landing from the top's grid
+    partition_landings: 224 of 328 partition supply straps have no landing from the top's grid
 
 It fails in the same way on r41's final database. On r41's floorplan with
 two placements turned to ``MX`` and ``R180``, the new grid again landed on
@@ -391,7 +391,13 @@ Not done in g1
   new grid, and the partition at 16 bytes is narrower, so it will have
   fewer stacks a strap (about one for each 5.2 um of width).
 - A routed top with the new grid. Its signal wiring is r41's, not routed
-  again, and only power, grid and ir of the sign-off ran on it. A DRC run
-  of the sign-off on the merged GDS had not finished when this record was
-  written.
+  again, and only power, grid, ir and drc of the sign-off ran on it.
+- DRC beyond the sign-off's draw. ``signoff run ... --only drc -j 3`` on the
+  GDS merged from the rebuilt DEF passed in 3,081 s. It ran on the same 288
+  of 1,440 windows as r41, about 130 of them over a partition, and found
+  164,054 markers in the rules that stock blocks break, against r41's
+  159,355. In every window that differs from r41's the whole difference
+  lies in two of those rules, V7.M8.AUX.2 and M8.W.2, at the V7 cuts and
+  the narrow M8 pads of the added stacks. No window covered the channel strap
+  over ``u_match_east_outer``'s corner.
 - Everything listed under Not analysed above.
