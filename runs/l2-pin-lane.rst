@@ -5,7 +5,7 @@ l2: routing the partition at 16 bytes
 At 16 bytes the partition's cells shrink by a fifth, while its fourteen
 memories and their pins do not. Sized to a starting utilization of 52%,
 the partition became 143 to 144 um wide instead of 151 um, and it no
-longer routed. Runs b0 to b3, e1 and l1 were the attempts on the way, and
+longer routed. Runs n0 to n3, e1, e2 and l1 were the attempts on the way, and
 run l2 is the one that routed. All of them ran the partition's flow on 6
 or 8 threads from the RTL of their commit.
 
@@ -19,25 +19,25 @@ What failed
    * - run
      - change
      - result
-   * - b0
+   * - n0
      - first build at 16 bytes, outline of release 1.1's script (144.072 um)
      - global route overflowed, 6,921 tracks over 115% around (62.7, 95.8)
-   * - b1
+   * - n1
      - scan chains grouped by clock gate (``runs/h1-scan-hold.rst``)
      - 1,810 fewer hold buffers, global route still overflowed there
-   * - b2
+   * - n2
      - compare channel's strip weight from 1.9 to 2.5
      - the hotspot moved to the pins of the lower copy, 2,234 congested
        gcells against 1,515
-   * - b3
+   * - n3
      - router capacity on M3 and M5 raised (adjustments 0.10 and 0)
      - the first route passed, the reroute after slew repair left 95
        tracks over
    * - e2
-     - as b3, with the compare channel's density capped at 40%
+     - as n3, with the compare channel's density capped at 40%
      - global route overflowed, the cells pushed out crowded the other strips
    * - e1
-     - as b3, on the new outline of run o1 (143.262 um)
+     - as n3, on the new outline of run o1 (143.262 um)
      - global route passed, detailed routing stopped at 1,538 violations
        after its fourth round, every one of them between x = 50 and 70 um
    * - l1

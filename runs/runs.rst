@@ -527,6 +527,136 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - n.a.
+   * - d4
+     - ``10219d8`` and ``0ad59f3``, top bench at 16 bytes
+     - re_encoder (RTL)
+     - ``test=short`` from 0.763 to 1.000 one-beat packets a cycle in three attempts; every run passes
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - d6
+     - ``1eb73fb``, sign-off bench at 16 bytes
+     - re_encoder (RTL)
+     - ``test=repeat,seed=2`` filled the staging ring at 16 bytes, passes after; bench 16 of 16
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - n0
+     - ``0adb6dd``, first layout at 16 bytes
+     - re_match
+     - global route failed
+     - n.a.
+     - n.a.
+     - n.a.
+     - 6,921 tracks over 115%
+     - n.a.
+     - n.a.
+   * - n1
+     - ``697f90b``, scan chains grouped by clock gate
+     - re_match
+     - clock tree, 995 hold buffers against 2,805; global route failed
+     - +36.9 at the tree
+     - 0
+     - +15.0 at the tree
+     - overflow
+     - n.a.
+     - n.a.
+   * - n2
+     - wider compare channel (not kept)
+     - re_match
+     - global route failed
+     - n.a.
+     - n.a.
+     - n.a.
+     - 2,234 congested gcells
+     - n.a.
+     - n.a.
+   * - n3
+     - router capacity on M3 and M5 raised (not kept)
+     - re_match
+     - global route failed after slew repair
+     - n.a.
+     - n.a.
+     - n.a.
+     - 95 tracks
+     - n.a.
+     - n.a.
+   * - e2
+     - as n3 with a 40% density cap (not kept)
+     - re_match
+     - global route failed
+     - n.a.
+     - n.a.
+     - n.a.
+     - overflow
+     - n.a.
+     - n.a.
+   * - e1
+     - as n3 on run o1's outline (not kept)
+     - re_match
+     - detailed route stopped
+     - -58.6 at global route
+     - -686.0
+     - -44.0 at global route
+     - 0
+     - 1,538
+     - n.a.
+   * - l1
+     - pin lane as a blockage over rows
+     - re_match
+     - detailed placement refused taps and end caps under the blockage
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - l2
+     - ``0642727``, pin lane with its rows cut
+     - re_match
+     - GDS; sign-off passed every check but the record, which compares release 1.1's figures
+     - +50.0 (flow), +67.2 (sign-off)
+     - 0
+     - +15.1 (flow)
+     - 0
+     - 0
+     - 21,225
+   * - t1
+     - ``0642727``, top at 16 bytes
+     - re_encoder
+     - GDS; 8 V5 cut shorts at partition scan outputs
+     - +20.3 (flow)
+     - 0
+     - +18.0 (flow)
+     - 0
+     - 8
+     - 42,553
+   * - e1m6
+     - ``11d6734``, partition M6 off its south edge
+     - both
+     - GDS; the top's sign-off without drc and mutants passed every check but levels, which needs the partition's own sign-off in the same build
+     - +58.4 and +29.8 (flow), top +30.1 (sign-off)
+     - 0
+     - +15.2 and +17.8 (flow)
+     - 0
+     - 0
+     - 21,259 and 41,739
+   * - h1
+     - r41's routed partition, shift paths at FF
+     - re_match
+     - analysis: 3,132 of 3,361 scan hold buffers on steps between clock gates
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - 29,699
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -534,6 +664,6 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
 ``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
 ``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
-``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, and for the surviving mutants ``mutants.rst``.
+``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, ``o1-outlines-at-16.rst``, ``d4-descriptors.rst``, ``d6-repeat-rate.rst``, ``width-16-cost.rst``, ``h1-scan-hold.rst``, ``l2-pin-lane.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
