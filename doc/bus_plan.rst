@@ -11,18 +11,24 @@ and cycle counts are those of the *Melilite-RE encoder specification*,
 section Bus plan and latency. The routed layouts add where each bus runs,
 how much wire it takes and how much margin each hop has.
 
-All figures come from run r26 (commit ``3507515``), from the routed DEF and
-netlists of both levels and from the project's own flat timing and clock
-tree checks on them (``make -f tools/checks.mk checks``). Run r32, the
-sign-off of record on commit ``92a44e4``, rebuilt the same layouts cell for
-cell, and its own checks gave the same flat timing and clock figures.
+The floorplan and the pin positions are those of release 1.2, built at an
+extension width of 16 bytes. They were read from the routed DEFs of both
+levels and the partition's abstract of run e1m6, and the sign-off of record,
+run r43, rebuilds the same floorplans. All other figures come from run r26
+(commit ``3507515``) on the 32-byte design, from the routed DEF and netlists
+of both levels and from the project's own flat timing and clock tree checks
+on them (``make -f tools/checks.mk checks``). Run r32, the sign-off of record
+of release 1.0 on commit ``92a44e4``, rebuilt the same layouts cell for
+cell, and its own checks gave the same flat timing and clock figures. They
+have not been measured again at 16 bytes.
 
 Floorplan as routed
 ===================
 
-The die is 716.04 x 191.16 um and each partition is 150.984 x 180 um, larger
-than the first estimates in the specification. The partitions sit on one
-row at y = 10.032 um, above the south channel.
+The die is 688.176 x 191.16 um and each partition is 145.476 x 180 um, larger
+than the first estimates in the specification. At 32 bytes, in run r26, they
+were 716.04 and 150.984 um wide. The partitions sit on one row at
+y = 10.032 um, above the south channel.
 
 .. list-table::
    :header-rows: 1
@@ -33,26 +39,32 @@ row at y = 10.032 um, above the south channel.
      - orientation
      - neighbours
    * - ``u_match_west_outer``
-     - 6.48
+     - 6.516
      - MY
-     - 5.4 um row strip and 1.08 um margin to the die edge, 5.4 um channel
-       to the west inner
+     - 5.436 um row strip and 1.08 um margin to the die edge, 5.388 um
+       channel to the west inner
    * - ``u_match_west_inner``
-     - 162.864
+     - 157.380
      - MY
-     - spine column (88.344 um with its channels) to the east
+     - spine column (82.488 um to the east inner) to the east
    * - ``u_match_east_inner``
-     - 402.192
+     - 385.344
      - R0
      - spine column to the west
    * - ``u_match_east_outer``
-     - 558.576
+     - 536.256
      - R0
-     - 5.4 um channel to the east inner, 5.4 um row strip and 1.08 um
+     - 5.436 um channel to the east inner, 5.364 um row strip and 1.08 um
        margin to the die edge
 
+The outline script plans 5.4 um channels and row strips and an 82.512 um
+spine column. The macro placement then snaps the west partitions and the
+east outer one onto the top's routing tracks, which moves them 0.024 to
+0.036 um east of their planned places. The DEF writes the orientations MY
+and R0 as FN and N.
+
 Inside the master the bus pins are on M4, on the near edge (x = 0) and the
-far edge (x = 150.984 um), stacked by bus from the south at a pitch of
+far edge (x = 145.476 um), stacked by bus from the south at a pitch of
 0.816 um. A relayed bit leaves the far edge at the height at which it
 enters the near edge.
 
@@ -86,7 +98,9 @@ enters the near edge.
      - 138.540 to 176.892
 
 The clock, ``part_id`` and the scan ports are on M5 at the centre of the
-south edge (x = 64.428 to 84.588 um, ``clk`` at 75.516 um).
+south edge (x = 61.644 to 81.804 um, ``clk`` at 72.732 um). The partition
+keeps its own M6 out of a 0.5 um band along that edge, so that its wiring
+reaches these pins on M5 and leaves room for the top's vias onto them.
 
 Stations and latency
 ====================
@@ -503,8 +517,10 @@ the west inner partition, and it meets its limit.
 Not measured
 ============
 
-The following were not measured on run r26:
+The following were not measured:
 
+* The stations, lengths, margins and clock figures at 16 bytes. Those
+  above are run r26's, on the 32-byte layouts.
 * The margin of each bus hop where the flat timing report names a path on
   another bus (the "at least" figures above).
 * Crosstalk. Margins come from one extracted RC corner with no coupling

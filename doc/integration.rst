@@ -2,24 +2,28 @@
 Melilite-RE integration notes
 =============================
 
-``re_encoder`` is a hard block of 716.04 x 191.16 um that holds one encoder
+``re_encoder`` is a hard block of 688.176 x 191.16 um that holds one encoder
 for one 50 GbE port. It is placed once per port. The spine column is in the
 middle of the block, and all signal pins are on the spine's part of the south
 and north edges. Ingress, clock, reset and scan come in from the south, and
 egress and APB leave to the north.
 
-Figures come from run r26 (commit ``3507515``) unless another run is
-named. Run r32, the sign-off of record, rebuilt the same layouts cell for
-cell. Figures that rest on the memories' views are marked as estimates,
+The outline, the pins and the places of the partitions are those of release
+1.2, built at an extension width of 16 bytes. They were read from the routed
+DEFs and the partition's abstract of run e1m6, and the sign-off of record,
+run r43, rebuilds the same floorplans. Other figures come from run r26
+(commit ``3507515``) on the 32-byte design unless another run is named. Run
+r32, the sign-off of record of release 1.0, rebuilt the same layouts cell
+for cell. Figures that rest on the memories' views are marked as estimates,
 because those views are abstract and typical only (see Estimates).
 
 Outline and pins
 ================
 
-The die is 716.04 x 191.16 um (136,878 um\ :sup:`2`) and the core is
+The die is 688.176 x 191.16 um (131,551.7 um\ :sup:`2`) and the core is
 inset by 1.08 um on every side. All 314 signal pins are on M5, 0.024 um
 wide, on the part of the south and north edges above the spine column
-(x = 313.848 to 402.192 um). The east and west edges have no pins.
+(x = 302.856 to 385.344 um). The east and west edges have no pins.
 
 .. list-table::
    :header-rows: 1
@@ -33,28 +37,28 @@ wide, on the part of the south and north edges above the spine column
    * - south
      - M5
      - 158
-     - 323.436 to 398.844
+     - 312.972 to 380.796
      - ``in_data``, ``in_bytes``, ``in_ready``, ``in_end``, ``in_start``,
-       ``in_valid``, ``clk`` (357.996), ``rst_n``, ``scan_en``,
+       ``in_valid``, ``clk`` (344.076), ``rst_n``, ``scan_en``,
        ``scan_mode``, ``scan_in``, ``scan_out``
    * - north
      - M5
      - 156
-     - 322.956 to 397.884
+     - 312.540 to 379.932
      - ``out_data``, ``out_bytes``, ``out_ready``, ``out_token``,
        ``out_end``, ``out_start``, ``out_valid``, ``pclk``, ``presetn``,
        APB controls, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``
    * - whole die
      - M9
      - 2
-     - 0 to 716.04
-     - ``VDD`` on 137 straps and ``VSS`` on 137 straps, 1.6 um wide and
-       189.02 um long, north-south at 5.2 um per net, plus three 0.1 um
-       slivers at the west and east ends
+     - 0 to 688.176
+     - ``VDD`` on 132 straps and ``VSS`` on 132 straps, 1.6 um wide and
+       189.02 um long, north-south at 5.2 um per net, plus one 0.1 um
+       sliver of ``VDD`` at the west end
 
-The counts and positions were read from the routed DEF
-(``build/flow/re_encoder/final/re_encoder.def``). Each bus runs from bit 0
-outward from the centre of the edge.
+The counts and positions were read from run e1m6's routed DEF
+(``build/flow/re_encoder/final/re_encoder.def``), and x is the centre of a
+pin. Each bus runs from bit 0 outward from the centre of the edge.
 
 Clocks
 ======
@@ -248,7 +252,9 @@ Scan
 ====
 
 The block has full scan with clock gating and 41 chains. The chains are
-stitched by location in layout, and their lengths are those of run r26.
+stitched by location in layout, and since release 1.2 they keep the flops
+of each clock gate together (*h1: hold buffers on the scan chains*). The
+lengths below are those of run r26 at 32 bytes.
 
 .. list-table::
    :header-rows: 1
@@ -309,16 +315,16 @@ is fed from bumps on a 16 um pad, in two interleaved arrays with a pitch of
      - 56
      - 468
    * - ``VSS``
-     - x = 50 to 700, y = 50 to 150
-     - 42
-     - 351
+     - x = 50 to 650, y = 50 to 150
+     - 39
+     - 324
 
 ``scripts/bump_sources.py`` (``make bumps``) places the arrays on the
 routed die and gives each bump as the M9 straps of its net under the pad,
 each at the pad's centre line and 6 um above and below it, which makes two
 or three straps and six or nine points a bump. It writes
-``signoff/re_encoder_bumps.toml``. A pad that covers no strap of its net
-stops the script.
+``signoff/re_encoder_bumps.toml``, whose points come from run e1m6's routed
+DEF. A pad that covers no strap of its net stops the script.
 
 The static drop is measured from the bumps. The block takes the whole 3%
 per rail (18.9 mV at 0.63 V), split as 2.5% at the top and 0.5% in each
@@ -385,11 +391,12 @@ of run r26 unless another source is named.
 Outline and placement
 ---------------------
 
-The partition is 150.984 x 180.000 um (27,177 um\ :sup:`2`). The top places
-it at y = 10.032 um, above the 10 um south channel, at x = 6.48 and
-162.864 um mirrored (MY) in the west and at x = 402.192 and 558.576 um
-unmirrored in the east. The master's near edge, toward the spine, is its
-west edge.
+The partition is 145.476 x 180.000 um (26,185.7 um\ :sup:`2`, against a
+ceiling of 27,200 um\ :sup:`2`). In run e1m6 the top places it at
+y = 10.032 um, above the 10 um south channel, at x = 6.516 and 157.380 um
+mirrored in the west (MY, written FN in the DEF) and at x = 385.344 and
+536.256 um unmirrored in the east (R0, written N). The master's near edge,
+toward the spine, is its west edge.
 
 Pins
 ----
@@ -398,7 +405,8 @@ Bus pins are on M4, 0.024 um wide, at a pitch of 0.816 um from y = 3.084
 um. A relayed bit leaves the far edge at the height at which it enters the
 near edge, so the wires between an inner and an outer placement run
 straight across the 5.4 um channel. The south pins are on M5 at a pitch of
-1.008 um.
+1.008 um. The positions, at the pins' centres, are those of run e1m6's
+abstract, and the slacks those of run r26.
 
 .. list-table::
    :header-rows: 1
@@ -478,42 +486,42 @@ straight across the 5.4 um channel. The south pins are on M5 at a pitch of
      - M5
      - 21
      - ``scan_in`` in
-     - x = 64.428 to 71.484
+     - x = 61.644 to 68.700
      - 152.0
      - 14.3
    * -
      -
      -
      - ``part_id`` in
-     - x = 72.492 to 73.500
+     - x = 69.708 to 70.716
      - 73.4
      - 30.9
    * -
      -
      -
      - ``scan_en`` in
-     - x = 74.508
+     - x = 71.724
      - held at 0
      - held at 0
    * -
      -
      -
      - ``clk`` in
-     - x = 75.516
+     - x = 72.732
      -
      -
    * -
      -
      -
      - ``scan_mode`` in
-     - x = 76.524
+     - x = 73.740
      - held at 0
      - held at 0
    * -
      -
      -
      - ``scan_out`` out
-     - x = 77.532 to 84.588
+     - x = 74.748 to 81.804
      - 182.5
      - 49.3
 
@@ -612,15 +620,19 @@ Layers and supply
 -----------------
 
 The partition routes its signals on M2 to M6 and uses M1 only inside the
-cells and for the rails. Nothing of it is above M6. Its supply pins are its
-M6 straps, 41 for ``VDD`` and 41 for ``VSS``, 0.288 um wide and running
-east-west from x = 0.864 to 150.120 um at 4.32 um per net (``VSS`` from
-y = 1.536 um, ``VDD`` from y = 1.920 um). The partition's LEF gives each
-strap as a pin twice: once whole, and once in pieces that end halfway
-between the partition's M5 straps of the same net. The whole strap lets
-the top's grid drop its via stacks anywhere along it. The pieces make an
-IR analysis that draws a block's current at the centre of each pin shape
-spread the load along the strap, as the partition's cells draw it.
+cells and for the rails. Nothing of it is above M6, and it keeps its own M6
+out of a 0.5 um band along its south edge, where the clock, scan and
+partition number pins stand on M5. Scan outputs routed along that edge on
+M6 had left the top's router no legal via onto two of those pins in each
+placement. Its supply pins are its M6 straps, 41 for ``VDD`` and 41 for
+``VSS``, 0.288 um wide and running east-west from x = 0.864 to 144.612 um
+at 4.32 um per net (``VSS`` from y = 1.536 um, ``VDD`` from y = 1.920 um).
+The partition's LEF gives each strap as a pin twice: once whole, and once
+in pieces that end halfway between the partition's M5 straps of the same
+net. The whole strap lets the top's grid drop its via stacks anywhere along
+it. The pieces make an IR analysis that draws a block's current at the
+centre of each pin shape spread the load along the strap, as the
+partition's cells draw it.
 
 The top's grid lands on every one of these straps. Each M9 strap of the top
 (1.6 um wide, 5.2 um per net) takes a via stack onto each M6 strap of its
