@@ -255,3 +255,20 @@ and hold their descriptors for the extra steps. That miss and the horizon
 found by reading stay open (rows D4 and D5 of the design review). Ingress
 stayed at 8.000 bytes a cycle, and the greatest latency at 11 cycles with
 no spread, at every width.
+
+The sign-off's bench at every width (run w2)
+============================================
+
+The project's simulator and the sign-off's draw different random traffic
+from the same seeds, and at 16 bytes the sign-off's bench failed
+``test=workload``, ``test=repeat`` and ``test=short`` on commit ``0adb6dd``,
+where the project's simulator failed only ``test=short``. After rows D4 to
+D6 were fixed, run w2 ran ``signoff run signoff/re_encoder.toml --only
+design,bench`` on commit ``420a98e`` (the RTL of the sign-off of record,
+run r43) at every width from 17 to 32 bytes, each in a scratch copy whose
+design files named that width and whose case files the generator wrote for
+it, on one thread. Every width passed all 16 items, 12 runs of the locked
+bench with the design and bench checks. At 16 bytes the same bench passed
+in the sign-off of record. Before the fix of row D6, a run on commit
+``476c440`` had failed ``test=repeat,seed=2`` at 18 bytes and passed at 17,
+19, 20, 24 and 28.

@@ -657,6 +657,16 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - 29,699
+   * - w2
+     - ``420a98e``, sign-off bench at 17 to 32 bytes
+     - re_encoder (RTL)
+     - bench 16 of 16 items at every width
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
