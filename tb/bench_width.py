@@ -30,12 +30,17 @@ def write_list(path, files):
         handle.write('\n'.join(files) + '\n')
 
 
+def design_width():
+    """The extension width that the design files name"""
+    return int(design('re_encoder')['defines']['RE_EXT_BYTES'])
+
+
 def case_folder(ext_bytes, out):
-    """The committed cases at 32 bytes, checked against the generator; fresh ones at other widths."""
+    """The committed cases at the design's width, checked against the generator; fresh ones at others."""
     generator = [sys.executable, os.path.join(ROOT, 'model', 'make_cases.py'), '--ext-bytes', str(ext_bytes)]
-    if ext_bytes == 32:
+    if ext_bytes == design_width():
         folder = os.path.join(ROOT, 'tests', 'cases')
-        generator.append('--check')
+        generator += ['--directory', folder, '--check']
     else:
         folder = os.path.join(out, 'cases')
         generator += ['--directory', folder]
@@ -46,8 +51,10 @@ def case_folder(ext_bytes, out):
     return folder
 
 
-def runs(ext_bytes, out, cases):
-    """(name, file list, top, plusargs, verdict line) for every run of the set."""
+def runs(ext_bytes, out, cases, top_runs=None):
+    """(name, file list, top, plusargs, verdict line) for every run of the set.
+
+    top_runs replaces the top bench's runs of the design file when given."""
     encoder = design('re_encoder')
     match = design('re_match')
     models = cell_models()
@@ -68,7 +75,7 @@ def runs(ext_bytes, out, cases):
 
     period = '+period_ns=%g' % PERIOD_NS
     result = []
-    for plusargs in encoder['bench']['plusargs']:
+    for plusargs in top_runs or encoder['bench']['plusargs']:
         words = plusargs.split()
         name = ','.join(word.lstrip('+') for word in words)
         result.append((name, top_list, encoder['bench']['top'], words + ['+cases=' + cases, period], 'BENCH PASS'))
@@ -106,6 +113,9 @@ def main():
     parser.add_argument('--out', required=True, help='folder for the logs and file lists')
     parser.add_argument('--jobs', type=int, default=3, help='simulations at once, one thread each')
     parser.add_argument('--only', help='runs whose name contains this text')
+    parser.add_argument('--run', action='append', metavar='PLUSARGS',
+                        help="a run of the top bench, such as '+test=long +seed=22', in place of the "
+                             "design file's runs; may be repeated")
     arguments = parser.parse_args()
     if not 16 <= arguments.ext_bytes <= 32:
         parser.error('extension width %d outside 16 to 32' % arguments.ext_bytes)
@@ -113,7 +123,7 @@ def main():
     out = os.path.abspath(arguments.out)
     os.makedirs(out, exist_ok=True)
     cases = case_folder(arguments.ext_bytes, out)
-    selected = [run for run in runs(arguments.ext_bytes, out, cases)
+    selected = [run for run in runs(arguments.ext_bytes, out, cases, arguments.run)
                 if not arguments.only or arguments.only in run[0]]
     if not selected:
         parser.error('no run matches %s' % arguments.only)
