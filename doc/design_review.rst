@@ -23,8 +23,9 @@ supply landings of the partition's grid and rebuilt both layouts, and the
 sign-off of record of release 1.1 (run r41) judged them. The model tests are
 those of the reference model (``make refmodel``), and all 40 of them pass on
 commit ``5f98709``. Rows D3 to D5 come from running the bench at extension
-widths other than 32 (``runs/bench-width.rst``), and row D6 from the
-sign-off command's bench at 16.
+widths other than 32 (``runs/bench-width.rst``), row D6 from the
+sign-off command's bench at 16, and rows D7 and D8 from that bench at other
+seeds (run m1).
 
 Findings
 ========
@@ -308,6 +309,26 @@ Findings
        334 and 312 cycles. The margin is thin, because the last three
        repeats of the run now take up to 758 cycles and pass only because
        no traffic follows them.
+   * - D7
+     - medium
+     - Found by run m1, outside the sign-off's runs. At 16 bytes
+       ``test=workload`` at seeds 20 and 47 stops ingress while egress is
+       ready (cycles 20069 and 17436), in the sign-off's simulator. At seed
+       20 the staging ring holds 4,088 bytes behind a head packet of about
+       1,460 bytes whose content two partitions hold. The resolver ran its
+       two candidates' chains, 25 and 27 steps of 32 bytes, one after the
+       other, and then waited 138 cycles for the rest of the packet's
+       results. Both runs pass at 32 bytes.
+     - None yet. Where the packet's last results wait was not traced.
+     - Open (``runs/m1-seed-sweep.rst``).
+   * - D8
+     - medium
+     - Found by run m1, outside the sign-off's runs. At 16 bytes
+       ``test=long,seed=22`` leaves a three-part repeat of 2000 bytes as 2
+       tokens for 1800 bytes. It passes at 32 bytes.
+     - None yet. The cause was not traced; the run drops 480 of its 3,083
+       anchors at the anchor queue.
+     - Open (``runs/m1-seed-sweep.rst``).
 
 Changes after the review
 ========================
