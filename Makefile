@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases cases-check cell-classes bench bench-width signoff-early ci signoff views clean-build script-tests two-level-drop
+.PHONY: all lint refmodel cases cases-check cell-classes bench bench-width signoff-early ci signoff views images clean-build script-tests two-level-drop
 
 all: lint refmodel bench
 
@@ -52,6 +52,12 @@ signoff:
 # Hand-off views of both levels under build/views
 views:
 	$(MAKE) -f flow/views.mk views VIEWS_THREADS=$(THREADS)
+
+# Pictures of the routed layouts in doc/images, from the flow's pictures of the
+# final stage, the partition's at half size
+images:
+	cp $(BUILD)/flow/re_encoder/6_final.png doc/images/re_encoder_routed.png
+	python3 scripts/halve_png.py $(BUILD)/flow/re_match/6_final.png doc/images/re_match_routed.png
 
 # Constraints of every level before routing
 signoff-early:
