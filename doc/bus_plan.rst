@@ -14,7 +14,7 @@ how much wire it takes and how much margin each hop has.
 The floorplan and the pin positions are those of release 1.2, built at an
 extension width of 16 bytes. They were read from the routed DEFs of both
 levels and the partition's abstract of run e1m6, and the sign-off of record,
-run r43, rebuilds the same floorplans. All other figures come from run r26
+run r44, rebuilds the same floorplans. All other figures come from run r26
 (commit ``3507515``) on the 32-byte design, from the routed DEF and netlists
 of both levels and from the project's own flat timing and clock tree checks
 on them (``make -f tools/checks.mk checks``). Run r32, the sign-off of record

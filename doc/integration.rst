@@ -11,7 +11,7 @@ egress and APB leave to the north.
 The outline, the pins and the places of the partitions are those of release
 1.2, built at an extension width of 16 bytes. They were read from the routed
 DEFs and the partition's abstract of run e1m6, and the sign-off of record,
-run r43, rebuilds the same floorplans. Other figures come from run r26
+run r44, rebuilds the same floorplans. Other figures come from run r26
 (commit ``3507515``) on the 32-byte design unless another run is named. Run
 r32, the sign-off of record of release 1.0, rebuilt the same layouts cell
 for cell. Figures that rest on the memories' views are marked as estimates,

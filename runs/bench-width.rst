@@ -265,7 +265,7 @@ from the same seeds, and at 16 bytes the sign-off's bench failed
 where the project's simulator failed only ``test=short``. After rows D4 to
 D6 were fixed, run w2 ran ``signoff run signoff/re_encoder.toml --only
 design,bench`` on commit ``420a98e`` (the RTL of the sign-off of record,
-run r43) at every width from 17 to 32 bytes, each in a scratch copy whose
+run r44) at every width from 17 to 32 bytes, each in a scratch copy whose
 design files named that width and whose case files the generator wrote for
 it, on one thread. Every width passed all 16 items, 12 runs of the locked
 bench with the design and bench checks. At 16 bytes the same bench passed

@@ -12,8 +12,9 @@ is the project's own analysis of both levels, ``scripts/two_level_drop.py``
 sign-off power of run r35 at SS, 0.63 V. It ran as ``make two-level-drop``
 with ``LEVELS_BUILD`` set to r35's kept build, on one thread, in 430 s. The
 requirement is 3% per rail. The sections from Method to Not analysed are
-that run's. Run g1, at the end, repeats the analysis with the top's grid
-landing on every partition strap.
+that run's. Run g1 repeats the analysis with the top's grid landing on
+every partition strap, and the last section gives it on release 1.2's
+layouts at 16 bytes, from the sign-off of record r44.
 
 Method
 ======
@@ -401,3 +402,62 @@ Not done in g1
   the narrow M8 pads of the added stacks. No window covered the channel strap
   over ``u_match_east_outer``'s corner.
 - Everything listed under Not analysed above.
+
+Release 1.2 at 16 bytes (r44)
+=============================
+
+``make signoff`` runs ``make two-level-drop`` on the layouts and power that
+both levels' sign-off runs judged. In run r44 (commit ``613538b``) it ran on
+the routed layouts of 16 bytes, with the top's grid landing on all 41 M6
+straps of each net in every placement, and passed. The same figures came
+out of run r43 on the same layouts. The report is
+``build/two_level_drop/report.txt``; the figures are in % of 0.63 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - top, sign-off (pins tied), worst node
+     - 1.981
+     - 1.214
+   * - partition, sign-off (all pins ideal)
+     - 0.288
+     - 0.233
+   * - A: worst reached pin piece, untied
+     - 0.742
+     - 0.957
+   * - A: plus the partition's own drop
+     - 1.030
+     - 1.190
+   * - B: partition fed at its landings
+     - 0.281
+     - 0.243
+   * - B: bound for any partition cell
+     - 2.387
+     - 1.240
+   * - C: worst partition cell
+     - 1.294
+     - 0.877
+   * - C: worst spine cell
+     - 1.989
+     - 1.297
+
+The partition takes 1,107 stacks a net in the two east placements and 1,148
+in the two west ones on VDD, and 1,148 in all four on VSS, 27 or 28 a strap.
+Fed there, it drops 0.28% and 0.24%, inside its 0.5% share, and method B and
+method C are under 3% on both rails. Bound B on VDD is set by the east
+placements' landing at (541.280, 184.896), 2.11%, whose node lies near the
+top's worst node. The top's worst VDD node, 1.98% in this analysis and
+1.97% in the sign-off's, lies at (535.005, 136.890) on a repair buffer in the
+channel between the two east partitions; in release 1.1 the top's worst
+drop was 0.86% on VDD. In r43's routed DEF that channel's one VDD M5 strap
+(x = 533.352 um) meets a single VDD M6 piece over the channel's height,
+against 26 M6 pieces of VSS there. The nearest VDD M9 straps stand at
+530.88 and 536.08 um, 1.6 um wide, and the channel's M6 stops 1 um short of
+each partition (532.7 to 536.1 um), so the VDD strap is fed through that
+piece and its ends. Read from the DEF; no change of the grid was tried. No via of the top's grid
+stands inside a partition's outline off a pin in this layout: the check
+reports none.
+
