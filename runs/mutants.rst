@@ -305,6 +305,69 @@ about 16 s together on the design, the same as before the change, so the
 mutants step of ``make ci`` keeps its length. With four cores it took 571 s
 at the top and 407 s in the partition.
 
+Release 1.2 at 16 bytes
+=======================
+
+The RTL of release 1.2 draws other mutants at the top, since the spine's
+recoveries and the resolver's changes rewrote many expressions. In run r43
+(commit ``5a23065``) the twelve runs caught 24 of 30 at the top, under the
+bar of 26, and 18 of 20 in its control logic; the partition gave 29/30 and
+19/20. Run m1 (``runs/m1-seed-sweep.rst``) ran the survivors at other seeds
+of the same bench, and commit ``613538b`` adds the two runs that catch two of
+them as an extra bench of the top. Run r44 counts them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 16 42
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Test or reason
+   * - top 1
+     - ``re_fp_window.sv:84``, as top 1 above
+     - equivalent
+     - as top 1 above
+   * - top 4
+     - ``re_op_packets.sv:161``, bit 1 of the head packet's start row
+       inverted
+     - killed by the extra bench
+     - ``test=apb_reset,seed=5``, ingress stops
+   * - top 8
+     - ``re_match_store.sv:211``, bank 4 of ``u_match_east_outer`` never
+       read as the fifth chunk
+     - survives
+     - By reading the RTL only: it shows in a read that starts in bank 0
+       off a chunk boundary, in that one partition, and only where the
+       fifth chunk's bytes decide a count. No seed from 1 to 40 of any test
+       caught it.
+   * - top 9
+     - ``re_clock_gate.sv:9``, as top 10 above
+     - equivalent at the top
+     - as top 10 above
+   * - top 13
+     - ``re_match_bounds.sv:176``, bit 5 of ``anchor_distance_q`` inverted
+       in ``u_match_west_inner``
+     - killed by the extra bench
+     - ``test=partitions,seed=7``, a stale result
+   * - top 19
+     - ``re_match.sv:269``, as top 20 above
+     - equivalent
+     - as top 20 above
+   * - top 101
+     - ``re_staging.sv:106``, as top 100 above
+     - equivalent in function
+     - as top 100 above
+   * - top 106
+     - ``re_op_packets.sv:83``, ``cur_tag`` loads without ``beat_valid``
+     - survives
+     - ``test=stalls,seed=10`` caught it in release 1.1 and does not now.
+       Not run at other seeds and not analysed.
+
+Under the release bars the extra bench does not count, so the top stays at
+24 of 30 there, and its release run fails on this item alone
+(``runs/r45-release-bars.rst``).
+
 Not done
 ========
 

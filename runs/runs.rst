@@ -667,6 +667,60 @@ are given once the clock tree and routing exist.
      - n.a.
      - n.a.
      - n.a.
+   * - g1
+     - ``afa92f9``, top grid on every partition strap, on r41's routed top
+     - re_encoder
+     - grid rebuilt on r41's layout; power, grid and ir passed; 41 of 41
+       straps a net landed; two-level drop bound B 2.11% and 2.43%
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - t0 to tB
+     - spine recoveries at 16 bytes (``doc/spine_area.rst``, section Runs)
+     - re_encoder (synthesis)
+     - the spine synthesized before and after each recovery
+     - by the estimate
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - r43
+     - ``5a23065``, sign-off of record at 16 bytes, first attempt
+     - both
+     - re_match SIGNOFF PASS; re_encoder SIGNOFF FAIL on mutants alone, 24
+       of 30
+     - +66.0 and +30.1 (sign-off)
+     - 0
+     - +14.5 and +17.5 (sign-off)
+     - 0
+     - 0
+     - 21,259 and 41,739
+   * - m1
+     - ``5a23065``, top bench at seeds 1 to 60
+     - re_encoder (RTL)
+     - two more runs catch top mutants 4 and 13; ``test=workload`` seeds 20
+       and 47 and ``test=long`` seed 22 fail at 16 bytes and pass at 32
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - r44
+     - ``613538b``, sign-off of record of release 1.2
+     - both
+     - SIGNOFF PASS at both levels, 28 and 29 checks; two-level drop, own
+       checks and views pass
+     - +66.0 and +30.1 (sign-off)
+     - 0
+     - +14.5 and +17.5 (sign-off)
+     - 0
+     - 0
+     - 21,259 and 41,739
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -674,6 +728,7 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r19-top-signoff.rst``, ``r24-partition-supply-pins.rst``,
 ``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
 ``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
-``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, ``o1-outlines-at-16.rst``, ``d4-descriptors.rst``, ``d6-repeat-rate.rst``, ``width-16-cost.rst``, ``h1-scan-hold.rst``, ``l2-pin-lane.rst``, and for the surviving mutants ``mutants.rst``.
+``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, ``o1-outlines-at-16.rst``, ``d4-descriptors.rst``, ``d6-repeat-rate.rst``, ``width-16-cost.rst``, ``h1-scan-hold.rst``, ``l2-pin-lane.rst``, ``m1-seed-sweep.rst``,
+``r44-signoff-of-record.rst`` (r43 and r44), ``r45-release-bars.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
