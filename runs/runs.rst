@@ -721,6 +721,18 @@ are given once the clock tree and routing exist.
      - 0
      - 0
      - 21,259 and 41,739
+   * - r45
+     - ``613538b``, release bars and drc ``--seed 5`` on r44's build
+     - both
+     - release: re_match SIGNOFF PASS, 29 checks; re_encoder SIGNOFF FAIL on
+       mutants alone, 24 of 30, 29 checks passed; drc at both levels 0
+       markers
+     - +66.0 and +30.1 (sign-off)
+     - 0
+     - +14.5 and +17.5 (sign-off)
+     - 0
+     - 0
+     - 21,259 and 41,739
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
