@@ -288,6 +288,7 @@ class Resolver:
         self.last = None
         self.pushed_end = -1
         self.matches = []
+        self.seen = {}
 
     @property
     def floor(self):
@@ -298,11 +299,17 @@ class Resolver:
                 and self.last.end >= self.region_end - 1)
 
     def take(self, hit):
+        if self.open is not None and self.joins(hit):
+            self.join(hit)
+            return
+
+        # A hit inside the last candidate that its partition sent to commit, in
+        # the same alignment, compares bytes that were compared already.
+        if self.was_seen(hit):
+            return
+
         if self.open is not None:
-            if self.joins(hit):
-                self.join(hit)
-                return
-            if self.open.end_full and self.open.end < self.region_end - 1:
+            if self.forward_due(self.open):
                 self.extend_forward(self.open)
                 if self.joins(hit):
                     self.join(hit)
@@ -317,7 +324,7 @@ class Resolver:
 
     def finish(self):
         if self.open is not None:
-            if self.open.end_full and self.open.end < self.region_end - 1:
+            if self.forward_due(self.open):
                 self.extend_forward(self.open)
             self.commit(self.open)
             self.open = None
@@ -325,6 +332,20 @@ class Resolver:
             self.push(self.last)
             self.last = None
         return self.matches
+
+    # Once L reaches the region end, a candidate that starts inside L ends
+    # inside it whatever a forward chain finds, so it gets none.
+    def forward_due(self, candidate):
+        if not candidate.end_full or candidate.end >= self.region_end - 1:
+            return False
+        last = self.last
+        return last is None or candidate.start < last.start or last.end < self.region_end - 1
+
+    def was_seen(self, hit):
+        if hit.part not in self.seen:
+            return False
+        delta, start, end = self.seen[hit.part]
+        return hit.delta == delta and hit.start >= start and hit.end <= end
 
     def begin(self, hit):
         self.open = hit
@@ -370,6 +391,7 @@ class Resolver:
         candidate.end_full = False
 
     def commit(self, new):
+        self.seen[new.part] = (new.delta, new.start, new.end)
         new.start = max(new.start, self.floor)
         if new.length < MIN_MATCH:
             return

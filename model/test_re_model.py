@@ -334,8 +334,8 @@ class HazardTest(unittest.TestCase):
         self.assertEqual(encoder.counters['anchors_found'], 2 * per_copy)
 
 
-def candidate(start, end, back_full=False, end_full=False):
-    return model.Candidate(start, end, 0, 0, back_full, end_full)
+def candidate(start, end, back_full=False, end_full=False, part=0, delta=0):
+    return model.Candidate(start, end, part, delta, back_full, end_full)
 
 
 class ResolverTest(unittest.TestCase):
@@ -415,6 +415,24 @@ class ResolverTest(unittest.TestCase):
         resolver.take(candidate(500, 560, back_full=True))
         self.assertIsNotNone(resolver.open)
         self.assertEqual(resolver.counters['continuations'], 1)
+
+    def test_hit_inside_a_committed_alignment_is_dropped(self):
+        resolver = self.resolver()
+        resolver.take(candidate(100, 400, part=2, delta=500))
+        resolver.take(candidate(200, 260, part=1, delta=900))
+        # partition 2's candidate went to commit, so a hit inside it in the same
+        # alignment is dropped and leaves partition 1's candidate open
+        resolver.take(candidate(300, 331, part=2, delta=500, back_full=True, end_full=True))
+        self.assertEqual((resolver.open.part, resolver.open.start, resolver.open.end), (1, 200, 260))
+        self.assertEqual(resolver.counters['continuations'], 0)
+
+        # another delta, or bytes past the candidate's end, are taken as before
+        for hit in (candidate(300, 331, part=2, delta=501), candidate(390, 421, part=2, delta=500)):
+            resolver = self.resolver()
+            resolver.take(candidate(100, 400, part=2, delta=500))
+            resolver.take(candidate(200, 260, part=1, delta=900))
+            resolver.take(hit)
+            self.assertEqual((resolver.open.part, resolver.open.delta), (2, hit.delta))
 
 
 class CacheResetTest(unittest.TestCase):
