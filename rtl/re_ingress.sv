@@ -15,6 +15,7 @@ module re_ingress
   input  logic [3:0]             in_bytes,
   input  logic [63:0]            in_data,
   output logic                   in_ready,
+  output logic                   ring_pressed,
 
   input  logic [STREAM_BITS-1:0] egress_row,
   input  logic                   packet_done,
@@ -42,6 +43,8 @@ module re_ingress
   localparam int RING_BYTES = 4096;
   localparam logic [STREAM_BITS-1:0] RING_LIMIT_HOLD = STREAM_BITS'(RING_BYTES - 8);
   localparam logic [STREAM_BITS-1:0] RING_LIMIT_ADVANCE = STREAM_BITS'(RING_BYTES - 16);
+  localparam logic [STREAM_BITS-1:0] RING_PRESS_ON = STREAM_BITS'(RING_BYTES - 768);
+  localparam logic [STREAM_BITS-1:0] RING_PRESS_OFF = STREAM_BITS'(RING_BYTES - 1024);
   localparam logic [6:0] DESCRIPTORS = 7'(PACKET_SLOTS);
 
   logic                   ready_q;
@@ -252,6 +255,18 @@ module re_ingress
   end
 
   assign in_ready = ready_q;
+
+  // Ring pressure, which makes the resolver hurry. The 768 bytes above the
+  // level cover the 74 cycles in which it then finishes the head packet, and
+  // the flag falls only 256 bytes lower, so that it does not flap.
+  always_ff @(posedge clk) begin
+    if (rst)
+      ring_pressed <= 1'b0;
+    else if (ring_used >= RING_PRESS_ON)
+      ring_pressed <= 1'b1;
+    else if (ring_used < RING_PRESS_OFF)
+      ring_pressed <= 1'b0;
+  end
 
   // counter increments
   assign packets_in = beat_valid & beat_start;

@@ -1,4 +1,4 @@
-// Eight-entry anchor queue in front of the issue register
+// Sixteen-entry anchor queue in front of the issue register
 module re_op_anchor_queue
   import re_pkg::*;
 (
@@ -26,8 +26,8 @@ module re_op_anchor_queue
   output logic [1:0]                   queue_drop
 );
 
-  localparam int DEPTH = 8;
-  localparam int INDEX_BITS = 3;
+  localparam int DEPTH = 16;
+  localparam int INDEX_BITS = 4;
   localparam int ENTRY_BITS = TAG_BITS + OFFSET_BITS + 24 + STREAM_BITS;
   localparam logic [STREAM_BITS-1:0] WINDOW_BACK = STREAM_BITS'(WINDOW_BYTES - 1);
 

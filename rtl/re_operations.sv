@@ -7,6 +7,7 @@ module re_operations
   input  logic                        scan_en,
   input  logic                        match_enable,
   input  logic                        slot_q,
+  input  logic                        ring_pressed,
 
   input  logic                        beat_valid,
   input  logic                        beat_start,
@@ -235,6 +236,7 @@ module re_operations
     .clk            (clk),
     .rst            (rst),
     .slot_q         (slot_q),
+    .hurry          (ring_pressed),
     .fifo_empty     (fifo_empty),
     .fifo_marker    (fifo_marker),
     .fifo_pair      (fifo_pair),

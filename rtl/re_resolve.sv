@@ -4,12 +4,15 @@
 // candidate may still grow, and the closed candidate is committed longest first
 // against the last committed match L, with K (the match pushed before L) as the
 // floor. A close marker ends the packet, and L and then the end marker are pushed.
+// Under ring pressure (hurry) no chain starts and a hit that does not join is
+// dropped, so that the head packet is done within a bounded time.
 module re_resolve
   import re_pkg::*;
 (
   input  logic                        clk,
   input  logic                        rst,
   input  logic                        slot_q,
+  input  logic                        hurry,
 
   input  logic                        fifo_empty,
   input  logic                        fifo_marker,
@@ -200,6 +203,13 @@ module re_resolve
   logic [STORE_ADDR_BITS-1:0]   probe_ptr;
   logic [STREAM_BITS-1:0]       probe_pos;
 
+  // last committed candidate of each partition
+  logic [3:0]                   seen_valid;
+  logic [STORE_ADDR_BITS-1:0]   seen_delta [4];
+  logic [OFFSET_BITS-1:0]       seen_start [4];
+  logic [OFFSET_BITS-1:0]       seen_end [4];
+  logic                         head_seen;
+
   // packet ends
   logic                         covered;
   logic                         pair_done;
@@ -242,7 +252,7 @@ module re_resolve
 
   // Bytes below the floor are cut at commit anyway, so a backward chain only
   // runs when the new candidate starts above it.
-  assign head_backward = fifo_back_full & ({1'b0, fifo_start} > floor_pos);
+  assign head_backward = fifo_back_full & ({1'b0, fifo_start} > floor_pos) & !hurry;
 
   // The first hit of the next packet always opens a candidate with floor 0, so
   // its backward chain can start while this packet is committed and flushed.
@@ -279,7 +289,7 @@ module re_resolve
       start_is_next <= start_of_next;
   end
 
-  assign early_go = !slot_q & ahead_seen & start_is_next & !chain_active & !open_valid & !fifo_empty & fifo_marker
+  assign early_go = !slot_q & !hurry & ahead_seen & start_is_next & !chain_active & !open_valid & !fifo_empty & fifo_marker
                     & end_last & (state != CLOSE) & (state != FORWARD_SETUP) & (state != BACKWARD_SETUP);
 
   // A backward chain of a hit deeper in the FIFO can also start early, as long
@@ -319,7 +329,7 @@ module re_resolve
   assign pick_position = held_valid ? held_position : launch_position;
   assign pick_base = pick_position - STREAM_BITS'(pick_start);
 
-  assign launch_go = !slot_q & ((held_valid & single_hit) | launch_direct) & !fifo_empty & fifo_marker & !open_valid
+  assign launch_go = !slot_q & !hurry & ((held_valid & single_hit) | launch_direct) & !fifo_empty & fifo_marker & !open_valid
                      & (state == IDLE) & !chain_active & !step_valid & (outstanding == '0) & !early_go;
 
   // steps in flight
@@ -385,6 +395,8 @@ module re_resolve
       end else if (hit_written && !step_probe) begin
         probe_due <= 1'b0;
       end
+      if (hurry)
+        probe_due <= 1'b0;
       if (probe_result) begin
         probe_wait <= 1'b0;
         probe_seen <= 1'b1;
@@ -420,7 +432,10 @@ module re_resolve
       step_span_pos <= '0;
       chain_base <= '0;
     end else if (!slot_q) begin
-      if (early_go) begin
+      if (hurry) begin
+        step_valid <= 1'b0;
+        step_probe <= 1'b0;
+      end else if (early_go) begin
         step_valid <= 1'b1;
         step_probe <= 1'b0;
         step_tag <= head_tag + 1'b1;
@@ -541,10 +556,35 @@ module re_resolve
   assign push_part = push_new ? new_part : last_part;
   assign push_addr = push_delta + STORE_ADDR_BITS'(push_from);
 
-  // While a chain of this packet runs only joining hits are taken.
+  // A hit inside its partition's last committed candidate, with the same delta,
+  // compares bytes that were compared already. It is dropped and leaves the
+  // open candidate open. Under ring pressure every hit that does not join is
+  // dropped, and a hit opens a candidate only once the commit before it is done.
+  assign head_seen = seen_valid[fifo_part] & (seen_delta[fifo_part] == fifo_delta)
+                     & (fifo_start >= seen_start[fifo_part]) & (fifo_end <= seen_end[fifo_part]);
+
+  // While a chain of this packet runs only joining and seen hits are taken.
   assign fifo_pop = ((state == IDLE) & !chain_finish & !fifo_empty & !fifo_marker
-                     & ((open_valid & head_joins) | (!open_valid & !chain_waits)))
+                     & ((open_valid & (head_joins | hurry)) | head_seen | (!open_valid & !chain_waits & !commit_busy)))
                     | (end_now & end_last);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seen_valid <= '0;
+    end else if (end_now) begin
+      seen_valid <= '0;
+    end else if (commit_start) begin
+      seen_valid[open_part] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (commit_start) begin
+      seen_delta[open_part] <= open_delta;
+      seen_start[open_part] <= open_start;
+      seen_end[open_part] <= open_end;
+    end
+  end
 
   // candidate state machine
   always_ff @(posedge clk) begin
@@ -599,6 +639,8 @@ module re_resolve
               end
               if (head_start_less)
                 open_start <= fifo_start;
+            end else if (!fifo_marker && (head_seen || (hurry && open_valid))) begin
+              state <= IDLE;
             end else if (chain_waits) begin
               state <= IDLE;
             end else if (fifo_marker) begin
@@ -608,6 +650,8 @@ module re_resolve
                 state <= CLOSE;
               else if (last_valid && !commit_busy)
                 state <= FLUSH;
+            end else if (!open_valid && commit_busy) begin
+              state <= IDLE;
             end else if (!open_valid) begin
               open_valid <= !covered;
               open_start <= fifo_start;
@@ -675,7 +719,7 @@ module re_resolve
   // dropped at commit whatever the chain finds. It is committed without one.
   assign inside_last = last_valid & !commit_busy & head_final & (open_start >= last_start)
                        & (({1'b0, last_end} + 12'd1) == head_region);
-  assign forward_due = open_fwd_full & (({1'b0, open_end} + 12'd1) < head_region) & !inside_last;
+  assign forward_due = open_fwd_full & (({1'b0, open_end} + 12'd1) < head_region) & !inside_last & !hurry;
   assign idle_marker = (state == IDLE) & !chain_finish & !(covered & open_valid & !chain_active) & !fifo_empty
                        & fifo_marker & !chain_waits;
   assign marker_commit = idle_marker & open_valid & !forward_due & !commit_busy;

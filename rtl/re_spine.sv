@@ -104,6 +104,7 @@ module re_spine
   // flow control from egress
   logic [STREAM_BITS-1:0] egress_row;
   logic                   packet_done;
+  logic                   ring_pressed;
   logic                   ingress_ready;
 
   // counter increments
@@ -142,6 +143,7 @@ module re_spine
     .in_bytes    (in_bytes),
     .in_data     (in_data),
     .in_ready    (ingress_ready),
+    .ring_pressed (ring_pressed),
     .egress_row  (egress_row),
     .packet_done (packet_done),
     .beat_valid  (beat_valid),
@@ -268,6 +270,7 @@ module re_spine
     .scan_en              (test_enable),
     .match_enable         (match_enable),
     .slot_q               (slot_q),
+    .ring_pressed         (ring_pressed),
     .beat_valid           (beat_valid),
     .beat_start           (beat_start),
     .beat_end             (beat_end),
