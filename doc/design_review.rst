@@ -25,7 +25,7 @@ those of the reference model (``make refmodel``), and all 40 of them pass on
 commit ``5f98709``. Rows D3 to D5 come from running the bench at extension
 widths other than 32 (``runs/bench-width.rst``), row D6 from the
 sign-off command's bench at 16, and rows D7 and D8 from that bench at other
-seeds (run m1).
+seeds (run m1). Rows E1 to E5 review the fix of D7 and D8.
 
 Findings
 ========
@@ -319,16 +319,29 @@ Findings
        two candidates' chains, 25 and 27 steps of 32 bytes, one after the
        other, and then waited 138 cycles for the rest of the packet's
        results. Both runs pass at 32 bytes.
-     - None yet. Where the packet's last results wait was not traced.
-     - Open (``runs/m1-seed-sweep.rst``).
+     - Traced in run m2 (``runs/m2-resolver-traces.rst``). After the packet's
+       main candidate became L, 16 hits inside L from three partitions each
+       closed the open candidate and ran chains both ways before being
+       dropped at commit, 14 cycles a hit. At seed 47 a hit of a second copy
+       was taken while L's commit was still under way, so the covered rule
+       missed it. Fix: rules S (a hit inside its partition's last committed
+       candidate, same delta, is dropped) and C (a hit opens a candidate only
+       after the commit before it), and the ring guard H (section Resolution
+       time).
+     - Closed by run m2: seeds 1 to 60 of every bench test, 720 of 720, and
+       by ``make bench-seeds`` in the sign-off of record.
    * - D8
      - medium
      - Found by run m1, outside the sign-off's runs. At 16 bytes
        ``test=long,seed=22`` leaves a three-part repeat of 2000 bytes as 2
        tokens for 1800 bytes. It passes at 32 bytes.
-     - None yet. The cause was not traced; the run drops 480 of its 3,083
-       anchors at the anchor queue.
-     - Open (``runs/m1-seed-sweep.rst``).
+     - Traced in run m2. A forward chain, started by a 4-byte gap between two
+       hits of the first part, took every slot for 34 cycles while the
+       8-entry anchor queue was full of anchors inside the chained part, so
+       every anchor of the 200-byte second part was dropped. Fix: rule Q, an
+       anchor queue of 16 entries.
+     - Closed by run m2 and ``make bench-seeds``, as D7. The run is also an
+       extra bench of the top's sign-off configuration.
 
 Changes after the review
 ========================
@@ -565,3 +578,90 @@ The review found these cases of the change sound.
   is 144.072 x 180 um (25,933 um\ :sup:`2` against 27,200), and four such
   partitions with r41's spine column give a die of about 688 x 191.16 um
   against 137,000 um\ :sup:`2`.
+
+Review of the change to release 1.3
+===================================
+
+Release 1.3 changes the resolver and the anchor queue to fix D7 and D8
+(rules S, C, Q and H of run m2, in the specification's sections Issue,
+Resolution and Resolution time). Before the change was committed, it was
+reviewed from the requirements, the specification and a one-page statement
+of the change, by working concrete cases through the changed RTL in the
+sign-off's simulator with directed traffic of the review's own, and by
+reading it. Seeds 61 to 100 of every bench test passed on the changed RTL,
+480 of 480. Not checked in the review: the flag rising and falling around
+its level, the flag together with a launched forward step, a directed write
+of ``CTRL.match_enable`` from 1 to 0, widths other than 16, netlists and
+scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - state
+   * - E1
+     - high
+     - A stored 2048-byte packet is repeated with ``CTRL.match_enable`` at 0
+       until byte 1800, then 1, and 100 one-beat packets follow. The
+       repeat's first hit comes at byte 2014, and its backward chain of 45
+       steps runs after the packet's end. All 64 descriptors are in use at
+       cycle 1352, and ``in_ready`` stays low for 163 edges with
+       ``out_ready`` high, the same on release 1.2. The ring peaks at 2,552
+       bytes, so H does not act. The interface promised a beat every cycle.
+     - No resolution time protects the descriptors: in-order egress also
+       holds one for each egress beat of the packet ahead, so 256 literal
+       beats alone exhaust them. The interface, section Ingress, now states
+       the limit, R + B one-beat packets behind a packet done R cycles after
+       its last beat that leaves in B beats. More descriptors or egress out
+       of order would change the tag width or the bus formats.
+     - Open, a limit of the architecture. The literal case follows from the
+       rules and was not simulated.
+   * - E2
+     - medium
+     - The first bound of H (67 cycles against a 576-byte margin) left out
+       the flag's register, a hit that waits for a commit, the end of a
+       chain and a push cycle, which left 2 cycles to spare. It also said
+       that the head packet is always closed when the flag rises, but
+       finished packets draining at 8 bytes a cycle let an open head see
+       it. Directed traffic with four copies of a packet at shifts 0, 5, 13
+       and 27 held the ring at up to 3,728 bytes for 171 cycles.
+     - Level at 3,328 bytes (768 below the size), falling at 3,072, and
+       the bound written with every term: 74 cycles, 592 bytes, 3,920 at
+       most. The specification states that an open head is hurried from its
+       start and that the flag can stay up under literal traffic.
+     - Fixed in the commit of the change. Covered by ``make bench-seeds``
+       and the bench's directed bound case.
+   * - E3
+     - medium
+     - Same traffic at shift 0: the first hit lands in partition 1 and its
+       forward chain runs to 2042. Later hits from partition 0 each open a
+       candidate with chains both ways inside L = [0, 2042], since the
+       records are kept a partition and partition 0 has none yet, and L
+       stops short of the region end. The ring reaches 3,600 bytes and H
+       cuts the next repeats (tag 5 keeps [117, 2047], tag 6 [655, 2047]).
+     - Proposed: on a tie in back + fwd, prefer the open candidate's
+       partition over the lowest index. Not made, because the tie rule is
+       the best-of-four's and the model cannot follow a rule that depends
+       on when a hit is written.
+     - Open, compression only.
+   * - E4
+     - medium
+     - The RTL commits a candidate that starts inside an L reaching the
+       final region's end without a forward chain, so its record keeps the
+       unextended end. The reference model extended it, and a later hit of
+       that alignment between the two ends would be dropped by the model
+       but would close the open candidate in the RTL.
+     - The model gets the same rule (``Resolver.forward_due``). Records cut
+       by a skipped step or by H still differ, because the model has no
+       timing.
+     - Fixed. ``make refmodel`` and ``make cases-check`` pass.
+   * - E5
+     - low
+     - The anchor queue's header still said eight entries.
+     - Corrected.
+     - Fixed.
+

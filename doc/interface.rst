@@ -196,8 +196,19 @@ taken, and the classifier may hold it or change it.
 Resets), and it falls a cycle ahead when the staging ring or the 64 packet
 descriptors could fill. With ``out_ready`` high the encoder takes a beat
 every cycle, packet boundaries included, and that also holds for a one-beat
-packet that cuts an open packet. Note that egress keeps packets in order, so
-a matched packet's resolution lag is carried by the packets behind it. In the
+packet that cuts an open packet, as long as the 64 descriptors last. Note
+that egress keeps packets in order and starts a packet only once its matches
+are known, so a packet's resolution lag and its own egress beats are carried
+by the packets behind it, and each of those holds a descriptor until its
+last beat has been decided at egress. Behind a packet that is done R cycles
+after its last beat and leaves in B beats, about R + B one-beat packets
+wait. Once that reaches 63, ``in_ready`` falls although ``out_ready`` is
+high. A packet of 2,048 literal bytes (256 beats) followed by one-beat
+packets at one a cycle stops ingress this way, and so does a repeat whose
+chains take more than about 60 cycles after its last beat. The staging ring
+has no such limit, because the spine guarantees a resolution time while the
+ring fills (see *Melilite-RE encoder specification*, section Resolution
+time). In the
 ``short`` run a matched 64-byte packet is followed by forty one-beat packets.
 At the design's extension width of 16 bytes the repeat needs a backward and
 a forward step, it is done at egress about 75 cycles after its first beat,
