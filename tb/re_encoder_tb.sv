@@ -140,7 +140,8 @@ module re_encoder_tb;
   int ingress_stall_edges = 0;
 
   // Between beats the ingress inputs carry noise, which the encoder must ignore while in_valid is
-  // low. It has a generator of its own, so that the tests still draw the same packets.
+  // low, and so do the lanes of a last beat above in_bytes. It has a generator of its own, so that
+  // the tests still draw the same packets.
   logic [63:0] idle_noise = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic logic [63:0] next_noise(logic [63:0] value);
@@ -446,6 +447,8 @@ module re_encoder_tb;
                            egress_offset));
           for (int lane = 0; lane < bytes; lane++)
             egress_byte(data[8 * lane +: 8], 1'b0);
+          if (bytes < 4'd8 && (data >> (8 * bytes)) != '0)
+            fail($sformatf("literal beat of %0d bytes with nonzero lanes above them (0x%016x)", bytes, data));
           bench_count[BYTES_OUT] += bytes;
         end
       end
@@ -2122,7 +2125,8 @@ module re_encoder_tb;
       in_start <= send_beats[0].start;
       in_end <= send_beats[0].last;
       in_bytes <= send_beats[0].bytes;
-      in_data <= send_beats[0].data;
+      in_data <= send_beats[0].data | ((send_beats[0].last && send_beats[0].bytes < 4'd8) ?
+                                         idle_noise << (8 * send_beats[0].bytes) : 64'h0);
     end else begin
       in_valid <= 1'b0;
       in_start <= idle_noise[0];
