@@ -186,6 +186,9 @@ module re_encoder_tb;
   // counters against the bench's own counts
   logic [31:0] counter_value[COUNTERS];
 
+  // partial tags of planted anchors, used once each and by nothing else
+  int planted_tag = 'h600;
+
   // packet content
   tb_packet history[$];
   tb_packet delivered;
@@ -734,9 +737,10 @@ module re_encoder_tb;
     endfunction
 
     // Orphan beats go ahead of the packet without in_start, and the encoder must discard them.
-    // A stutter puts stutter_cycles idle cycles ahead of a beat.
+    // A stutter puts stutter_cycles idle cycles ahead of a beat, with in_start held high in them
+    // when stutter_start is set.
     static function void send(tb_packet packet, int gap = 0, bit no_end = 1'b0, int orphans = 0,
-                                 int stutter_percent = 0, int stutter_cycles = 1);
+                                 int stutter_percent = 0, int stutter_cycles = 1, bit stutter_start = 1'b0);
       beat_t beat;
       int length;
       int count;
@@ -762,7 +766,7 @@ module re_encoder_tb;
       for (int offset = 0; offset < length; offset += 8) begin
         if (stutter_percent > 0 && offset > 0 && $urandom_range(99, 0) < stutter_percent) begin
           beat.idle = 1'b1;
-          beat.start = 1'b0;
+          beat.start = stutter_start;
           beat.last = 1'b0;
           beat.bytes = 4'd0;
           beat.data = '0;
@@ -1521,6 +1525,33 @@ module re_encoder_tb;
       return packet;
     endfunction
 
+    // A fingerprint below 2^20 with a partial tag of its own, for a planted anchor
+    static function logic [31:0] planted(int set);
+      planted_tag++;
+      return {12'h000, 12'(planted_tag), 8'(set)};
+    endfunction
+
+    // A random packet whose only anchor is at position, with the given fingerprint
+    static function tb_packet single_anchor_packet(int length, int position, logic [31:0] value);
+      tb_packet packet;
+      int positions[$];
+      bit exact;
+      exact = 1'b0;
+      while (!exact) begin
+        packet = random_packet(length);
+        packet.set_fingerprint(position, value);
+        packet.anchor_positions(positions);
+        exact = (positions.size() == 1 && positions[0] == position);
+      end
+      return packet;
+    endfunction
+
+    static task read_counter(int index, output int unsigned value);
+      logic [31:0] word;
+      reg_read(REG_COUNTER_BASE + 12'(4 * index), word);
+      value = word;
+    endtask
+
     // Anchors first selected by a window in the beat of the given position, that position aside.
     // With two of them the anchor at the position is dropped.
     static function int beat_rivals(tb_packet packet, int position);
@@ -1963,7 +1994,11 @@ module re_encoder_tb;
     static task test_stalls();
       int pattern[8] = '{50, 90, 10, 100, 70, 0, 100, 30};
       tb_packet packet;
+      tb_packet copy;
       int length;
+      int position;
+      int unsigned skipped;
+      int unsigned lost;
       power_on(40.0, 40.0);
       for (int count = 0; count < 55; count++) begin
         length = ($urandom_range(9, 0) == 0) ? $urandom_range(2600, 2049) : $urandom_range(1500, 1);
@@ -2005,6 +2040,29 @@ module re_encoder_tb;
       send(packet);
       wait_idle();
       expect_full_repeat("repeat with gaps", packet, 100, 4);
+
+      // Short repeats whose only anchor has its lookup span end in a later beat than the window
+      // that selects it. Every beat but the first follows idle cycles in which in_start is high,
+      // which ingress must ignore. The lookup waits for byte p + EXT_BYTES and a forward step for
+      // the packet's end, so each repeat leaves as one token and nothing is skipped or lost.
+      read_counter(OPS_SKIPPED, skipped);
+      read_counter(HITS_LOST, lost);
+      for (int round = 0; round < 4; round++) begin
+        position = $urandom_range(62, 72 - EXT_BYTES);
+        length = position + $urandom_range(32, 33 - EXT_BYTES);
+        packet = single_anchor_packet(length, position, planted($urandom_range(255, 0)));
+        send(packet);
+        wait_idle(16);
+        copy = slice(packet, 0, length);
+        send(copy, 0, 1'b0, 0, 100, 5 + round, 1'b1);
+        wait_idle(16);
+        check_single_token($sformatf("repeat with in_start high between its beats, anchor at %0d", position),
+                           packet, copy, length);
+      end
+      check_counters("repeats with in_start between beats");
+      if (counter_value[OPS_SKIPPED] != skipped || counter_value[HITS_LOST] != lost)
+        fail($sformatf("repeats with in_start between beats: %0d operations skipped and %0d hits lost in a quiet system",
+                       counter_value[OPS_SKIPPED] - skipped, counter_value[HITS_LOST] - lost));
       end_of_run();
     endtask
 
@@ -2129,7 +2187,7 @@ module re_encoder_tb;
                                          idle_noise << (8 * send_beats[0].bytes) : 64'h0);
     end else begin
       in_valid <= 1'b0;
-      in_start <= idle_noise[0];
+      in_start <= idle_noise[0] | (send_beats.size() > 0 && send_beats[0].start);
       in_end <= idle_noise[1];
       in_bytes <= idle_noise[5:2];
       in_data <= idle_noise;
