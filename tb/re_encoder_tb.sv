@@ -1236,6 +1236,14 @@ module re_encoder_tb;
       tb_packet middle;
       tb_packet copy;
       int part;
+      int anchors[$];
+      int first;
+      int position;
+      int number;
+      int start;
+      int skipped;
+      int unsigned earlier;
+      int unsigned after;
       power_on(40.0, 40.0);
       run_case("long_9000");
       next_case("split_flows");
@@ -1292,6 +1300,47 @@ module re_encoder_tb;
                        copy.token_bytes, copy.token_part, copy.token_address, base.store_part,
                        base.store_address));
       check_counters("long");
+
+      // Backward chains that reach the copies' horizon. The original's anchors are 32 apart in one
+      // cache set, so its owner keeps only the last four, and the repeat's first hit is the fourth
+      // from last, near its end. Nothing arrives behind the repeat, so the newest beat's end is the
+      // repeat's end while the chain runs, and a step whose span starts more than HORIZON_BYTES
+      // before it is skipped once and ends the chain. The rounds take two phases of the anchors
+      // and both 16-byte phases of the repeat's start.
+      for (int round = 0; round < 4; round++) begin
+        first = (round % 2 == 0) ? $urandom_range(WINDOW_BYTES + 15, WINDOW_BYTES - 1)
+                                 : $urandom_range(2 * WINDOW_BYTES - 2, WINDOW_BYTES + 16);
+        base = comb_packet(MATCHABLE_BYTES, first, $urandom_range(255, 0), anchors);
+        send(base);
+        wait_idle(16);
+        position = stream_position;
+        number = ingress_number;
+        while ((number - base.number) % 4 == 0 || (position / 16) % 2 != round / 2) begin
+          send(random_packet(8));
+          position += 8;
+          number++;
+        end
+        read_counter(OPS_SKIPPED, earlier);
+        copy = slice(base, 0, MATCHABLE_BYTES);
+        send(copy);
+        wait_idle(16);
+        read_counter(OPS_SKIPPED, after);
+        start = anchors[anchors.size() - 4] - EXT_BYTES + 1;
+        skipped = 0;
+        while (start > 0 && !skipped) begin
+          if (MATCHABLE_BYTES - ((start > SPAN_BYTES) ? start - SPAN_BYTES : 0) > HORIZON_BYTES)
+            skipped = 1;
+          else
+            start = (start > SPAN_BYTES) ? start - SPAN_BYTES : 0;
+        end
+        if (copy.tokens != 1 || copy.token_bytes != MATCHABLE_BYTES - start || copy.token_part != base.store_part ||
+            copy.token_address != (base.store_address + start) % STORE_BYTES ||
+            after - earlier != skipped)
+          fail($sformatf("repeat of %0d bytes at stream position %0d, first hit at %0d: %0d tokens for %0d bytes from partition %0d at %0d, %0d operations skipped (expected one token from byte %0d, partition %0d at %0d, %0d skipped)",
+                         copy.length(), copy.position, anchors[anchors.size() - 4], copy.tokens, copy.token_bytes,
+                         copy.token_part, copy.token_address, after - earlier, start,
+                         base.store_part, (base.store_address + start) % STORE_BYTES, skipped));
+      end
       end_of_run();
     endtask
 
@@ -1543,6 +1592,30 @@ module re_encoder_tb;
         packet.anchor_positions(positions);
         exact = (positions.size() == 1 && positions[0] == position);
       end
+      return packet;
+    endfunction
+
+    // A packet whose anchors are exactly first, first + 32 and so on, all in one cache set with
+    // partial tags of their own. Its owner keeps only the last four of them in the set.
+    static function tb_packet comb_packet(int length, int first, int set, output int positions[$]);
+      tb_packet packet;
+      bit exact;
+      int tag;
+      exact = 1'b0;
+      while (!exact) begin
+        packet = random_packet(length);
+        tag = planted_tag;
+        for (int position = first; position < length; position += WINNOW_SPAN) begin
+          tag++;
+          packet.set_fingerprint(position, {12'h000, 12'(tag), 8'(set)});
+        end
+        packet.anchor_positions(positions);
+        exact = (positions.size() == (length - 1 - first) / WINNOW_SPAN + 1);
+        foreach (positions[index])
+          if (positions[index] != first + WINNOW_SPAN * index)
+            exact = 1'b0;
+      end
+      planted_tag = tag;
       return packet;
     endfunction
 

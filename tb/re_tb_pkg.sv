@@ -69,6 +69,7 @@ package re_tb_pkg;
   localparam int MATCHABLE_BYTES = 2048;
   localparam int CLOSE_DUE_BYTES = MATCHABLE_BYTES + EXT_BYTES;
   localparam int STORE_BYTES = 32768;
+  localparam int HORIZON_BYTES = 1984;
   localparam int MIN_MATCH = 32;
   localparam int WINDOW_BYTES = 32;
   localparam int WINNOW_SPAN = 32;
