@@ -1663,6 +1663,8 @@ module re_encoder_tb;
       int cut;
       int top_tag;
       int steps;
+      int distance;
+      int set;
       string label;
       power_on(40.0, 40.0);
       top_tag = 12'hFFF;
@@ -1799,6 +1801,49 @@ module re_encoder_tb;
                          length - last + WINDOW_BYTES - 1));
       end
       check_counters("partitions");
+
+      // An anchor 32 and 18 bytes below the write address of its partition. An 80-byte packet has
+      // its only anchor at 80 less that distance, and the repeat is the next packet of the same
+      // owner, so W_N lies just past the original.
+      read_tracked(earlier);
+      for (int round = 0; round < 8; round++) begin
+        part = round % 4;
+        distance = (round < 4) ? 32 : 18;
+        send_until_owner(part);
+        packet = single_anchor_packet(80, 80 - distance, planted($urandom_range(255, 0)));
+        send(packet);
+        repeat (3) send(random_packet(8));
+        wait_idle(16);
+        copy = slice(packet, 0, 80);
+        send(copy);
+        wait_idle(16);
+        check_single_token($sformatf("anchor %0d bytes below the write address of partition %0d", distance, part),
+                           packet, copy, 80);
+      end
+      read_tracked(after);
+      if (after[2] != earlier[2])
+        fail($sformatf("anchors just below the write address: %0d stale results", after[2] - earlier[2]));
+
+      // Partial tag 0 right after a core reset. A cleared way reads as partial tag 0 at address 0,
+      // which is usable only in a partition that has stored a packet since the reset. The lookup
+      // of packet n is therefore stale in the 4 - n partitions that own no packet before it and
+      // hits in the others, until packet 4 hits in all four.
+      at_clk_phase(0.3);
+      core_reset(CORE_RESET_MIN_NS + 5.0);
+      wait_core_ready();
+      wait_pclk(4);
+      read_tracked(earlier);
+      set = $urandom_range(255, 0);
+      for (int count = 0; count <= 4; count++) begin
+        length = $urandom_range(94, 64);
+        send(single_anchor_packet(length, $urandom_range(62, length - WINDOW_BYTES), {24'h0, 8'(set)}));
+        wait_idle(16);
+      end
+      read_tracked(after);
+      if (after[0] - earlier[0] != 5 || after[1] - earlier[1] != 4 || after[2] - earlier[2] != 10 ||
+          after[3] != earlier[3])
+        fail($sformatf("partial tag 0 after a core reset: %0d lookups, %0d hits, %0d stale results, %0d continuations (expected 5 lookups, 4 hits, 10 stale results and none)",
+                       after[0] - earlier[0], after[1] - earlier[1], after[2] - earlier[2], after[3] - earlier[3]));
       end_of_run();
     endtask
 
