@@ -1663,6 +1663,7 @@ module re_encoder_tb;
       int cut;
       int top_tag;
       int steps;
+      int lead;
       int distance;
       int set;
       string label;
@@ -1801,6 +1802,38 @@ module re_encoder_tb;
                          length - last + WINDOW_BYTES - 1));
       end
       check_counters("partitions");
+
+      // Reads that start in bank 0 off a chunk boundary, in every partition. The last anchor has
+      // WINDOW_BYTES - 1 bytes behind it, and its lookup span starts at the given offset into a
+      // chunk of bank 0, so that at the widest widths the span ends in the read's fifth chunk. The
+      // byte just before the anchor's window is changed in the repeat, so that lookup alone matches
+      // the packet's end, from the byte after the changed one, and earlier anchors may match the
+      // bytes before it.
+      for (int round = 0; round < 8; round++) begin
+        part = round % 4;
+        lead = (round < 4) ? $urandom_range(7, 1) : $urandom_range(15, 8);
+        send_until_owner(part);
+        last = 62 + ((lead + EXT_BYTES - 1 - decoder_write[part] - 62) % 128 + 128) % 128;
+        length = last + WINDOW_BYTES;
+        packet = null;
+        while (packet == null || beat_rivals(packet, last) > 1 || beat_rivals(copy, last) > 1) begin
+          packet = random_packet(length);
+          packet.set_fingerprint(last, planted($urandom_range(255, 0)));
+          copy = slice(packet, 0, length);
+          change_byte(copy, last - WINDOW_BYTES);
+        end
+        send(packet);
+        wait_idle(16);
+        send(copy);
+        wait_idle(16);
+        if (!(copy.tokens == 1 && copy.token_bytes == length - last + WINDOW_BYTES - 1 &&
+              copy.token_address == (packet.store_address + last - WINDOW_BYTES + 1) % STORE_BYTES) &&
+            !(copy.tokens == 2 && copy.token_bytes == length - 1 && copy.token_address == packet.store_address) ||
+            copy.token_part != part)
+          fail($sformatf("repeat of %0d bytes in partition %0d at %0d, last lookup read from bank 0 at offset %0d, its byte %0d changed: %0d tokens for %0d bytes, the first naming partition %0d at %0d (expected the last %0d bytes in one token)",
+                         length, part, packet.store_address, lead, last - WINDOW_BYTES, copy.tokens, copy.token_bytes,
+                         copy.token_part, copy.token_address, length - last + WINDOW_BYTES - 1));
+      end
 
       // An anchor 32 and 18 bytes below the write address of its partition. An 80-byte packet has
       // its only anchor at 80 less that distance, and the repeat is the next packet of the same
