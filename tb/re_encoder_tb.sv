@@ -471,8 +471,10 @@ module re_encoder_tb;
         packet.token_bytes = egress_token_bytes;
         packet.token_part = (egress_tokens > 0) ? egress_first_part : -1;
         packet.token_address = (egress_tokens > 0) ? egress_first_address : -1;
+        packet.out_beats = egress_beats;
         decoder_keep(packet);
         if (packet.sent != null) begin
+          packet.sent.out_beats = packet.out_beats;
           packet.sent.tokens = packet.tokens;
           packet.sent.token_bytes = packet.token_bytes;
           packet.sent.token_part = packet.token_part;
@@ -1187,6 +1189,11 @@ module re_encoder_tb;
 
     static task test_short();
       tb_packet base;
+      tb_packet cut;
+      tb_packet fresh;
+      tb_packet last;
+      tb_packet single[3];
+      logic [31:0] baseline[COUNTERS];
       power_on(50.0, 40.0);
       run_case("short_alias");
       generate_case("short_alias");
@@ -1227,6 +1234,44 @@ module re_encoder_tb;
       if (discarded_beats != 4)
         fail($sformatf("bench sent 4 beats outside a packet, %0d were seen as such", discarded_beats));
       check_counters("short");
+
+      // One-beat packets that cut an open packet, each closing two packets with its one beat: one
+      // cuts an open repeat, another one-beat packet follows right behind, and a third cuts a
+      // fresh packet, which a packet of several beats follows, all back to back with out_ready
+      // high. The cut repeat ends after its last beat and leaves as one token, each one-beat packet
+      // as one literal beat, and in_ready stays high. Both cut packets end 8 bytes past a 16-byte
+      // chunk, so their last half chunk is stored with the cutting beat. Repeats of the fresh cut
+      // packet and of the last one then name where the decoder stored them.
+      baseline = counter_value;
+      base = random_packet(16 * $urandom_range(40, 6) + 8);
+      send(base);
+      wait_idle(16);
+      cut = slice(base, 0, base.length());
+      fresh = random_packet(16 * $urandom_range(40, 6) + 8);
+      last = random_packet(8 * $urandom_range(40, 10));
+      for (int count = 0; count < 3; count++)
+        single[count] = random_packet($urandom_range(8, 1));
+      send(cut, 0, 1'b1);
+      send(single[0]);
+      send(single[1]);
+      send(fresh, 0, 1'b1);
+      send(single[2]);
+      send(last);
+      wait_idle(16);
+      check_single_token("open repeat cut by a one-beat packet", base, cut, cut.length());
+      foreach (single[count])
+        if (single[count].tokens != 0 || single[count].out_beats != 1)
+          fail($sformatf("one-beat packet %0d of %0d bytes after a cut left in %0d beats with %0d tokens (expected one literal beat)",
+                         single[count].number, single[count].length(), single[count].out_beats, single[count].tokens));
+      expect_single_token("repeat of a packet cut by a one-beat packet", fresh);
+      expect_single_token("repeat of the packet behind a one-beat packet that cut", last);
+      check_counters("cut by one-beat packets");
+      if (counter_value[PACKETS_IN] - baseline[PACKETS_IN] != 9 || counter_value[MATCHES] - baseline[MATCHES] != 3 ||
+          counter_value[BYTES_REPLACED] - baseline[BYTES_REPLACED] != cut.length() + fresh.length() + last.length())
+        fail($sformatf("cut by one-beat packets: %0d packets in, %0d matches for %0d bytes (expected 9, and 3 for %0d)",
+                       counter_value[PACKETS_IN] - baseline[PACKETS_IN], counter_value[MATCHES] - baseline[MATCHES],
+                       counter_value[BYTES_REPLACED] - baseline[BYTES_REPLACED],
+                       cut.length() + fresh.length() + last.length()));
       end_of_run();
     endtask
 

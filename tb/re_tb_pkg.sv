@@ -113,6 +113,7 @@ package re_tb_pkg;
     int token_bytes;
     int token_part;
     int token_address;
+    int out_beats;
     tb_packet sent;
 
     static logic [31:0] leave_table[256];
@@ -141,6 +142,7 @@ package re_tb_pkg;
       token_bytes = 0;
       token_part = -1;
       token_address = -1;
+      out_beats = 0;
     endfunction
 
     function int length();
