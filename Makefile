@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases cases-check cell-classes bench bench-width signoff-early ci signoff views images clean-build script-tests two-level-drop
+.PHONY: all lint refmodel cases cases-check cell-classes bench bench-width bench-seeds signoff-early ci signoff views images clean-build script-tests two-level-drop
 
 all: lint refmodel bench
 
@@ -42,6 +42,14 @@ EXT_BYTES ?= $(DESIGN_EXT_BYTES)
 BENCH_JOBS ?= 3
 bench-width:
 	python3 tb/bench_width.py --ext-bytes $(EXT_BYTES) --jobs $(BENCH_JOBS) --out $(BUILD)/bench/w$(EXT_BYTES)
+
+# Every test of the top bench at seeds 1 to 60 at the design's width, in Verilator
+# with the options of the sign-off's bench check, BENCH_SEED_JOBS runs at once. The
+# summary goes to build/bench-seeds/summary.txt, and any run that fails or does not
+# finish fails the target.
+BENCH_SEED_JOBS ?= 8
+bench-seeds:
+	python3 tb/bench_seeds.py --jobs $(BENCH_SEED_JOBS) --out $(BUILD)/bench-seeds
 
 # Sign-off of record from a clean checkout: both levels to GDS, the sign-off
 # command on each, the project's own checks and the hand-off views, at a pinned

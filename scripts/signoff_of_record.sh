@@ -61,6 +61,7 @@ run_step signoff-re_encoder "SIGNOFF PASS" signoff run signoff/re_encoder.toml -
 run_step two-level-drop - make two-level-drop
 run_step cell-classes - make cell-classes
 run_step own-checks - make -f tools/checks.mk checks CHECK_THREADS="$threads"
+run_step bench-seeds - make bench-seeds BENCH_SEED_JOBS="$threads"
 run_step views - make views THREADS="$threads"
 
 echo "signoff of record: summary in $summary"
