@@ -255,6 +255,9 @@ module re_encoder_tb;
       int length;
       length = ingress_packet.length();
       ingress_packet.closed = 1'b1;
+      ingress_packet.in_last_cycle = rate_last;
+      if (ingress_packet.sent != null)
+        ingress_packet.sent.in_last_cycle = rate_last;
       bench_count[PACKETS_IN]++;
       bench_count[ANCHORS_FOUND] += ingress_packet.count_anchors();
       if (length > MATCHABLE_BYTES)
@@ -472,9 +475,11 @@ module re_encoder_tb;
         packet.token_part = (egress_tokens > 0) ? egress_first_part : -1;
         packet.token_address = (egress_tokens > 0) ? egress_first_address : -1;
         packet.out_beats = egress_beats;
+        packet.out_last_cycle = cycle;
         decoder_keep(packet);
         if (packet.sent != null) begin
           packet.sent.out_beats = packet.out_beats;
+          packet.sent.out_last_cycle = cycle;
           packet.sent.tokens = packet.tokens;
           packet.sent.token_bytes = packet.token_bytes;
           packet.sent.token_part = packet.token_part;
@@ -1386,7 +1391,84 @@ module re_encoder_tb;
                          copy.token_part, copy.token_address, after - earlier, start,
                          base.store_part, (base.store_address + start) % STORE_BYTES, skipped));
       end
+
+      // The descriptors run out behind the longest packet and ingress stops, so it runs only when
+      // asked for.
+      if ($test$plusargs("longest"))
+        longest_packet();
       end_of_run();
+    endtask
+
+    // The resolver's longest packet: a 2048-byte repeat whose anchors lie 32 apart in three cache
+    // sets by position. One partition holds its bytes 0 to 2015 and the next one its bytes 32 to
+    // 2047, each with other bytes around them. Packets of four planted anchors then flush every
+    // set but the first in the first holder and every set but the second in the other, so that
+    // each keeps the last four anchors of one set, a third and two thirds into the repeat. Both
+    // matches open from a single hit and chain backward and forward across the packet, the second
+    // after the first is committed, and on the tie the first keeps its bytes. 64 one-beat packets
+    // follow the repeat at once, and then repeats of four stored packets back to back. Every
+    // repeat must be replaced whole, in_ready must stay high, and the long repeat must leave
+    // within CLOSE_BOUND_CYCLES of its last beat.
+    static task longest_packet();
+      tb_packet base;
+      tb_packet middle;
+      tb_packet other;
+      tb_packet copy;
+      tb_packet stored[4];
+      tb_packet repeats[4];
+      int anchors[$];
+      int positions[$];
+      int bound_sets[$];
+      int set;
+      wait_idle(16);
+      while (bound_sets.size() < 3) begin
+        set = $urandom_range(255, 0);
+        if (!contains(bound_sets, set))
+          bound_sets.push_back(set);
+      end
+      base = comb_packet(MATCHABLE_BYTES, $urandom_range(2 * WINDOW_BYTES - 2, WINDOW_BYTES - 1), bound_sets[0],
+                         anchors, MATCHABLE_BYTES / 3, bound_sets[1], 2 * MATCHABLE_BYTES / 3, bound_sets[2]);
+      middle = joined(slice(base, 0, MATCHABLE_BYTES - WINDOW_BYTES), random_packet(WINDOW_BYTES));
+      middle.data[MATCHABLE_BYTES - WINDOW_BYTES] = ~base.data[MATCHABLE_BYTES - WINDOW_BYTES];
+      other = joined(random_packet(WINDOW_BYTES), slice(base, WINDOW_BYTES, MATCHABLE_BYTES - WINDOW_BYTES));
+      other.data[WINDOW_BYTES - 1] = ~base.data[WINDOW_BYTES - 1];
+      for (int index = 0; index < 4; index++)
+        stored[index] = random_packet(8 * $urandom_range(75, 25));
+      send(middle);
+      send(other);
+      send(stored[0]);
+      send(stored[1]);
+      send(comb_packet(160, 40, bound_sets[1], positions));
+      send(comb_packet(160, 40, bound_sets[0], positions));
+      send(stored[2]);
+      send(stored[3]);
+      send(comb_packet(160, 40, bound_sets[2], positions));
+      send(comb_packet(160, 40, bound_sets[2], positions));
+      wait_idle(16);
+      copy = slice(base, 0, MATCHABLE_BYTES);
+      send(copy);
+      repeat (64) send(random_packet($urandom_range(8, 1)));
+      foreach (stored[index]) begin
+        repeats[index] = slice(stored[index], 0, stored[index].length());
+        send(repeats[index]);
+      end
+      wait_idle(16);
+      if ((other.store_part - middle.store_part + 4) % 4 != 1 || copy.number % 4 == middle.store_part ||
+          copy.number % 4 == other.store_part)
+        fail($sformatf("bench misuse: holders in partitions %0d and %0d, repeat in %0d", middle.store_part,
+                       other.store_part, copy.number % 4));
+      if (copy.tokens != 2 || copy.token_bytes != MATCHABLE_BYTES || copy.token_part != middle.store_part ||
+          copy.token_address != middle.store_address)
+        fail($sformatf("repeat of 2048 bytes held in partitions %0d and %0d left as %0d tokens for %0d bytes, the first naming partition %0d at %0d (expected 2 tokens for all, the first naming partition %0d at %0d)",
+                       middle.store_part, other.store_part, copy.tokens, copy.token_bytes, copy.token_part,
+                       copy.token_address, middle.store_part, middle.store_address));
+      foreach (stored[index])
+        check_single_token("repeat behind the longest packet", stored[index], repeats[index], stored[index].length());
+      note($sformatf("longest packet: %0d cycles from its last ingress beat to its last egress beat",
+                     copy.out_last_cycle - copy.in_last_cycle));
+      if (copy.out_last_cycle - copy.in_last_cycle > CLOSE_BOUND_CYCLES)
+        fail($sformatf("longest packet left %0d cycles after its last ingress beat, more than %0d",
+                       copy.out_last_cycle - copy.in_last_cycle, CLOSE_BOUND_CYCLES));
     endtask
 
     static task test_equal();
@@ -1641,8 +1723,12 @@ module re_encoder_tb;
     endfunction
 
     // A packet whose anchors are exactly first, first + 32 and so on, all in one cache set with
-    // partial tags of their own. Its owner keeps only the last four of them in the set.
-    static function tb_packet comb_packet(int length, int first, int set, output int positions[$]);
+    // partial tags of their own. Its owner keeps only the last four of them in the set. The
+    // anchors at limit and above go to second_set instead, and those at second_limit and above to
+    // third_set.
+    static function tb_packet comb_packet(int length, int first, int set, output int positions[$],
+                                          input int limit = 1 << 16, input int second_set = 0,
+                                          input int second_limit = 1 << 16, input int third_set = 0);
       tb_packet packet;
       bit exact;
       int tag;
@@ -1652,7 +1738,8 @@ module re_encoder_tb;
         tag = planted_tag;
         for (int position = first; position < length; position += WINNOW_SPAN) begin
           tag++;
-          packet.set_fingerprint(position, {12'h000, 12'(tag), 8'(set)});
+          packet.set_fingerprint(position, {12'h000, 12'(tag),
+                                            8'((position < limit) ? set : (position < second_limit) ? second_set : third_set)});
         end
         packet.anchor_positions(positions);
         exact = (positions.size() == (length - 1 - first) / WINNOW_SPAN + 1);

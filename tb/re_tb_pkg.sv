@@ -70,6 +70,9 @@ package re_tb_pkg;
   localparam int CLOSE_DUE_BYTES = MATCHABLE_BYTES + EXT_BYTES;
   localparam int STORE_BYTES = 32768;
   localparam int HORIZON_BYTES = 1984;
+
+  // longest time from a packet's last ingress beat to its last egress beat
+  localparam int CLOSE_BOUND_CYCLES = 512;
   localparam int MIN_MATCH = 32;
   localparam int WINDOW_BYTES = 32;
   localparam int WINNOW_SPAN = 32;
@@ -114,6 +117,8 @@ package re_tb_pkg;
     int token_part;
     int token_address;
     int out_beats;
+    longint unsigned in_last_cycle;
+    longint unsigned out_last_cycle;
     tb_packet sent;
 
     static logic [31:0] leave_table[256];
@@ -143,6 +148,8 @@ package re_tb_pkg;
       token_part = -1;
       token_address = -1;
       out_beats = 0;
+      in_last_cycle = 0;
+      out_last_cycle = 0;
     endfunction
 
     function int length();
