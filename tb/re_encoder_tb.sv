@@ -140,7 +140,8 @@ module re_encoder_tb;
   int ingress_stall_edges = 0;
 
   // Between beats the ingress inputs carry noise, which the encoder must ignore while in_valid is
-  // low. It has a generator of its own, so that the tests still draw the same packets.
+  // low, and so do the lanes of a last beat above in_bytes. It has a generator of its own, so that
+  // the tests still draw the same packets.
   logic [63:0] idle_noise = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic logic [63:0] next_noise(logic [63:0] value);
@@ -184,6 +185,9 @@ module re_encoder_tb;
 
   // counters against the bench's own counts
   logic [31:0] counter_value[COUNTERS];
+
+  // partial tags of planted anchors, used once each and by nothing else
+  int planted_tag = 'h600;
 
   // packet content
   tb_packet history[$];
@@ -251,6 +255,9 @@ module re_encoder_tb;
       int length;
       length = ingress_packet.length();
       ingress_packet.closed = 1'b1;
+      ingress_packet.in_last_cycle = rate_last;
+      if (ingress_packet.sent != null)
+        ingress_packet.sent.in_last_cycle = rate_last;
       bench_count[PACKETS_IN]++;
       bench_count[ANCHORS_FOUND] += ingress_packet.count_anchors();
       if (length > MATCHABLE_BYTES)
@@ -446,6 +453,8 @@ module re_encoder_tb;
                            egress_offset));
           for (int lane = 0; lane < bytes; lane++)
             egress_byte(data[8 * lane +: 8], 1'b0);
+          if (bytes < 4'd8 && (data >> (8 * bytes)) != '0)
+            fail($sformatf("literal beat of %0d bytes with nonzero lanes above them (0x%016x)", bytes, data));
           bench_count[BYTES_OUT] += bytes;
         end
       end
@@ -465,8 +474,12 @@ module re_encoder_tb;
         packet.token_bytes = egress_token_bytes;
         packet.token_part = (egress_tokens > 0) ? egress_first_part : -1;
         packet.token_address = (egress_tokens > 0) ? egress_first_address : -1;
+        packet.out_beats = egress_beats;
+        packet.out_last_cycle = cycle;
         decoder_keep(packet);
         if (packet.sent != null) begin
+          packet.sent.out_beats = packet.out_beats;
+          packet.sent.out_last_cycle = cycle;
           packet.sent.tokens = packet.tokens;
           packet.sent.token_bytes = packet.token_bytes;
           packet.sent.token_part = packet.token_part;
@@ -731,9 +744,10 @@ module re_encoder_tb;
     endfunction
 
     // Orphan beats go ahead of the packet without in_start, and the encoder must discard them.
-    // A stutter puts stutter_cycles idle cycles ahead of a beat.
+    // A stutter puts stutter_cycles idle cycles ahead of a beat, with in_start held high in them
+    // when stutter_start is set.
     static function void send(tb_packet packet, int gap = 0, bit no_end = 1'b0, int orphans = 0,
-                                 int stutter_percent = 0, int stutter_cycles = 1);
+                                 int stutter_percent = 0, int stutter_cycles = 1, bit stutter_start = 1'b0);
       beat_t beat;
       int length;
       int count;
@@ -759,7 +773,7 @@ module re_encoder_tb;
       for (int offset = 0; offset < length; offset += 8) begin
         if (stutter_percent > 0 && offset > 0 && $urandom_range(99, 0) < stutter_percent) begin
           beat.idle = 1'b1;
-          beat.start = 1'b0;
+          beat.start = stutter_start;
           beat.last = 1'b0;
           beat.bytes = 4'd0;
           beat.data = '0;
@@ -1180,6 +1194,11 @@ module re_encoder_tb;
 
     static task test_short();
       tb_packet base;
+      tb_packet cut;
+      tb_packet fresh;
+      tb_packet last;
+      tb_packet single[3];
+      logic [31:0] baseline[COUNTERS];
       power_on(50.0, 40.0);
       run_case("short_alias");
       generate_case("short_alias");
@@ -1220,6 +1239,44 @@ module re_encoder_tb;
       if (discarded_beats != 4)
         fail($sformatf("bench sent 4 beats outside a packet, %0d were seen as such", discarded_beats));
       check_counters("short");
+
+      // One-beat packets that cut an open packet, each closing two packets with its one beat: one
+      // cuts an open repeat, another one-beat packet follows right behind, and a third cuts a
+      // fresh packet, which a packet of several beats follows, all back to back with out_ready
+      // high. The cut repeat ends after its last beat and leaves as one token, each one-beat packet
+      // as one literal beat, and in_ready stays high. Both cut packets end 8 bytes past a 16-byte
+      // chunk, so their last half chunk is stored with the cutting beat. Repeats of the fresh cut
+      // packet and of the last one then name where the decoder stored them.
+      baseline = counter_value;
+      base = random_packet(16 * $urandom_range(40, 6) + 8);
+      send(base);
+      wait_idle(16);
+      cut = slice(base, 0, base.length());
+      fresh = random_packet(16 * $urandom_range(40, 6) + 8);
+      last = random_packet(8 * $urandom_range(40, 10));
+      for (int count = 0; count < 3; count++)
+        single[count] = random_packet($urandom_range(8, 1));
+      send(cut, 0, 1'b1);
+      send(single[0]);
+      send(single[1]);
+      send(fresh, 0, 1'b1);
+      send(single[2]);
+      send(last);
+      wait_idle(16);
+      check_single_token("open repeat cut by a one-beat packet", base, cut, cut.length());
+      foreach (single[count])
+        if (single[count].tokens != 0 || single[count].out_beats != 1)
+          fail($sformatf("one-beat packet %0d of %0d bytes after a cut left in %0d beats with %0d tokens (expected one literal beat)",
+                         single[count].number, single[count].length(), single[count].out_beats, single[count].tokens));
+      expect_single_token("repeat of a packet cut by a one-beat packet", fresh);
+      expect_single_token("repeat of the packet behind a one-beat packet that cut", last);
+      check_counters("cut by one-beat packets");
+      if (counter_value[PACKETS_IN] - baseline[PACKETS_IN] != 9 || counter_value[MATCHES] - baseline[MATCHES] != 3 ||
+          counter_value[BYTES_REPLACED] - baseline[BYTES_REPLACED] != cut.length() + fresh.length() + last.length())
+        fail($sformatf("cut by one-beat packets: %0d packets in, %0d matches for %0d bytes (expected 9, and 3 for %0d)",
+                       counter_value[PACKETS_IN] - baseline[PACKETS_IN], counter_value[MATCHES] - baseline[MATCHES],
+                       counter_value[BYTES_REPLACED] - baseline[BYTES_REPLACED],
+                       cut.length() + fresh.length() + last.length()));
       end_of_run();
     endtask
 
@@ -1229,6 +1286,14 @@ module re_encoder_tb;
       tb_packet middle;
       tb_packet copy;
       int part;
+      int anchors[$];
+      int first;
+      int position;
+      int number;
+      int start;
+      int skipped;
+      int unsigned earlier;
+      int unsigned after;
       power_on(40.0, 40.0);
       run_case("long_9000");
       next_case("split_flows");
@@ -1285,7 +1350,125 @@ module re_encoder_tb;
                        copy.token_bytes, copy.token_part, copy.token_address, base.store_part,
                        base.store_address));
       check_counters("long");
+
+      // Backward chains that reach the copies' horizon. The original's anchors are 32 apart in one
+      // cache set, so its owner keeps only the last four, and the repeat's first hit is the fourth
+      // from last, near its end. Nothing arrives behind the repeat, so the newest beat's end is the
+      // repeat's end while the chain runs, and a step whose span starts more than HORIZON_BYTES
+      // before it is skipped once and ends the chain. The rounds take two phases of the anchors
+      // and both 16-byte phases of the repeat's start.
+      for (int round = 0; round < 4; round++) begin
+        first = (round % 2 == 0) ? $urandom_range(WINDOW_BYTES + 15, WINDOW_BYTES - 1)
+                                 : $urandom_range(2 * WINDOW_BYTES - 2, WINDOW_BYTES + 16);
+        base = comb_packet(MATCHABLE_BYTES, first, $urandom_range(255, 0), anchors);
+        send(base);
+        wait_idle(16);
+        position = stream_position;
+        number = ingress_number;
+        while ((number - base.number) % 4 == 0 || (position / 16) % 2 != round / 2) begin
+          send(random_packet(8));
+          position += 8;
+          number++;
+        end
+        read_counter(OPS_SKIPPED, earlier);
+        copy = slice(base, 0, MATCHABLE_BYTES);
+        send(copy);
+        wait_idle(16);
+        read_counter(OPS_SKIPPED, after);
+        start = anchors[anchors.size() - 4] - EXT_BYTES + 1;
+        skipped = 0;
+        while (start > 0 && !skipped) begin
+          if (MATCHABLE_BYTES - ((start > SPAN_BYTES) ? start - SPAN_BYTES : 0) > HORIZON_BYTES)
+            skipped = 1;
+          else
+            start = (start > SPAN_BYTES) ? start - SPAN_BYTES : 0;
+        end
+        if (copy.tokens != 1 || copy.token_bytes != MATCHABLE_BYTES - start || copy.token_part != base.store_part ||
+            copy.token_address != (base.store_address + start) % STORE_BYTES ||
+            after - earlier != skipped)
+          fail($sformatf("repeat of %0d bytes at stream position %0d, first hit at %0d: %0d tokens for %0d bytes from partition %0d at %0d, %0d operations skipped (expected one token from byte %0d, partition %0d at %0d, %0d skipped)",
+                         copy.length(), copy.position, anchors[anchors.size() - 4], copy.tokens, copy.token_bytes,
+                         copy.token_part, copy.token_address, after - earlier, start,
+                         base.store_part, (base.store_address + start) % STORE_BYTES, skipped));
+      end
+
+      // The descriptors run out behind the longest packet and ingress stops, so it runs only when
+      // asked for.
+      if ($test$plusargs("longest"))
+        longest_packet();
       end_of_run();
+    endtask
+
+    // The resolver's longest packet: a 2048-byte repeat whose anchors lie 32 apart in three cache
+    // sets by position. One partition holds its bytes 0 to 2015 and the next one its bytes 32 to
+    // 2047, each with other bytes around them. Packets of four planted anchors then flush every
+    // set but the first in the first holder and every set but the second in the other, so that
+    // each keeps the last four anchors of one set, a third and two thirds into the repeat. Both
+    // matches open from a single hit and chain backward and forward across the packet, the second
+    // after the first is committed, and on the tie the first keeps its bytes. 64 one-beat packets
+    // follow the repeat at once, and then repeats of four stored packets back to back. Every
+    // repeat must be replaced whole, in_ready must stay high, and the long repeat must leave
+    // within CLOSE_BOUND_CYCLES of its last beat.
+    static task longest_packet();
+      tb_packet base;
+      tb_packet middle;
+      tb_packet other;
+      tb_packet copy;
+      tb_packet stored[4];
+      tb_packet repeats[4];
+      int anchors[$];
+      int positions[$];
+      int bound_sets[$];
+      int set;
+      wait_idle(16);
+      while (bound_sets.size() < 3) begin
+        set = $urandom_range(255, 0);
+        if (!contains(bound_sets, set))
+          bound_sets.push_back(set);
+      end
+      base = comb_packet(MATCHABLE_BYTES, $urandom_range(2 * WINDOW_BYTES - 2, WINDOW_BYTES - 1), bound_sets[0],
+                         anchors, MATCHABLE_BYTES / 3, bound_sets[1], 2 * MATCHABLE_BYTES / 3, bound_sets[2]);
+      middle = joined(slice(base, 0, MATCHABLE_BYTES - WINDOW_BYTES), random_packet(WINDOW_BYTES));
+      middle.data[MATCHABLE_BYTES - WINDOW_BYTES] = ~base.data[MATCHABLE_BYTES - WINDOW_BYTES];
+      other = joined(random_packet(WINDOW_BYTES), slice(base, WINDOW_BYTES, MATCHABLE_BYTES - WINDOW_BYTES));
+      other.data[WINDOW_BYTES - 1] = ~base.data[WINDOW_BYTES - 1];
+      for (int index = 0; index < 4; index++)
+        stored[index] = random_packet(8 * $urandom_range(75, 25));
+      send(middle);
+      send(other);
+      send(stored[0]);
+      send(stored[1]);
+      send(comb_packet(160, 40, bound_sets[1], positions));
+      send(comb_packet(160, 40, bound_sets[0], positions));
+      send(stored[2]);
+      send(stored[3]);
+      send(comb_packet(160, 40, bound_sets[2], positions));
+      send(comb_packet(160, 40, bound_sets[2], positions));
+      wait_idle(16);
+      copy = slice(base, 0, MATCHABLE_BYTES);
+      send(copy);
+      repeat (64) send(random_packet($urandom_range(8, 1)));
+      foreach (stored[index]) begin
+        repeats[index] = slice(stored[index], 0, stored[index].length());
+        send(repeats[index]);
+      end
+      wait_idle(16);
+      if ((other.store_part - middle.store_part + 4) % 4 != 1 || copy.number % 4 == middle.store_part ||
+          copy.number % 4 == other.store_part)
+        fail($sformatf("bench misuse: holders in partitions %0d and %0d, repeat in %0d", middle.store_part,
+                       other.store_part, copy.number % 4));
+      if (copy.tokens != 2 || copy.token_bytes != MATCHABLE_BYTES || copy.token_part != middle.store_part ||
+          copy.token_address != middle.store_address)
+        fail($sformatf("repeat of 2048 bytes held in partitions %0d and %0d left as %0d tokens for %0d bytes, the first naming partition %0d at %0d (expected 2 tokens for all, the first naming partition %0d at %0d)",
+                       middle.store_part, other.store_part, copy.tokens, copy.token_bytes, copy.token_part,
+                       copy.token_address, middle.store_part, middle.store_address));
+      foreach (stored[index])
+        check_single_token("repeat behind the longest packet", stored[index], repeats[index], stored[index].length());
+      note($sformatf("longest packet: %0d cycles from its last ingress beat to its last egress beat",
+                     copy.out_last_cycle - copy.in_last_cycle));
+      if (copy.out_last_cycle - copy.in_last_cycle > CLOSE_BOUND_CYCLES)
+        fail($sformatf("longest packet left %0d cycles after its last ingress beat, more than %0d",
+                       copy.out_last_cycle - copy.in_last_cycle, CLOSE_BOUND_CYCLES));
     endtask
 
     static task test_equal();
@@ -1518,6 +1701,62 @@ module re_encoder_tb;
       return packet;
     endfunction
 
+    // A fingerprint below 2^20 with a partial tag of its own, for a planted anchor
+    static function logic [31:0] planted(int set);
+      planted_tag++;
+      return {12'h000, 12'(planted_tag), 8'(set)};
+    endfunction
+
+    // A random packet whose only anchor is at position, with the given fingerprint
+    static function tb_packet single_anchor_packet(int length, int position, logic [31:0] value);
+      tb_packet packet;
+      int positions[$];
+      bit exact;
+      exact = 1'b0;
+      while (!exact) begin
+        packet = random_packet(length);
+        packet.set_fingerprint(position, value);
+        packet.anchor_positions(positions);
+        exact = (positions.size() == 1 && positions[0] == position);
+      end
+      return packet;
+    endfunction
+
+    // A packet whose anchors are exactly first, first + 32 and so on, all in one cache set with
+    // partial tags of their own. Its owner keeps only the last four of them in the set. The
+    // anchors at limit and above go to second_set instead, and those at second_limit and above to
+    // third_set.
+    static function tb_packet comb_packet(int length, int first, int set, output int positions[$],
+                                          input int limit = 1 << 16, input int second_set = 0,
+                                          input int second_limit = 1 << 16, input int third_set = 0);
+      tb_packet packet;
+      bit exact;
+      int tag;
+      exact = 1'b0;
+      while (!exact) begin
+        packet = random_packet(length);
+        tag = planted_tag;
+        for (int position = first; position < length; position += WINNOW_SPAN) begin
+          tag++;
+          packet.set_fingerprint(position, {12'h000, 12'(tag),
+                                            8'((position < limit) ? set : (position < second_limit) ? second_set : third_set)});
+        end
+        packet.anchor_positions(positions);
+        exact = (positions.size() == (length - 1 - first) / WINNOW_SPAN + 1);
+        foreach (positions[index])
+          if (positions[index] != first + WINNOW_SPAN * index)
+            exact = 1'b0;
+      end
+      planted_tag = tag;
+      return packet;
+    endfunction
+
+    static task read_counter(int index, output int unsigned value);
+      logic [31:0] word;
+      reg_read(REG_COUNTER_BASE + 12'(4 * index), word);
+      value = word;
+    endtask
+
     // Anchors first selected by a window in the beat of the given position, that position aside.
     // With two of them the anchor at the position is dropped.
     static function int beat_rivals(tb_packet packet, int position);
@@ -1556,6 +1795,9 @@ module re_encoder_tb;
       int cut;
       int top_tag;
       int steps;
+      int lead;
+      int distance;
+      int set;
       string label;
       power_on(40.0, 40.0);
       top_tag = 12'hFFF;
@@ -1692,6 +1934,81 @@ module re_encoder_tb;
                          length - last + WINDOW_BYTES - 1));
       end
       check_counters("partitions");
+
+      // Reads that start in bank 0 off a chunk boundary, in every partition. The last anchor has
+      // WINDOW_BYTES - 1 bytes behind it, and its lookup span starts at the given offset into a
+      // chunk of bank 0, so that at the widest widths the span ends in the read's fifth chunk. The
+      // byte just before the anchor's window is changed in the repeat, so that lookup alone matches
+      // the packet's end, from the byte after the changed one, and earlier anchors may match the
+      // bytes before it.
+      for (int round = 0; round < 8; round++) begin
+        part = round % 4;
+        lead = (round < 4) ? $urandom_range(7, 1) : $urandom_range(15, 8);
+        send_until_owner(part);
+        last = 62 + ((lead + EXT_BYTES - 1 - decoder_write[part] - 62) % 128 + 128) % 128;
+        length = last + WINDOW_BYTES;
+        packet = null;
+        while (packet == null || beat_rivals(packet, last) > 1 || beat_rivals(copy, last) > 1) begin
+          packet = random_packet(length);
+          packet.set_fingerprint(last, planted($urandom_range(255, 0)));
+          copy = slice(packet, 0, length);
+          change_byte(copy, last - WINDOW_BYTES);
+        end
+        send(packet);
+        wait_idle(16);
+        send(copy);
+        wait_idle(16);
+        if (!(copy.tokens == 1 && copy.token_bytes == length - last + WINDOW_BYTES - 1 &&
+              copy.token_address == (packet.store_address + last - WINDOW_BYTES + 1) % STORE_BYTES) &&
+            !(copy.tokens == 2 && copy.token_bytes == length - 1 && copy.token_address == packet.store_address) ||
+            copy.token_part != part)
+          fail($sformatf("repeat of %0d bytes in partition %0d at %0d, last lookup read from bank 0 at offset %0d, its byte %0d changed: %0d tokens for %0d bytes, the first naming partition %0d at %0d (expected the last %0d bytes in one token)",
+                         length, part, packet.store_address, lead, last - WINDOW_BYTES, copy.tokens, copy.token_bytes,
+                         copy.token_part, copy.token_address, length - last + WINDOW_BYTES - 1));
+      end
+
+      // An anchor 32 and 18 bytes below the write address of its partition. An 80-byte packet has
+      // its only anchor at 80 less that distance, and the repeat is the next packet of the same
+      // owner, so W_N lies just past the original.
+      read_tracked(earlier);
+      for (int round = 0; round < 8; round++) begin
+        part = round % 4;
+        distance = (round < 4) ? 32 : 18;
+        send_until_owner(part);
+        packet = single_anchor_packet(80, 80 - distance, planted($urandom_range(255, 0)));
+        send(packet);
+        repeat (3) send(random_packet(8));
+        wait_idle(16);
+        copy = slice(packet, 0, 80);
+        send(copy);
+        wait_idle(16);
+        check_single_token($sformatf("anchor %0d bytes below the write address of partition %0d", distance, part),
+                           packet, copy, 80);
+      end
+      read_tracked(after);
+      if (after[2] != earlier[2])
+        fail($sformatf("anchors just below the write address: %0d stale results", after[2] - earlier[2]));
+
+      // Partial tag 0 right after a core reset. A cleared way reads as partial tag 0 at address 0,
+      // which is usable only in a partition that has stored a packet since the reset. The lookup
+      // of packet n is therefore stale in the 4 - n partitions that own no packet before it and
+      // hits in the others, until packet 4 hits in all four.
+      at_clk_phase(0.3);
+      core_reset(CORE_RESET_MIN_NS + 5.0);
+      wait_core_ready();
+      wait_pclk(4);
+      read_tracked(earlier);
+      set = $urandom_range(255, 0);
+      for (int count = 0; count <= 4; count++) begin
+        length = $urandom_range(94, 64);
+        send(single_anchor_packet(length, $urandom_range(62, length - WINDOW_BYTES), {24'h0, 8'(set)}));
+        wait_idle(16);
+      end
+      read_tracked(after);
+      if (after[0] - earlier[0] != 5 || after[1] - earlier[1] != 4 || after[2] - earlier[2] != 10 ||
+          after[3] != earlier[3])
+        fail($sformatf("partial tag 0 after a core reset: %0d lookups, %0d hits, %0d stale results, %0d continuations (expected 5 lookups, 4 hits, 10 stale results and none)",
+                       after[0] - earlier[0], after[1] - earlier[1], after[2] - earlier[2], after[3] - earlier[3]));
       end_of_run();
     endtask
 
@@ -1960,7 +2277,11 @@ module re_encoder_tb;
     static task test_stalls();
       int pattern[8] = '{50, 90, 10, 100, 70, 0, 100, 30};
       tb_packet packet;
+      tb_packet copy;
       int length;
+      int position;
+      int unsigned skipped;
+      int unsigned lost;
       power_on(40.0, 40.0);
       for (int count = 0; count < 55; count++) begin
         length = ($urandom_range(9, 0) == 0) ? $urandom_range(2600, 2049) : $urandom_range(1500, 1);
@@ -2002,6 +2323,29 @@ module re_encoder_tb;
       send(packet);
       wait_idle();
       expect_full_repeat("repeat with gaps", packet, 100, 4);
+
+      // Short repeats whose only anchor has its lookup span end in a later beat than the window
+      // that selects it. Every beat but the first follows idle cycles in which in_start is high,
+      // which ingress must ignore. The lookup waits for byte p + EXT_BYTES and a forward step for
+      // the packet's end, so each repeat leaves as one token and nothing is skipped or lost.
+      read_counter(OPS_SKIPPED, skipped);
+      read_counter(HITS_LOST, lost);
+      for (int round = 0; round < 4; round++) begin
+        position = $urandom_range(62, 72 - EXT_BYTES);
+        length = position + $urandom_range(32, 33 - EXT_BYTES);
+        packet = single_anchor_packet(length, position, planted($urandom_range(255, 0)));
+        send(packet);
+        wait_idle(16);
+        copy = slice(packet, 0, length);
+        send(copy, 0, 1'b0, 0, 100, 5 + round, 1'b1);
+        wait_idle(16);
+        check_single_token($sformatf("repeat with in_start high between its beats, anchor at %0d", position),
+                           packet, copy, length);
+      end
+      check_counters("repeats with in_start between beats");
+      if (counter_value[OPS_SKIPPED] != skipped || counter_value[HITS_LOST] != lost)
+        fail($sformatf("repeats with in_start between beats: %0d operations skipped and %0d hits lost in a quiet system",
+                       counter_value[OPS_SKIPPED] - skipped, counter_value[HITS_LOST] - lost));
       end_of_run();
     endtask
 
@@ -2122,10 +2466,11 @@ module re_encoder_tb;
       in_start <= send_beats[0].start;
       in_end <= send_beats[0].last;
       in_bytes <= send_beats[0].bytes;
-      in_data <= send_beats[0].data;
+      in_data <= send_beats[0].data | ((send_beats[0].last && send_beats[0].bytes < 4'd8) ?
+                                         idle_noise << (8 * send_beats[0].bytes) : 64'h0);
     end else begin
       in_valid <= 1'b0;
-      in_start <= idle_noise[0];
+      in_start <= idle_noise[0] | (send_beats.size() > 0 && send_beats[0].start);
       in_end <= idle_noise[1];
       in_bytes <= idle_noise[5:2];
       in_data <= idle_noise;
