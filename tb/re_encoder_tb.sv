@@ -2448,13 +2448,15 @@ module re_encoder_tb;
     if (armed && rst_n !== 1'b1 && in_ready !== 1'b0)
       bench::fail("in_ready is not low during core reset");
 
-    // with out_ready high throughout, ingress must never stall
+    // With out_ready high throughout, ingress stalls only once the descriptors are
+    // used up. The bench counts a packet in flight until its out_end beat, which
+    // egress decides a little earlier, so two packets are allowed for that.
     if (armed && rst_n === 1'b1) begin
       if (in_ready !== 1'b0 && in_ready !== 1'b1)
         bench::fail("in_ready is unknown");
       if (in_ready === 1'b1) begin
         ready_seen = 1'b1;
-      end else if (ready_seen && !egress_held_back) begin
+      end else if (ready_seen && !egress_held_back && inflight.size() < PACKET_DESCRIPTORS - 2) begin
         if (ingress_stall_edges == 0)
           bench::fail("in_ready low although out_ready has been high since the last core reset");
         ingress_stall_edges++;

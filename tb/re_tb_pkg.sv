@@ -71,6 +71,9 @@ package re_tb_pkg;
   localparam int STORE_BYTES = 32768;
   localparam int HORIZON_BYTES = 1984;
 
+  // packets in flight between ingress and the end of egress
+  localparam int PACKET_DESCRIPTORS = 64;
+
   // longest time from a packet's last ingress beat to its last egress beat
   localparam int CLOSE_BOUND_CYCLES = 512;
   localparam int MIN_MATCH = 32;
