@@ -94,6 +94,8 @@ module re_encoder_tb;
   bit ingress_open = 1'b0;
   bit egress_open = 1'b0;
   int egress_offset = 0;
+  int ring_held_max = 0;
+  bit ring_failed = 1'b0;
   int egress_beats = 0;
   int egress_tokens = 0;
   int egress_token_bytes = 0;
@@ -394,6 +396,22 @@ module re_encoder_tb;
       bench_count[MATCHES]++;
       bench_count[BYTES_REPLACED] += length;
       bench_count[BYTES_OUT] += length;
+    endfunction
+
+    // Stream positions between the egress point and the end of ingress, which the
+    // staging ring holds. The monitors of one edge may run in either order, so a
+    // beat of slack is allowed.
+    static function void ring_check();
+      int held;
+      if (inflight.size() == 0)
+        return;
+      held = (stream_position - inflight[0].position - (egress_open ? egress_offset : 0) + 65536) % 65536;
+      if (held > ring_held_max)
+        ring_held_max = held;
+      if (held > RING_BOUND_BYTES + 8 && !ring_failed) begin
+        fail($sformatf("the staging ring holds %0d bytes, more than %0d", held, RING_BOUND_BYTES));
+        ring_failed = 1'b1;
+      end
     endfunction
 
     static function void egress_accept(logic start, logic last, logic token, logic [3:0] bytes, logic [63:0] data);
@@ -1078,6 +1096,7 @@ module re_encoder_tb;
       check_counters("end");
       if (ingress_stall_edges != 0)
         note($sformatf("in_ready was low at %0d edges while out_ready stayed high", ingress_stall_edges));
+      note($sformatf("the staging ring held at most %0d bytes", ring_held_max));
       report_latency();
       note($sformatf("%0d cycles, %0d packets delivered since the last reset", cycle, packets_since_reset));
       finish_run();
@@ -1392,10 +1411,7 @@ module re_encoder_tb;
                          base.store_part, (base.store_address + start) % STORE_BYTES, skipped));
       end
 
-      // The descriptors run out behind the longest packet and ingress stops, so it runs only when
-      // asked for.
-      if ($test$plusargs("longest"))
-        longest_packet();
+      longest_packet();
       end_of_run();
     endtask
 
@@ -1407,8 +1423,8 @@ module re_encoder_tb;
     // matches open from a single hit and chain backward and forward across the packet, the second
     // after the first is committed, and on the tie the first keeps its bytes. 64 one-beat packets
     // follow the repeat at once, and then repeats of four stored packets back to back. Every
-    // repeat must be replaced whole, in_ready must stay high, and the long repeat must leave
-    // within CLOSE_BOUND_CYCLES of its last beat.
+    // repeat must be replaced whole, in_ready may fall only once the descriptors are used up, and
+    // the long repeat must leave within CLOSE_BOUND_CYCLES of its last beat.
     static task longest_packet();
       tb_packet base;
       tb_packet middle;
@@ -2447,6 +2463,8 @@ module re_encoder_tb;
 
     if (armed && rst_n !== 1'b1 && in_ready !== 1'b0)
       bench::fail("in_ready is not low during core reset");
+    if (armed && rst_n === 1'b1 && !egress_held_back)
+      bench::ring_check();
 
     // With out_ready high throughout, ingress stalls only once the descriptors are
     // used up. The bench counts a packet in flight until its out_end beat, which

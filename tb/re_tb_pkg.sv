@@ -74,8 +74,11 @@ package re_tb_pkg;
   // packets in flight between ingress and the end of egress
   localparam int PACKET_DESCRIPTORS = 64;
 
-  // longest time from a packet's last ingress beat to its last egress beat
-  localparam int CLOSE_BOUND_CYCLES = 512;
+  // Resolution time of the encoder specification: 74 cycles and 288 for each
+  // alignment that needs full chains both ways, and the most that the staging
+  // ring holds once the resolver hurries
+  localparam int CLOSE_BOUND_CYCLES = 74 + 2 * 288;
+  localparam int RING_BOUND_BYTES = 3920;
   localparam int MIN_MATCH = 32;
   localparam int WINDOW_BYTES = 32;
   localparam int WINNOW_SPAN = 32;
