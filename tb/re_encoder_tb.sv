@@ -1436,6 +1436,10 @@ module re_encoder_tb;
       int positions[$];
       int bound_sets[$];
       int set;
+      logic [31:0] lost_before;
+      logic [31:0] lost_after;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
       wait_idle(16);
       while (bound_sets.size() < 3) begin
         set = $urandom_range(255, 0);
@@ -1461,6 +1465,8 @@ module re_encoder_tb;
       send(comb_packet(160, 40, bound_sets[2], positions));
       send(comb_packet(160, 40, bound_sets[2], positions));
       wait_idle(16);
+      reg_read(REG_COUNTER_BASE + 12'(4 * HITS_LOST), lost_before);
+      reg_read(REG_COUNTER_BASE + 12'(4 * ANCHORS_DROPPED), dropped_before);
       copy = slice(base, 0, MATCHABLE_BYTES);
       send(copy);
       repeat (64) send(random_packet($urandom_range(8, 1)));
@@ -1478,8 +1484,19 @@ module re_encoder_tb;
         fail($sformatf("repeat of 2048 bytes held in partitions %0d and %0d left as %0d tokens for %0d bytes, the first naming partition %0d at %0d (expected 2 tokens for all, the first naming partition %0d at %0d)",
                        middle.store_part, other.store_part, copy.tokens, copy.token_bytes, copy.token_part,
                        copy.token_address, middle.store_part, middle.store_address));
-      foreach (stored[index])
-        check_single_token("repeat behind the longest packet", stored[index], repeats[index], stored[index].length());
+      // A repeat is found only through its hits, and the specification lets anchors
+      // and hits go when the anchor queue or the hit FIFO is full while the chains
+      // run. The repeats behind must be whole only if none went.
+      reg_read(REG_COUNTER_BASE + 12'(4 * HITS_LOST), lost_after);
+      reg_read(REG_COUNTER_BASE + 12'(4 * ANCHORS_DROPPED), dropped_after);
+      if (lost_after == lost_before && dropped_after == dropped_before) begin
+        foreach (stored[index])
+          check_single_token("repeat behind the longest packet", stored[index], repeats[index],
+                             stored[index].length());
+      end else begin
+        note($sformatf("longest packet: %0d hits lost and %0d anchors dropped, so the repeats behind it are not required whole",
+                       lost_after - lost_before, dropped_after - dropped_before));
+      end
       note($sformatf("longest packet: %0d cycles from its last ingress beat to its last egress beat",
                      copy.out_last_cycle - copy.in_last_cycle));
       if (copy.out_last_cycle - copy.in_last_cycle > CLOSE_BOUND_CYCLES)
