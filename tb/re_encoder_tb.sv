@@ -2379,7 +2379,45 @@ module re_encoder_tb;
       if (counter_value[OPS_SKIPPED] != skipped || counter_value[HITS_LOST] != lost)
         fail($sformatf("repeats with in_start between beats: %0d operations skipped and %0d hits lost in a quiet system",
                        counter_value[OPS_SKIPPED] - skipped, counter_value[HITS_LOST] - lost));
+      match_queue_full();
       end_of_run();
+    endtask
+
+    // Eight repeats of four stored packets in one packet, resolved while egress is held,
+    // so that the match queue fills and each entry of its ring takes a match, whose
+    // tokens the decoder checks. The packet must leave as eight tokens for all its
+    // bytes unless anchors or hits went, which the chains of short repeats can cause.
+    static task match_queue_full();
+      tb_packet stored[4];
+      tb_packet packet;
+      logic [31:0] lost_before;
+      logic [31:0] lost_after;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      for (int index = 0; index < 4; index++) begin
+        stored[index] = random_packet(8 * $urandom_range(12, 8));
+        send(stored[index]);
+      end
+      wait_idle(16);
+      packet = slice(stored[0], 0, stored[0].length());
+      for (int segment = 1; segment < 8; segment++)
+        packet = joined(packet, slice(stored[segment % 4], 0, stored[segment % 4].length()));
+      reg_read(REG_COUNTER_BASE + 12'(4 * HITS_LOST), lost_before);
+      reg_read(REG_COUNTER_BASE + 12'(4 * ANCHORS_DROPPED), dropped_before);
+      ready_hold = 1'b1;
+      send(packet);
+      wait_clk(800);
+      ready_hold = 1'b0;
+      wait_idle(16);
+      reg_read(REG_COUNTER_BASE + 12'(4 * HITS_LOST), lost_after);
+      reg_read(REG_COUNTER_BASE + 12'(4 * ANCHORS_DROPPED), dropped_after);
+      note($sformatf("eight repeats behind a held egress: %0d tokens for %0d of %0d bytes, %0d hits lost, %0d anchors dropped",
+                     last_tokens, last_token_bytes, packet.length(), lost_after - lost_before,
+                     dropped_after - dropped_before));
+      if (lost_after == lost_before && dropped_after == dropped_before
+          && (last_tokens != 8 || last_token_bytes != packet.length()))
+        fail($sformatf("eight repeats behind a held egress: %0d tokens for %0d of %0d bytes (expected 8 for all)",
+                       last_tokens, last_token_bytes, packet.length()));
     endtask
 
     // rolling fingerprints against plain serial division
