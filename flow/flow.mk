@@ -162,8 +162,8 @@ ENCODER_NETLIST := $(ENCODER)/synth/re_encoder.v
 MATCH_VIEWS := $(MATCH)/views/re_match.lef $(MATCH)/views/re_match_SS.lib $(MATCH)/views/re_match_TT.lib $(MATCH)/views/re_match_FF.lib
 
 ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.tcl tap_estimate.tcl taps.tcl re_encoder_pins.tcl \
-	re_encoder_macros.tcl re_encoder_pdn.tcl partition_columns.tcl partition_landings.tcl re_encoder_timing.tcl \
-	scan_swap.tcl stage_timing.tcl)
+	re_encoder_macros.tcl re_encoder_pdn.tcl partition_columns.tcl re_encoder_grid_checks.tcl channel_supplies.tcl \
+	partition_landings.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)
 ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl re_encoder_place.tcl \
 	place_repair.tcl re_encoder_timing.tcl stage_timing.tcl)
 
