@@ -66,6 +66,12 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/re_encoder_place.tcl
 export SCAN_CHAINS = clk:32-39 pclk:40-40
+# scan_en and the clock gates' test enable get placed buffer trees after the
+# stitch (scan_enable_tree.tcl), as in the partition. The flow holds both
+# constant, so its repair never sees their slew. The test enable's tree from
+# timing repair was at 0.314 ns in run r44, against the 0.32 ns limit, and at
+# 0.345 ns once the top's grid was redrawn.
+export SCAN_ENABLE_TREE = 1
 export TNS_END_PERCENT = 100
 
 # Clock tree
