@@ -2383,25 +2383,27 @@ module re_encoder_tb;
       end_of_run();
     endtask
 
-    // Eight repeats of four stored packets in one packet, resolved while egress is held,
-    // so that the match queue fills and each entry of its ring takes a match, whose
-    // tokens the decoder checks. The packet must leave as eight tokens for all its
-    // bytes unless anchors or hits went, which the chains of short repeats can cause.
+    // Repeats of eight stored packets in one packet, resolved while egress is held, so
+    // that the match queue fills and each entry of its ring takes a match, whose
+    // token the decoder checks. No stored packet comes twice, because the packet's own
+    // anchors would then point the cache at its first copy, which no token may name.
+    // The packet must leave as eight tokens for all its bytes unless anchors or hits
+    // went while the chains held the slots.
     static task match_queue_full();
-      tb_packet stored[4];
+      tb_packet stored[8];
       tb_packet packet;
       logic [31:0] lost_before;
       logic [31:0] lost_after;
       logic [31:0] dropped_before;
       logic [31:0] dropped_after;
-      for (int index = 0; index < 4; index++) begin
-        stored[index] = random_packet(8 * $urandom_range(12, 8));
+      for (int index = 0; index < 8; index++) begin
+        stored[index] = random_packet(8 * $urandom_range(30, 20));
         send(stored[index]);
       end
       wait_idle(16);
       packet = slice(stored[0], 0, stored[0].length());
       for (int segment = 1; segment < 8; segment++)
-        packet = joined(packet, slice(stored[segment % 4], 0, stored[segment % 4].length()));
+        packet = joined(packet, slice(stored[segment], 0, stored[segment].length()));
       reg_read(REG_COUNTER_BASE + 12'(4 * HITS_LOST), lost_before);
       reg_read(REG_COUNTER_BASE + 12'(4 * ANCHORS_DROPPED), dropped_before);
       ready_hold = 1'b1;
