@@ -25,7 +25,8 @@ those of the reference model (``make refmodel``), and all 40 of them pass on
 commit ``5f98709``. Rows D3 to D5 come from running the bench at extension
 widths other than 32 (``runs/bench-width.rst``), row D6 from the
 sign-off command's bench at 16, and rows D7 and D8 from that bench at other
-seeds (run m1). Rows E1 to E5 review the fix of D7 and D8.
+seeds (run m1), and D9 from the seed sweep of release 1.3. Rows E1 to E5
+review the fix of D7 and D8.
 
 Findings
 ========
@@ -342,6 +343,19 @@ Findings
        anchor queue of 16 entries.
      - Closed by run m2 and ``make bench-seeds``, as D7. The run is also an
        extra bench of the top's sign-off configuration.
+   * - D9
+     - low
+     - Found by ``make bench-seeds`` on the bench's longest-packet case in
+       ``test=long``. At seed 23 the 200-byte repeat of packet 194, one of
+       four sent back to back behind the longest packet, left as literals,
+       because every hit of its lookups found the hit FIFO full while the
+       previous repeat's forward chain ran (9 hits lost). The bench had
+       required all four whole, more than the specification's sections
+       Issue and Results allow.
+     - The bench requires the four whole only when ``HITS_LOST`` and
+       ``ANCHORS_DROPPED`` stay unchanged over the case, and notes the counts
+       otherwise. Its close-time and ring bounds stay.
+     - Closed by ``make bench-seeds``.
 
 Changes after the review
 ========================
