@@ -208,13 +208,16 @@ packets at one a cycle stops ingress this way, and so does a repeat whose
 chains take more than about 60 cycles after its last beat. The staging ring
 has no such limit, because the spine guarantees a resolution time while the
 ring fills (see *Melilite-RE encoder specification*, section Resolution
-time). In the
-``short`` run a matched 64-byte packet is followed by forty one-beat packets.
-At the design's extension width of 16 bytes the repeat needs a backward and
-a forward step, it is done at egress about 75 cycles after its first beat,
-and up to 63 of the 64 descriptors are in use, so ingress keeps one
-descriptor to spare (run record *Descriptors behind short repeats at 16
-bytes*, commit ``0ad59f3``).
+time).
+
+In the ``short`` run a matched 64-byte packet is followed by forty
+one-beat packets. At the design's extension width of 16 bytes the repeat
+needs a backward and a forward step, and its end marker is pushed 72 cycles
+after its first beat, so that it is done at egress about 75 cycles after
+it. At most 60 of the 64 descriptors are then in use, so ingress keeps
+descriptors to spare (run m3 on the RTL of commit ``6b2e404``, which
+followed ``test=short,seed=3`` in the sign-off's simulator; earlier run
+record *Descriptors behind short repeats at 16 bytes*).
 
 Egress
 ======

@@ -368,10 +368,75 @@ Under the release bars the extra bench does not count, so the top stays at
 24 of 30 there, and its release run fails on this item alone
 (``runs/r45-release-bars.rst``).
 
+Release 1.3
+===========
+
+The RTL of release 1.3 changes the resolver, the anchor queue and ingress
+(run m2), which redraws some mutants. Commits ``c38a1cd`` to ``1b294d0``,
+``c56b31e`` and ``6acffe6`` add checks and directed cases to the existing
+tests of the design file, which keep their seeds. Run u3 (``signoff run
+... --only lock,design,bench,mutants`` on commit ``6acffe6``) gave 26 of 30
+in the draw over all modules and 19 of 20 in the control draw. By the design
+file's twelve runs alone, which is what a release counts, that is 25 of 30
+and 19 of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 16 42
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Test or reason
+   * - top 4
+     - ``re_op_packets.sv:161``, bit 1 of the head packet's start row
+       inverted
+     - killed
+     - ``test=long,seed=4``: a 2048-byte repeat in four rounds that cover
+       both 16-byte phases of its start leaves as one token for 1984 bytes
+   * - top 13 (release 1.2)
+     - ``re_match_bounds.sv:176``, bit 5 of ``anchor_distance_q``
+       inverted in ``u_match_west_inner``
+     - killed (not drawn in release 1.3)
+     - ``test=partitions,seed=12``: an anchor 32 bytes below the write
+       address of partition 1 leaves its repeat as literals
+   * - top 106 (release 1.2)
+     - ``re_op_packets.sv:83``, ``cur_tag`` loads without ``beat_valid``
+     - killed
+     - ``test=stalls,seed=10``: a repeat with ``in_start`` high between its
+       beats and one anchor
+   * - top 8
+     - ``re_match_store.sv:211``, bank 4 of ``u_match_east_outer`` never
+       read as the fifth chunk
+     - survives, no effect at 16 bytes
+     - A read off a chunk boundary that starts in bank 0 covers span bytes
+       at read offsets o to o + 31 (o from 1 to 15), all in the first three
+       chunks. The fifth chunk starts at offset 64 - o, so only the unused
+       tail of the 64-byte read is lost. The new bank-0 rounds of
+       ``test=partitions`` fail the same change at 32 bytes, in a scratch
+       copy.
+   * - top 21
+     - ``re_op_match_queue.sv:75``, bit 0 of the length in ring entry 3 of
+       the match queue inverted
+     - killed by the extra bench only
+     - ``test=workload,seed=20``. The new case of ``test=stalls`` that fills
+       the match queue behind a held egress does not catch it: a scratch
+       copy that inverts the bit in every ring entry fails at once, but
+       in the case itself only entries 0 to 2 took a match. Why the held
+       egress leaves the queue that short was not found. A listed miss.
+   * - top 1, 9, 19; control 101
+     - as top 1, 10 and 20 and top 100 of the first table
+     - equivalent
+     - the reasons of the first table still hold
+
+Under the release bars the top therefore stays at 25 of 30 by its own
+runs, one short of 26.
+
 Not done
 ========
 
-* The partition's own bench sends no packet start beats, so a lookup's
+* The partition's own bench (``tb/re_match_tb.sv``) still sends no packet
+  start beats, so a lookup's
   pointer is checked only against earlier results of the same tag, hit and
   stale only as one of the two, and the counts only in their ranges. It
   leaves the stale bit of a continuation unchecked, which the specification

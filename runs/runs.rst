@@ -733,6 +733,69 @@ are given once the clock tree and routing exist.
      - 0
      - 0
      - 21,259 and 41,739
+   * - m2
+     - ``eb01bff`` to ``f5de368``, traces of D7 and D8 and four changes
+     - re_encoder (RTL)
+     - release 1.2's RTL 717 of 720 seeds; the kept change (rules S, C, Q,
+       H) 720 of 720; two other variants 712 and 709
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - t2
+     - ``f5de368`` with release 1.2's grid, top flow at 6 threads
+     - re_encoder
+     - routed to GDS; the new RTL closes: placement +38.8, and the top is
+       proved equal to the RTL (eqcheck)
+     - +30.1 (flow)
+     - 0
+     - +17.2 (flow, FF)
+     - 5 gcells
+     - 89 (power vias, router)
+     - 44,055
+   * - g2
+     - ``a628d65``, the top's grid by columns (release 1.2's RTL)
+     - re_encoder
+     - whole top sign-off passes but ``record``; drop 0.61% and 0.82%
+     - +37.7 (sign-off)
+     - 0
+     - +17.4 (sign-off)
+     - 5 gcells
+     - 0
+     - n.a.
+   * - u1
+     - ``f5de368``, mutants of the new RTL with release 1.2's bench
+     - re_encoder (RTL)
+     - 25 of 30 (24 by the design's runs) and 16 of 20
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - u3
+     - ``6acffe6``, mutants with the new checks and cases
+     - re_encoder (RTL)
+     - 26 of 30 (25 by the design's runs) and 19 of 20
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - m3
+     - RTL of ``6b2e404``, ``test=short,seed=3`` followed in the simulator
+     - re_encoder (RTL)
+     - a matched 64-byte repeat pushes its end marker 72 cycles after its
+       first beat; at most 60 descriptors in use
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -741,6 +804,7 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r27-partition-clock-spread.rst``, ``r30-partition-clock-gates.rst``, ``r32-signoff-of-record.rst``, ``r33-release-bars.rst``,
 ``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
 ``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, ``o1-outlines-at-16.rst``, ``d4-descriptors.rst``, ``d6-repeat-rate.rst``, ``width-16-cost.rst``, ``h1-scan-hold.rst``, ``l2-pin-lane.rst``, ``m1-seed-sweep.rst``,
-``r44-signoff-of-record.rst`` (r43 and r44), ``r45-release-bars.rst``, and for the surviving mutants ``mutants.rst``.
+``r44-signoff-of-record.rst`` (r43 and r44), ``r45-release-bars.rst``, ``m2-resolver-traces.rst``,
+``g2-top-grid.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
