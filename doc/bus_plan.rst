@@ -11,10 +11,10 @@ and cycle counts are those of the *Melilite-RE encoder specification*,
 section Bus plan and latency. The routed layouts add where each bus runs,
 how much wire it takes and how much margin each hop has.
 
-The floorplan and the pin positions are those of release 1.2, built at an
-extension width of 16 bytes. They were read from the routed DEFs of both
-levels and the partition's abstract of run e1m6, and the sign-off of record,
-run r44, rebuilds the same floorplans. All other figures come from run r26
+The floorplan and the pin positions are those of release 1.3, built at an
+extension width of 16 bytes. They were read from the routed DEF of its
+sign-off of record, run r46, and the partition's abstract of run e1m6, which
+r46 rebuilds. All other figures come from run r26
 (commit ``3507515``) on the 32-byte design, from the routed DEF and netlists
 of both levels and from the project's own flat timing and clock tree checks
 on them (``make -f tools/checks.mk checks``). Run r32, the sign-off of record
@@ -25,7 +25,7 @@ have not been measured again at 16 bytes.
 Floorplan as routed
 ===================
 
-The die is 688.176 x 191.16 um and each partition is 145.476 x 180 um, larger
+The die is 691.254 x 191.16 um in release 1.3 (run r46) and each partition is 145.476 x 180 um, larger
 than the first estimates in the specification. At 32 bytes, in run r26, they
 were 716.04 and 150.984 um wide. The partitions sit on one row at
 y = 10.032 um, above the south channel.
@@ -46,18 +46,18 @@ y = 10.032 um, above the south channel.
    * - ``u_match_west_inner``
      - 157.380
      - MY
-     - spine column (82.488 um to the east inner) to the east
+     - spine column (85.608 um to the east inner) to the east
    * - ``u_match_east_inner``
-     - 385.344
+     - 388.464
      - R0
      - spine column to the west
    * - ``u_match_east_outer``
-     - 536.256
+     - 539.328
      - R0
      - 5.436 um channel to the east inner, 5.364 um row strip and 1.08 um
        margin to the die edge
 
-The outline script plans 5.4 um channels and row strips and an 82.512 um
+The outline script plans 5.4 um channels and row strips and an 85.590 um
 spine column. The macro placement then snaps the west partitions and the
 east outer one onto the top's routing tracks, which moves them 0.024 to
 0.036 um east of their planned places. The DEF writes the orientations MY

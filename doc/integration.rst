@@ -2,16 +2,16 @@
 Melilite-RE integration notes
 =============================
 
-``re_encoder`` is a hard block of 688.176 x 191.16 um that holds one encoder
+``re_encoder`` is a hard block of 691.254 x 191.16 um that holds one encoder
 for one 50 GbE port. It is placed once per port. The spine column is in the
 middle of the block, and all signal pins are on the spine's part of the south
 and north edges. Ingress, clock, reset and scan come in from the south, and
 egress and APB leave to the north.
 
 The outline, the pins and the places of the partitions are those of release
-1.2, built at an extension width of 16 bytes. They were read from the routed
-DEFs and the partition's abstract of run e1m6, and the sign-off of record,
-run r44, rebuilds the same floorplans. Other figures come from run r26
+1.3, built at an extension width of 16 bytes, and were read from the routed
+DEF of its sign-off of record, run r46. The partition's abstract is that of
+run e1m6, which r46 rebuilds. Other figures come from run r26
 (commit ``3507515``) on the 32-byte design unless another run is named. Run
 r32, the sign-off of record of release 1.0, rebuilt the same layouts cell
 for cell. Figures that rest on the memories' views are marked as estimates,
@@ -20,10 +20,10 @@ because those views are abstract and typical only (see Estimates).
 Outline and pins
 ================
 
-The die is 688.176 x 191.16 um (131,551.7 um\ :sup:`2`) and the core is
+The die is 691.254 x 191.16 um (132,140.1 um\ :sup:`2`) and the core is
 inset by 1.08 um on every side. All 314 signal pins are on M5, 0.024 um
 wide, on the part of the south and north edges above the spine column
-(x = 302.856 to 385.344 um). The east and west edges have no pins.
+(x = 302.856 to 388.464 um). The east and west edges have no pins.
 
 .. list-table::
    :header-rows: 1
@@ -37,26 +37,25 @@ wide, on the part of the south and north edges above the spine column
    * - south
      - M5
      - 158
-     - 312.972 to 380.796
+     - 311.052 to 386.412
      - ``in_data``, ``in_bytes``, ``in_ready``, ``in_end``, ``in_start``,
-       ``in_valid``, ``clk`` (344.076), ``rst_n``, ``scan_en``,
+       ``in_valid``, ``clk`` (345.612), ``rst_n``, ``scan_en``,
        ``scan_mode``, ``scan_in``, ``scan_out``
    * - north
      - M5
      - 156
-     - 312.540 to 379.932
+     - 310.572 to 385.452
      - ``out_data``, ``out_bytes``, ``out_ready``, ``out_token``,
        ``out_end``, ``out_start``, ``out_valid``, ``pclk``, ``presetn``,
        APB controls, ``apb_paddr``, ``apb_pwdata``, ``apb_prdata``
    * - whole die
      - M9
      - 2
-     - 0 to 688.176
-     - ``VDD`` on 132 straps and ``VSS`` on 132 straps, 1.6 um wide and
-       189.02 um long, north-south at 5.2 um per net, plus one 0.1 um
-       sliver of ``VDD`` at the west end
+     - 0 to 691.254
+     - ``VDD`` on 132 straps and ``VSS`` on 133 straps, 1.6 um wide and
+       189.02 um long, north-south at 5.2 um per net
 
-The counts and positions were read from run e1m6's routed DEF
+The counts and positions were read from run r46's routed DEF
 (``build/flow/re_encoder/final/re_encoder.def``), and x is the centre of a
 pin. Each bus runs from bit 0 outward from the centre of the edge.
 
@@ -392,10 +391,10 @@ Outline and placement
 ---------------------
 
 The partition is 145.476 x 180.000 um (26,185.7 um\ :sup:`2`, against a
-ceiling of 27,200 um\ :sup:`2`). In run e1m6 the top places it at
+ceiling of 27,200 um\ :sup:`2`). The top places it at
 y = 10.032 um, above the 10 um south channel, at x = 6.516 and 157.380 um
-mirrored in the west (MY, written FN in the DEF) and at x = 385.344 and
-536.256 um unmirrored in the east (R0, written N). The master's near edge,
+mirrored in the west (MY, written FN in the DEF) and at x = 388.464 and
+539.328 um unmirrored in the east (R0, written N), in run r46. The master's near edge,
 toward the spine, is its west edge.
 
 Pins
