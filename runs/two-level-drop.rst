@@ -461,3 +461,46 @@ piece and its ends. Read from the DEF; no change of the grid was tried. No via o
 stands inside a partition's outline off a pin in this layout: the check
 reports none.
 
+
+Release 1.3 (r46)
+=================
+
+Run r46 (commit ``6b2e404``) ran the check on release 1.3's layouts, with
+the top's grid of run g2: both rails in every channel, edge strip and over
+the spine column, and the partitions landed from M7 on all 41 straps of
+each net, 1,107 vias a net and placement. It passed in 138 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - VDD
+     - VSS
+   * - top, sign-off (pins tied), worst node
+     - 0.598
+     - 0.903
+   * - partition, sign-off (all pins ideal)
+     - 0.288
+     - 0.234
+   * - A: worst reached pin piece, untied
+     - 0.350
+     - 0.857
+   * - A: plus the partition's own drop
+     - 0.639
+     - 1.090
+   * - B: partition fed at its landings
+     - 0.282
+     - 0.242
+   * - B: bound for any partition cell
+     - 1.407
+     - 1.140
+   * - C: worst partition cell
+     - 0.745
+     - 0.750
+   * - C: worst spine cell
+     - 0.622
+     - 1.002
+
+Every figure fell against r44, most of all on VDD, where the east channel
+had held one VDD M6 piece. The worst nodes of both rails now lie at the
+spine's south edge near x = 353.5 um, under the ingress pins.
