@@ -807,6 +807,18 @@ are given once the clock tree and routing exist.
      - 0
      - 0
      - 21,259 and 44,068
+   * - r47
+     - ``6b2e404``, release bars and drc ``--seed 7`` on r46's build
+     - both
+     - release: SIGNOFF PASS at both levels, 29 and 30 checks, top
+       mutants 26 of 30 with one set aside and redrawn; drc at both levels
+       0 judged markers
+     - +66.0 and +20.2 (sign-off)
+     - 0
+     - +14.5 and +17.6 (sign-off)
+     - 0
+     - 0
+     - 21,259 and 44,068
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -816,6 +828,6 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
 ``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, ``o1-outlines-at-16.rst``, ``d4-descriptors.rst``, ``d6-repeat-rate.rst``, ``width-16-cost.rst``, ``h1-scan-hold.rst``, ``l2-pin-lane.rst``, ``m1-seed-sweep.rst``,
 ``r44-signoff-of-record.rst`` (r43 and r44), ``r45-release-bars.rst``, ``m2-resolver-traces.rst``,
-``g2-top-grid.rst``, ``r46-signoff-of-record.rst``, and for the surviving mutants ``mutants.rst``.
+``g2-top-grid.rst``, ``r46-signoff-of-record.rst``, ``r47-release-bars.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
