@@ -429,8 +429,11 @@ and 19 of 20.
      - equivalent
      - the reasons of the first table still hold
 
-Under the release bars the top therefore stays at 25 of 30 by its own
-runs, one short of 26.
+In r46's own run the top's twelve runs thus caught 25 of 30, one short of
+the release bar. Under the release bars of run r47 the sign-off set top 19
+aside by its rule for reset values and drew another mutant, which the
+twelve runs caught, so the top met the bar with 26 of 30
+(``runs/r47-release-bars.rst``), with no margin.
 
 Not done
 ========
