@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases cases-check cell-classes bench bench-width bench-seeds signoff-early ci signoff views images clean-build script-tests two-level-drop
+.PHONY: all lint refmodel cases cases-check cell-classes added-cells margin-gaps bench bench-width bench-seeds signoff-early ci signoff views images clean-build script-tests two-level-drop
 
 all: lint refmodel bench
 
@@ -110,6 +110,33 @@ cell-classes:
 	python3 scripts/cell_classes.py --label re_encoder \
 		--def $(LEVELS_BUILD)/flow/re_encoder/final/re_encoder.def --netlist $(LEVELS_BUILD)/flow/re_encoder/synth/re_encoder.v \
 		--macros $(MEMORY_MASTERS) re_match; } | tee $(BUILD)/cell_classes/report.txt
+
+# Cells that the layout steps add to each routed level, by the step that made them
+# and what they fix (timing repair, hold by kind of endpoint), from every saved
+# stage and the stages' logs
+added-cells:
+	$(MAKE) -f flow/flow.mk stage-cells-re_match stage-cells-re_encoder TOOL_THREADS=$(THREADS)
+	mkdir -p $(BUILD)/added_cells
+	set -o pipefail; { python3 scripts/added_cells.py --label re_match --stage-dir $(BUILD)/flow/re_match/stage_cells \
+		--synth $(BUILD)/flow/re_match/synth/re_match.v \
+		--routed $(BUILD)/flow/re_match/results/asap7/re_match/base/6_final.v \
+		--logs $(BUILD)/flow/re_match/logs/asap7/re_match/base && \
+	python3 scripts/added_cells.py --label re_encoder --stage-dir $(BUILD)/flow/re_encoder/stage_cells \
+		--synth $(BUILD)/flow/re_encoder/synth/re_encoder.v \
+		--routed $(BUILD)/flow/re_encoder/results/asap7/re_encoder/base/6_final.v \
+		--logs $(BUILD)/flow/re_encoder/logs/asap7/re_encoder/base \
+		--block-lib $(BUILD)/flow/re_match/views/re_match_SS.lib; } | tee $(BUILD)/added_cells/report.txt
+
+# How far each stage's hold slack, slew and capacitance lie from the sign-off's, on
+# the routed levels and both levels' last sign-off runs, and flat timing's hold at
+# every endpoint: the figures behind the flow's margins
+margin-gaps:
+	$(MAKE) -f flow/flow.mk margin-gaps-re_match margin-gaps-re_encoder TOOL_THREADS=$(THREADS)
+	mkdir -p $(BUILD)/margin_gaps
+	$(MAKE) -f tools/checks.mk check-flat-timing CHECK_THREADS=$(THREADS) \
+		FLAT_ENDPOINTS=$(abspath $(BUILD))/margin_gaps/flat_endpoints.tsv > $(BUILD)/margin_gaps/flat_timing.log
+	set -o pipefail; python3 scripts/margin_gaps.py --build $(BUILD) --flat $(BUILD)/margin_gaps/flat_endpoints.tsv \
+		| tee $(BUILD)/margin_gaps/report.txt
 
 # Tests of the project's own scripts on made-up inputs
 script-tests:

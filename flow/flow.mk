@@ -17,8 +17,13 @@ export FLOW_HOME
 LAYOUT_VIEWER ?= $(shell command -v openroad)
 
 # Cells kept out of the layout steps. The platform sets its own list after the
-# design's config, so this one goes on the flow's command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFLQN*
+# design's config, so this one goes on the flow's command line. The platform bars
+# every fractional-drive cell (*xp*); of those, the delay cells HB1xp67 to HB4xp67
+# are let through for hold repair, where one of them gives up to three times the
+# delay of a BUFx2 for 1.4 times its area at the fast corner.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+	INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+	DFFHQx4* DFFLQx4* DFFLQN*
 
 # One flow call for a level: $(call orfs,LEVEL,SDC) TARGETS
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -54,7 +59,8 @@ MATCH_NETLIST := $(MATCH)/synth/re_match.v
 
 MATCH_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,outline.tcl re_match_columns.tcl tap_estimate.tcl taps.tcl \
 	re_match_pins.tcl re_match_macros.tcl re_match_pdn.tcl memory_stripes.tcl memory_landings.tcl scan_swap.tcl stage_timing.tcl)
-MATCH_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl stage_timing.tcl)
+MATCH_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl place_repair.tcl stage_timing.tcl) \
+	$(PNR_PLACE_HOOKS)
 
 .PHONY: synth-re_match floorplan-re_match place-re_match abstract-re_match check-re_match
 
@@ -165,7 +171,7 @@ ENCODER_FLOORPLAN_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_outline.t
 	re_encoder_macros.tcl re_encoder_pdn.tcl partition_columns.tcl re_encoder_grid_checks.tcl channel_supplies.tcl \
 	partition_landings.tcl re_encoder_timing.tcl scan_swap.tcl stage_timing.tcl)
 ENCODER_PLACE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,scan_stitch.tcl scan_enable_tree.tcl re_encoder_place.tcl \
-	place_repair.tcl re_encoder_timing.tcl stage_timing.tcl)
+	place_repair.tcl re_encoder_timing.tcl stage_timing.tcl) $(PNR_PLACE_HOOKS)
 
 .PHONY: synth-re_encoder floorplan-re_encoder place-re_encoder check-re_encoder
 
@@ -269,7 +275,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_BUILD)/stamps/cts
 
 # Global route, with repair on its wires
 $$($(1)_BUILD)/stamps/grt: FORCE | $$($(1)_RESULTS)/4_cts.odb
-	$$(call content_stamp,$$@,$$($(1)_RESULTS)/4_cts.odb $$($(1)_CONFIG) $(4),$$(FLOW_DONT_USE))
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/4_cts.odb $$($(1)_CONFIG) $(4) $$(PNR_GRT_HOOKS),$$(FLOW_DONT_USE))
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_BUILD)/stamps/grt
 	$$(call orfs,$(1),$(2)) do-5_1_grt
@@ -316,3 +322,45 @@ ENCODER_ROUTE_SCRIPTS := $(addprefix $(LAYOUT_SCRIPTS)/,re_encoder_blockages.tcl
 $(eval $(call layout_finish,re_encoder,$(ENCODER_SDC),$(ENCODER_CLOCK_TREE_SCRIPTS),$(ENCODER_ROUTE_SCRIPTS),$(MATCH)/final/re_match.gds))
 
 final-re_match: abstract-re_match
+
+# ---------------------------------------------------------------------------
+# Slack and slew at every endpoint of a routed level, as each stage's repair sees
+# them and on the sign-off's own parasitics, for scripts/margin_gaps.py. Needs the
+# level's sign-off run under build/signoff.
+GAP_CASES := 4_cts:placement 5_1_grt:global_route 6_final:extracted 6_final:signoff
+
+define margin_gap_runs
+.PHONY: margin-gaps-$(1)
+margin-gaps-$(1):
+	mkdir -p $(FLOW_BUILD)/$(1)/gaps
+	for case in $(GAP_CASES); do \
+		stage=$$$${case%%:*}; parasitics=$$$${case##*:}; \
+		$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/endpoint_slack.tcl \
+			STAGE_NAME=$$$$stage ENDPOINT_PARASITICS=$$$$parasitics \
+			ENDPOINT_SPEF_SLOW=$(ROOT)/build/signoff/$(1)/parasitics/SS.spef \
+			ENDPOINT_SPEF_FAST=$(ROOT)/build/signoff/$(1)/parasitics/FF.spef \
+			ENDPOINT_REPORT=$(FLOW_BUILD)/$(1)/gaps/$$$${stage}_$$$$parasitics.tsv \
+			SLEW_REPORT=$(FLOW_BUILD)/$(1)/gaps/$$$${stage}_$$$$parasitics.slew.tsv \
+			CAP_REPORT=$(FLOW_BUILD)/$(1)/gaps/$$$${stage}_$$$$parasitics.cap.tsv \
+			RUN_LOG_NAME_STEM=gaps_$$$${stage}_$$$$parasitics > /dev/null || exit 1; \
+	done
+endef
+$(eval $(call margin_gap_runs,re_match,$(MATCH_SDC)))
+$(eval $(call margin_gap_runs,re_encoder,$(ENCODER_SDC)))
+
+# Instance lists of every saved stage of a level, for scripts/added_cells.py
+ADDED_CELL_STAGES := 2_floorplan 3_3_place_gp 3_4_place_resized 3_5_place_dp 4_1_cts 5_1_grt 5_2_route 6_final
+
+define stage_cell_lists
+.PHONY: stage-cells-$(1)
+stage-cells-$(1):
+	mkdir -p $(FLOW_BUILD)/$(1)/stage_cells
+	for stage in $(ADDED_CELL_STAGES); do \
+		$(call orfs,$(1),$(2)) run RUN_SCRIPT=$(LAYOUT_SCRIPTS)/stage_cells.tcl \
+			ODB_FILE=$(FLOW_BUILD)/$(1)/results/asap7/$(1)/base/$$$$stage.odb \
+			CELLS_REPORT=$(FLOW_BUILD)/$(1)/stage_cells/$$$$stage.txt \
+			RUN_LOG_NAME_STEM=stage_cells_$$$$stage > /dev/null || exit 1; \
+	done
+endef
+$(eval $(call stage_cell_lists,re_match,$(MATCH_SDC)))
+$(eval $(call stage_cell_lists,re_encoder,$(ENCODER_SDC)))

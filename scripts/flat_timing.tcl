@@ -180,6 +180,21 @@ set text [open $summary_file]
 puts [read $text]
 close $text
 
+# Hold slack at every endpoint at the fast corner, one line an endpoint and mode,
+# when FLAT_ENDPOINTS names a file (make margin-gaps). It comes last, since a new
+# search makes the path objects above stale.
+if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
+  set endpoints [open $::env(FLAT_ENDPOINTS) w]
+  puts $endpoints "mode\tendpoint\tslack_ps"
+  foreach mode $modes {
+    foreach end [find_timing_paths -scenes ${mode}_fast -path_delay min -group_path_count 10000000 \
+        -endpoint_path_count 1] {
+      puts $endpoints "$mode\t[get_full_name [get_property $end endpoint]]\t[format %.2f [get_property $end slack]]"
+    }
+  }
+  close $endpoints
+}
+
 if {[llength $missing] > 0} {
   puts "flat timing: [llength $missing] figures missing"
   exit 1

@@ -60,7 +60,10 @@ run_step signoff-re_encoder "SIGNOFF PASS" signoff run signoff/re_encoder.toml -
 # layouts and power that both sign-off runs above judged
 run_step two-level-drop - make two-level-drop
 run_step cell-classes - make cell-classes
+run_step added-cells - make added-cells THREADS="$threads"
 run_step own-checks - make -f tools/checks.mk checks CHECK_THREADS="$threads"
+# after the own checks, whose flat timing it runs again with every endpoint written
+run_step margin-gaps - make margin-gaps THREADS="$threads"
 run_step bench-seeds - make bench-seeds BENCH_SEED_JOBS="$threads"
 run_step views - make views THREADS="$threads"
 

@@ -63,6 +63,13 @@ export MAX_ROUTING_LAYER = M7
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Timing-driven placement leaves the netlist alone, and the repairs behind it
+# buffer the finished placement. In release 1.3 it kept the buffers of its passes
+# at 30% and 18% overflow (1,319 in the partition, 1,366 at the top).
+export GPL_KEEP_OVERFLOW = 0
+# Port buffers of the cell that the flow chose before the delay cells were let
+# through (the smallest usable buffer is now a delay cell).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/re_encoder_place.tcl
 export SCAN_CHAINS = clk:32-39 pclk:40-40
@@ -72,6 +79,13 @@ export SCAN_CHAINS = clk:32-39 pclk:40-40
 # timing repair was at 0.314 ns in run r44, against the 0.32 ns limit, and at
 # 0.345 ns once the top's grid was redrawn.
 export SCAN_ENABLE_TREE = 1
+# Leaves of those trees: scan_en and the test enable are constant in both sign-off
+# modes, so only the 320 ps slew limit (less the 20% margin) binds them, and a
+# BUFx12f leaf with 48 loads over 60 um reads about 150 ps at SS (specification,
+# section Sizes and margins).
+export SCAN_LEAF_FANOUT = 48
+export SCAN_LEAF_SPAN = 60
+export SCAN_LEAF_CELL = BUFx12f_ASAP7_75t_R
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -80,14 +94,19 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# Hold margins (specification, section Sizes and margins): before detailed route
+# the estimates err by tens of ps either way, so those repairs mend only the ends
+# that miss and pad none; the repair on the routed wires takes the margin.
+export HOLD_SLACK_MARGIN = -1
 
 # Route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/re_encoder_blockages.tcl
-# The route stage drops the clock tree's margins, so its repair after detailed
-# route takes them under names of its own.
+# The level's global-route settings, sourced by the router's hook (tools/route_settings.tcl)
+export LEVEL_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/re_encoder_blockages.tcl
+# The repair after detailed route has margins of its own. Its hold margin covers
+# the largest gap found between its extraction and the sign-off (5.6 ps) and the
+# largest loss of a top endpoint in flat timing (9.3 ps).
 export ROUTED_SETUP_MARGIN = 0
-export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN = 15
 
 # Fill
 # Decap cells are left out, because placed after detailed routing their M1 can

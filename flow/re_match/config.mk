@@ -61,11 +61,25 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY_LB_ADDON = 0.20
+# Timing-driven placement leaves the netlist alone, and the repairs behind it
+# buffer the finished placement. In release 1.3 it kept the buffers of its passes
+# at 30% and 18% overflow (1,319 in the partition, 1,366 at the top).
+export GPL_KEEP_OVERFLOW = 0
+# Port buffers of the cell that the flow chose before the delay cells were let
+# through (the smallest usable buffer is now a delay cell).
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx3_ASAP7_75t_L
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export SCAN_CHAINS = clk:0-7
 # scan_en gets its own placed buffer tree after the stitch (scan_enable_tree.tcl).
 export SCAN_ENABLE_TREE = 1
+# Leaves of those trees: scan_en and the test enable are constant in both sign-off
+# modes, so only the 320 ps slew limit (less the 20% margin) binds them, and a
+# BUFx12f leaf with 48 loads over 60 um reads about 150 ps at SS (specification,
+# section Sizes and margins).
+export SCAN_LEAF_FANOUT = 48
+export SCAN_LEAF_SPAN = 60
+export SCAN_LEAF_CELL = BUFx12f_ASAP7_75t_R
 export TNS_END_PERCENT = 100
 
 # Clock tree
@@ -74,7 +88,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_finish.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export CONSTRAINTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 15
+# Hold margins (specification, section Sizes and margins): before detailed route
+# the estimates err by tens of ps either way, so those repairs mend only the ends
+# that miss and pad none; the repair on the routed wires takes the margin.
+export HOLD_SLACK_MARGIN = -1
 
 # Repair slew with room for the routed wires. The scan enable tree is built
 # apart from this repair (scan_enable_tree.tcl), because the flow holds scan_en
@@ -83,11 +100,13 @@ export SLEW_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0
 
 # Route
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/re_match_route.tcl
-# The route stage drops the clock tree's margins, so its repair after detailed
-# route takes them under names of its own.
+# The level's global-route settings, sourced by the router's hook (tools/route_settings.tcl)
+export LEVEL_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/re_match_route.tcl
+# The repair after detailed route has margins of its own. Its hold margin covers
+# the largest gap found between its extraction and the sign-off (6.8 ps) and the
+# largest loss of a partition endpoint in flat timing (9.0 ps).
 export ROUTED_SETUP_MARGIN = 0
-export ROUTED_HOLD_MARGIN = $(HOLD_SLACK_MARGIN)
+export ROUTED_HOLD_MARGIN = 16
 
 # Fill
 # Decap cells are left out, because placed after detailed routing their M1 can

@@ -12,9 +12,12 @@
 namespace eval scan_tree {
   variable block [ord::get_db_block]
   variable dbu [$block getDbUnitsPerMicron]
-  variable leaf_fanout 32
-  variable leaf_span [expr {40 * $dbu}]
-  variable leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+  # Leaf size from the level's config (SCAN_LEAF_FANOUT loads within SCAN_LEAF_SPAN
+  # um of width plus height, on SCAN_LEAF_CELL), sized by the specification's
+  # section Sizes and margins.
+  variable leaf_fanout $::env(SCAN_LEAF_FANOUT)
+  variable leaf_span [expr {round($::env(SCAN_LEAF_SPAN) * $dbu)}]
+  variable leaf_master [[ord::get_db] findMaster $::env(SCAN_LEAF_CELL)]
   variable branch_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
   variable macro_boxes {}
   variable core [$block getCoreArea]
