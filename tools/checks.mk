@@ -84,6 +84,8 @@ CLOCK_INSERTION_LIMIT := 590
 CLOCK_SKEW_LIMIT := 100
 REPORTS := $(CHECKS_BUILD)/reports
 HIDDEN_LINES := '^read\|^\[WARNING STA-9719\]'
+# A file for the hold slack of every endpoint in flat timing (make margin-gaps), or none
+FLAT_ENDPOINTS ?=
 
 FLAT_ENV = $(CHECK_ENV) CONSTRAINTS_DIR=$(CHECKS_ROOT)/constraints CLOCK_TREE=$(CLOCK_TREE) REPORT_DIR=$(REPORTS) \
 	TOP_NETLIST=$(ENCODER_NETLIST_FILE) TOP_SPEF="$(ENCODER_SPEF)" TOP_SPEF_ESTIMATE=$(ENCODER_ESTIMATE) \
@@ -93,7 +95,7 @@ FLAT_ENV = $(CHECK_ENV) CONSTRAINTS_DIR=$(CHECKS_ROOT)/constraints CLOCK_TREE=$(
 
 check-flat-timing: $(MATCH_NETLIST_FILE) $(ENCODER_NETLIST_FILE)
 	mkdir -p $(REPORTS)
-	$(FLAT_ENV) $(CHECK_ROUTER) $(CHECK_SCRIPTS)/flat_timing.tcl 2>&1 | tee $(REPORTS)/flat_timing.log \
+	$(FLAT_ENV) FLAT_ENDPOINTS=$(FLAT_ENDPOINTS) $(CHECK_ROUTER) $(CHECK_SCRIPTS)/flat_timing.tcl 2>&1 | tee $(REPORTS)/flat_timing.log \
 		| grep -v $(HIDDEN_LINES)
 
 check-clock-tree: $(MATCH_NETLIST_FILE) $(ENCODER_NETLIST_FILE)

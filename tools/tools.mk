@@ -23,8 +23,11 @@ OPENROAD_EXE ?= $(shell command -v $(PNR))
 
 # Hooks of the layout flow that use the router's own commands
 PNR_ROUTE_HOOKS := $(TOOLS_DIR)/route_repair.tcl
+PNR_GRT_HOOKS := $(TOOLS_DIR)/route_settings.tcl
 PNR_ABSTRACT_LEF := $(TOOLS_DIR)/abstract_lef.tcl
-PNR_FLOW_VARS = POST_DETAIL_ROUTE_TCL=$(TOOLS_DIR)/route_repair.tcl
+PNR_FLOW_VARS = POST_DETAIL_ROUTE_TCL=$(TOOLS_DIR)/route_repair.tcl PRE_GLOBAL_PLACE_TCL=$(TOOLS_DIR)/place_settings.tcl \
+	PRE_GLOBAL_ROUTE_TCL=$(TOOLS_DIR)/route_settings.tcl
+PNR_PLACE_HOOKS := $(TOOLS_DIR)/place_settings.tcl
 
 # The tree builder spends skew on timing unless it is bounded. At the top that
 # left the outer partitions' clock pins 110 ps before the inner ones.
