@@ -8,7 +8,7 @@ THREADS ?= 8
 include tools/tools.mk
 -include flow/flow.mk
 
-.PHONY: all lint refmodel cases cases-check cell-classes added-cells margin-gaps bench bench-width bench-seeds signoff-early ci signoff views images clean-build script-tests two-level-drop
+.PHONY: all lint refmodel cases cases-check cell-classes added-cells margin-gaps power-groups bench bench-width bench-seeds signoff-early ci signoff views images clean-build script-tests two-level-drop
 
 all: lint refmodel bench
 
@@ -138,9 +138,17 @@ margin-gaps:
 	set -o pipefail; python3 scripts/margin_gaps.py --build $(BUILD) --flat $(BUILD)/margin_gaps/flat_endpoints.tsv \
 		| tee $(BUILD)/margin_gaps/report.txt
 
+# Power by group (memories, clock tree, registers, combinational) of each level,
+# from its last sign-off run; LEVELS_BUILD may name the build of another run
+power-groups:
+	mkdir -p $(BUILD)/power_groups
+	set -o pipefail; { python3 scripts/power_groups.py --label re_match --signoff $(LEVELS_BUILD)/signoff/re_match && \
+	python3 scripts/power_groups.py --label re_encoder --signoff $(LEVELS_BUILD)/signoff/re_encoder --block re_match; } \
+		| tee $(BUILD)/power_groups/report.txt
+
 # Tests of the project's own scripts on made-up inputs
 script-tests:
-	set -o pipefail; cd scripts && python3 -m unittest -v test_two_level_drop 2>&1 | tail -n 5
+	set -o pipefail; cd scripts && python3 -m unittest -v test_two_level_drop test_added_cells 2>&1 | tail -n 5
 
 # Static drop at every partition cell across both levels, from both routed DEFs and
 # both levels' last sign-off runs; LEVELS_BUILD may name the build of another run.
