@@ -177,7 +177,6 @@ LOG_FACTS = (
     ("setup endpoints failing", re.compile(r"RSZ-0094\] Found (\d+) endpoints with setup violations")),
     ("no setup violation", re.compile(r"RSZ-0098\] (No setup violations found)")),
     ("hold endpoints failing", re.compile(r"RSZ-0046\] Found (\d+) endpoints with hold violations")),
-    ("nets sharpened for crosstalk", re.compile(r"RSZ-9972\] Found (\d+) net")),
 )
 LOGS = {"3_3_place_gp": "3_3_place_gp.log", "3_4_place_resized": "3_4_place_resized.log",
         "3_5_place_dp": "3_5_place_dp.log", "4_1_cts": "4_1_cts.log", "5_1_grt": "5_1_grt.log",
