@@ -819,6 +819,40 @@ are given once the clock tree and routing exist.
      - 0
      - 0
      - 21,259 and 44,068
+   * - c1
+     - ``6b2e404`` (r46's build), scripts of ``c4a2722``
+     - both
+     - trace of every added cell to its step and cause, and each stage's
+       hold, slew and capacitance against the sign-off's
+     - +66.0 and +20.2 (sign-off)
+     - 0
+     - +14.5 and +17.6 (sign-off)
+     - 0
+     - 0
+     - 3,942 and 5,596 repair and hold cells
+   * - c2
+     - trials a1 to a12 from ``9d0e129``, scratch builds
+     - both
+     - routed; twelve trials of the recovery, two of them partition only;
+       SLVT (a9, 10,957 repair and hold cells in the block) raised the
+       partition's power, so a12 was kept
+     - +44.4 (a12 partition, sign-off)
+     - 0
+     - +7.4 (a12 partition, sign-off)
+     - 0
+     - 0
+     - 2,755 and 2,694 (a12)
+   * - r48
+     - ``c4a2722``
+     - both
+     - sign-off of record of release 1.4: SIGNOFF PASS at both levels, 28
+       and 29 checks, every step of ``make signoff`` passed
+     - +44.3 and +29.8 (sign-off)
+     - 0
+     - +10.9 and +12.8 (sign-off)
+     - 0
+     - 0
+     - 20,418 and 40,783
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -828,6 +862,7 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r34-memory-abstracts.rst``, ``r35-signoff-of-record.rst``,
 ``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, ``o1-outlines-at-16.rst``, ``d4-descriptors.rst``, ``d6-repeat-rate.rst``, ``width-16-cost.rst``, ``h1-scan-hold.rst``, ``l2-pin-lane.rst``, ``m1-seed-sweep.rst``,
 ``r44-signoff-of-record.rst`` (r43 and r44), ``r45-release-bars.rst``, ``m2-resolver-traces.rst``,
-``g2-top-grid.rst``, ``r46-signoff-of-record.rst``, ``r47-release-bars.rst``, and for the surviving mutants ``mutants.rst``.
+``g2-top-grid.rst``, ``r46-signoff-of-record.rst``, ``r47-release-bars.rst``,
+``c1-added-cells.rst``, ``c2-recovery-trials.rst``, ``r48-signoff-of-record.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
