@@ -1,12 +1,6 @@
 include = ["signoff/re_encoder.limits.toml", "signoff/re_encoder_bumps.toml"]
 design = "designs/re_encoder.json"
 
-# The top is large: every tool's time-out counts twice. The proof that sets top
-# mutant 19 aside (a reset value that only scan mode shows) takes about 30 s of a
-# 45 s CPU limit when the machine is idle; in run r49, with another run beside
-# it, it ran out, the mutant stayed a survivor and the release bar failed.
-patience = 2
-
 [files]
 synth = "build/flow/re_encoder/synth/re_encoder.v"
 def = "build/flow/re_encoder/final/re_encoder.def"
