@@ -435,6 +435,18 @@ aside by its rule for reset values and drew another mutant, which the
 twelve runs caught, so the top met the bar with 26 of 30
 (``runs/r47-release-bars.rst``), with no margin.
 
+Release 1.4
+===========
+
+Release 1.4 changes no RTL and no bench, and its top netlist is built
+against the new partition's timing view. In its sign-off of record (run
+r48) the command set top 19 aside by its rule and drew another mutant in
+the run itself, which the twelve runs caught. The top's survivors are 1, 8
+and 9, as before, and 21, which only the extra bench catches: 27 of 30 with
+it and 26 of 30 (86.7%) by the twelve runs alone, which is what binds at a
+release. The control draw caught 19 of 20 (survivor 101), and the partition
+29 of 30 and 19 of 20.
+
 Not done
 ========
 

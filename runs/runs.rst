@@ -853,6 +853,18 @@ are given once the clock tree and routing exist.
      - 0
      - 0
      - 20,418 and 40,783
+   * - r49 to r51
+     - ``c4a2722`` build, release bars; r50 with ``3654ad9``, r51 with ``81dcf23``
+     - both
+     - re_match SIGNOFF PASS (29 checks); re_encoder SIGNOFF FAIL three
+       times on mutants alone, 25 of 30 by the twelve runs (top 19's proof
+       ran out of time); partition drc ``--seed 11`` passed
+     - +44.3 and +29.8 (sign-off)
+     - 0
+     - +10.9 and +12.8 (sign-off)
+     - 0
+     - 0
+     - 20,418 and 40,783
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -863,6 +875,7 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r39-memory-landings.rst``, ``r41-signoff-of-record.rst``, ``r42-release-bars.rst``, ``width-sweep.rst``, ``two-level-drop.rst``, ``bench-width.rst``, ``o1-outlines-at-16.rst``, ``d4-descriptors.rst``, ``d6-repeat-rate.rst``, ``width-16-cost.rst``, ``h1-scan-hold.rst``, ``l2-pin-lane.rst``, ``m1-seed-sweep.rst``,
 ``r44-signoff-of-record.rst`` (r43 and r44), ``r45-release-bars.rst``, ``m2-resolver-traces.rst``,
 ``g2-top-grid.rst``, ``r46-signoff-of-record.rst``, ``r47-release-bars.rst``,
-``c1-added-cells.rst``, ``c2-recovery-trials.rst``, ``r48-signoff-of-record.rst``, and for the surviving mutants ``mutants.rst``.
+``c1-added-cells.rst``, ``c2-recovery-trials.rst``, ``r48-signoff-of-record.rst``,
+``r49-release-bars.rst`` (r49 to r51), and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
