@@ -73,8 +73,8 @@ DRC draws
 
 ``signoff run --only drc --seed 11`` on r48's build, each on its own
 ``--out``: the partition passed on 54 of its 270 windows with 42,713 stock
-markers not judged. The top's draw is in the README (it ran after this
-record was written; see there).
+markers not judged, and the top on 280 of its 1,400 windows with 274,019
+stock markers not judged. Neither judged a marker.
 
 Result
 ======

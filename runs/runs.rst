@@ -858,7 +858,7 @@ are given once the clock tree and routing exist.
      - both
      - re_match SIGNOFF PASS (29 checks); re_encoder SIGNOFF FAIL three
        times on mutants alone, 25 of 30 by the twelve runs (top 19's proof
-       ran out of time); partition drc ``--seed 11`` passed
+       ran out of time); drc ``--seed 11`` passed at both levels
      - +44.3 and +29.8 (sign-off)
      - 0
      - +10.9 and +12.8 (sign-off)
