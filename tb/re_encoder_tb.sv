@@ -2380,6 +2380,7 @@ module re_encoder_tb;
         fail($sformatf("repeats with in_start between beats: %0d operations skipped and %0d hits lost in a quiet system",
                        counter_value[OPS_SKIPPED] - skipped, counter_value[HITS_LOST] - lost));
       match_queue_full();
+      match_queue_wrap();
       end_of_run();
     endtask
 
@@ -2419,6 +2420,45 @@ module re_encoder_tb;
       if (lost_after == lost_before && dropped_after == dropped_before
           && (last_tokens != 8 || last_token_bytes != packet.length()))
         fail($sformatf("eight repeats behind a held egress: %0d tokens for %0d of %0d bytes (expected 8 for all)",
+                       last_tokens, last_token_bytes, packet.length()));
+    endtask
+
+    // Sixteen repeats in one packet behind a held egress. Egress takes five beats into
+    // its output stage and the queue's head register holds one more, so the first six
+    // tokens never enter the ring. The next seven fill every ring entry, wherever the
+    // write index stands. The packet arrives with four idle cycles ahead of each beat,
+    // so that the resolver keeps pace and drops no hit. The stored lengths are
+    // multiples of 8, so a token one byte too long copies a byte that the packet lacks.
+    static task match_queue_wrap();
+      tb_packet stored[16];
+      tb_packet packet;
+      logic [31:0] lost_before;
+      logic [31:0] lost_after;
+      logic [31:0] dropped_before;
+      logic [31:0] dropped_after;
+      for (int index = 0; index < 16; index++) begin
+        stored[index] = random_packet(8 * $urandom_range(16, 12));
+        send(stored[index]);
+      end
+      wait_idle(16);
+      packet = slice(stored[0], 0, stored[0].length());
+      for (int segment = 1; segment < 16; segment++)
+        packet = joined(packet, slice(stored[segment], 0, stored[segment].length()));
+      reg_read(REG_COUNTER_BASE + 12'(4 * HITS_LOST), lost_before);
+      reg_read(REG_COUNTER_BASE + 12'(4 * ANCHORS_DROPPED), dropped_before);
+      ready_hold = 1'b1;
+      send(packet, 0, 1'b0, 0, 100, 4);
+      wait_clk(1500);
+      ready_hold = 1'b0;
+      wait_idle(16);
+      reg_read(REG_COUNTER_BASE + 12'(4 * HITS_LOST), lost_after);
+      reg_read(REG_COUNTER_BASE + 12'(4 * ANCHORS_DROPPED), dropped_after);
+      note($sformatf("sixteen repeats behind a held egress: %0d tokens for %0d of %0d bytes, %0d hits lost, %0d anchors dropped",
+                     last_tokens, last_token_bytes, packet.length(), lost_after - lost_before,
+                     dropped_after - dropped_before));
+      if (lost_after == lost_before && dropped_after == dropped_before
+          && (last_tokens != 16 || last_token_bytes != packet.length()))
+        fail($sformatf("sixteen repeats behind a held egress: %0d tokens for %0d of %0d bytes (expected 16 for all)",
                        last_tokens, last_token_bytes, packet.length()));
     endtask
 
