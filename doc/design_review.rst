@@ -626,14 +626,28 @@ scan.
        cycle 1352, and ``in_ready`` stays low for 163 edges with
        ``out_ready`` high, the same on release 1.2. The ring peaks at 2,552
        bytes, so H does not act. The interface promised a beat every cycle.
+       It did not say whether 64-byte packets can run the descriptors out.
      - No resolution time protects the descriptors: in-order egress also
        holds one for each egress beat of the packet ahead, so 256 literal
        beats alone exhaust them. The interface, section Ingress, now states
        the limit, R + B one-beat packets behind a packet done R cycles after
        its last beat that leaves in B beats. More descriptors or egress out
-       of order would change the tag width or the bus formats.
+       of order would change the tag width or the bus formats. It also
+       states that packets of 57 bytes or more cannot run them out, since
+       each beat holds 8 bytes of the ring and the ring holds at most 3,920
+       bytes, so at most 63 descriptors are in use. For packets of 49 to 56
+       bytes the bound allows all 64.
      - Open, a limit of the architecture. The literal case follows from the
-       rules and was not simulated.
+       rules. In a scratch copy of the bench (run k1) a 2,048-byte literal
+       packet followed by 150 one-beat packets used all 64 descriptors, and
+       ``in_ready`` was low at 219 edges with ``out_ready`` high. The last
+       case of ``test=short`` repeats a stored packet of 1,280 to 2,048
+       bytes ten times with two bytes changed in each, back to back, sends
+       150 64-byte packets behind the repeats with ``out_ready`` high, and
+       fails if ``in_ready`` falls. In run k1 it passed at seeds 1 to 60
+       with up to 49 descriptors in use and the ring at up to 3,552 bytes,
+       and it failed with the descriptors cut to 40 in a scratch copy of
+       the RTL.
    * - E2
      - medium
      - The first bound of H (67 cycles against a 576-byte margin) left out

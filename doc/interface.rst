@@ -210,6 +210,32 @@ has no such limit, because the spine guarantees a resolution time while the
 ring fills (see *Melilite-RE encoder specification*, section Resolution
 time).
 
+Packets of 57 bytes or more cannot run the descriptors out while
+``out_ready`` stays high, because they also hold the ring. Every beat takes
+one 8-byte word of the staging ring, so a packet of B beats holds 8B bytes
+of it, and a packet counts as in flight from the edge that takes its first
+beat until two cycles after egress decides its last beat. When a packet
+takes its first beat, every packet between it and the packet at egress lies
+wholly in the ring, and with ``out_ready`` high the ring holds at most 3,920
+bytes (the bound of the specification's section Resolution time, which
+assumes that the match queue has room). Behind a packet of any length,
+packets of B beats therefore use at most 3,920 / 8B, rounded down, plus 2
+descriptors. For 8 beats, which covers every length from 57 to 64 bytes,
+that is 61 + 2 = 63, so one descriptor stays free, and the 64th would need
+3,968 bytes in the ring. For 7 beats (49 to 56 bytes) it is 72: 62 such
+packets fill 3,472 bytes, which the ring can reach once it is past its hurry
+level of 3,328 bytes, so shorter packets can run the descriptors out. The
+worst case for 64-byte packets is a slow packet that keeps the ring near its
+bound while its own bytes leave as literal beats, with 64-byte packets
+behind it at one beat a cycle. When egress decides that packet's last beat
+with 3,912 to 3,920 bytes in the ring, 61 of the 64-byte packets lie behind
+it and a 62nd is taking its first beat, so 63 descriptors are in use. A
+repeat comes less near, because each of its tokens takes many bytes out of
+the ring in one beat. A long literal packet ahead comes less near still.
+Only its first 2,048 bytes can be replaced, so egress starts it before its
+end, and behind literal packets of 2,048 to 3,900 bytes the ring stayed
+under 2,310 bytes with at most 37 packets in flight (run k1).
+
 In the ``short`` run a matched 64-byte packet is followed by forty
 one-beat packets. At the design's extension width of 16 bytes the repeat
 needs a backward and a forward step, and its end marker is pushed 72 cycles
@@ -218,6 +244,20 @@ it. At most 60 of the 64 descriptors are then in use, so ingress keeps
 descriptors to spare (run m3 on the RTL of commit ``6b2e404``, which
 followed ``test=short,seed=3`` in the sign-off's simulator; earlier run
 record *Descriptors behind short repeats at 16 bytes*).
+
+At the end of the ``short`` run a stored packet of 1,280 to 2,048 bytes is
+repeated ten times with two bytes changed in each, back to back, and 150
+packets of 64 bytes follow at one beat a cycle with ``out_ready`` high. The
+repeats hold egress back and the ring passes its hurry level. The bench
+counts up to 42 packets in flight, to their ``out_end`` beat, and up to
+3,520 bytes in the ring, and ``in_ready`` stays high (run k1 on the RTL of
+commit ``51beea4``, ``test=short,seed=3``). The encoder's own counts, read
+in a scratch copy of the bench, reached 41 descriptors and 3,496 bytes, with
+the hurry flag up for 22 cycles. Over seeds 1 to 60 the bench's counts
+reached 50 packets and 3,571 bytes, and the encoder's 49 descriptors and
+3,552 bytes. The same traffic in 48-byte packets stopped ingress for 10
+edges at seed 56 of the 60, and in 56-byte packets at none of them (run k1,
+scratch variants of the case).
 
 Egress
 ======

@@ -1296,7 +1296,51 @@ module re_encoder_tb;
                        counter_value[PACKETS_IN] - baseline[PACKETS_IN], counter_value[MATCHES] - baseline[MATCHES],
                        counter_value[BYTES_REPLACED] - baseline[BYTES_REPLACED],
                        cut.length() + fresh.length() + last.length()));
+      descriptors_behind_repeats();
       end_of_run();
+    endtask
+
+    // Descriptors in 64-byte packets. A stored packet of 1,280 to 2,048 bytes is repeated ten
+    // times with two bytes changed in each, back to back, so that the resolver falls behind and
+    // egress waits, and 150 packets of 64 bytes follow at once, all with out_ready high. Egress
+    // keeps packets in order, so the 64-byte packets gather in the staging ring behind the
+    // repeats. Each of them holds 64 bytes of the ring and one descriptor, and the ring holds at
+    // most RING_BOUND_BYTES, so at most 63 descriptors are in use and in_ready must stay high
+    // from the first repeat to the last 64-byte packet.
+    static task descriptors_behind_repeats();
+      tb_packet base;
+      tb_packet copy;
+      int length;
+      int peak;
+      int ring_before;
+      wait_idle(16);
+      length = 8 * $urandom_range(256, 160);
+      base = random_packet(length);
+      send(base);
+      wait_idle(16);
+      rate_restart();
+      ring_before = ring_held_max;
+      ring_held_max = 0;
+      for (int round = 0; round < 10; round++) begin
+        copy = slice(base, 0, length);
+        repeat (2) change_byte(copy, $urandom_range(length - 1, 0));
+        send(copy);
+      end
+      repeat (150) send(random_packet(64));
+      peak = 0;
+      while (send_beats.size() > 0) begin
+        @(posedge clk);
+        if (inflight.size() > peak)
+          peak = inflight.size();
+      end
+      wait_idle(16);
+      note($sformatf("64-byte packets behind ten repeats of %0d bytes: %0d beats over %0d cycles, %0d stall cycles, up to %0d packets waiting at egress, the staging ring held up to %0d bytes",
+                     length, rate_beats, rate_last - rate_first + 1, rate_stalls, peak, ring_held_max));
+      if (rate_stalls != 0)
+        fail($sformatf("in_ready low at %0d edges with 64-byte packets behind repeats and out_ready high, though such packets hold at most 63 descriptors",
+                       rate_stalls));
+      if (ring_before > ring_held_max)
+        ring_held_max = ring_before;
     endtask
 
     static task test_long();
