@@ -447,6 +447,78 @@ it and 26 of 30 (86.7%) by the twelve runs alone, which is what binds at a
 release. The control draw caught 19 of 20 (survivor 101), and the partition
 29 of 30 and 19 of 20.
 
+The match queue's ring (top 21)
+-------------------------------
+
+Top 21 inverts bit 0 of the length in ring entry 3 of the match queue. We
+traced ``test=stalls,seed=10`` in a scratch copy that printed every push and
+pop of the queue (run q1), which answers why the full-queue case reached
+only entries 0 to 2. With ``out_ready`` low, egress still decides beats
+until its five output slots are taken (its three pipeline stages, the
+output register and the four-entry buffer share one credit count), and each
+token beat pops the queue. The first five of the eight tokens therefore
+left the queue, the sixth waited in the head register, and only the last
+two tokens and the end marker went into the ring. The end markers of
+earlier packets had wrapped the write index round to 0, so they took
+entries 0 to 2. A token reaches a chosen entry only when 13 entries or more
+wait behind a held egress, or when the write index happens to stand there.
+
+The stalls run now ends with sixteen repeats in one packet behind a held
+egress. Thirteen tokens take the five output slots, the head and all seven
+ring entries wherever the write index stands, and the rest wait. The
+stored packets are multiples of 8 bytes long, so the inverted bit makes a
+token one byte too long, and it copies a byte that the packet does not
+have. A token one byte too short would still be a valid encoding, followed
+by one literal byte. The packet arrives with four idle cycles ahead of
+each beat, so that the resolver keeps pace. At seeds 1 to 60 the design
+left all sixteen tokens in 58 runs, and the other two dropped anchors,
+which the case allows. A scratch copy with the mutant failed the stalls
+run at every seed from 1 to 60 (21 of them before the new case), and the
+design file's run fails with::
+
+  BENCH FAIL cycle 19707: packet 90 after reset, byte 920 of 1808: expected 0x3c, decoded 0x00 from a copy token
+
+The other eleven runs pass with the mutant. In the command's own pass on
+commit ``66383f8`` (run u4, ``--only lock,design,bench,mutants``, the
+default draw) ``test=stalls,seed=10`` caught 21.
+
+Reads in reset (top 19)
+-----------------------
+
+Top 19 holds ``addressed2`` of ``u_match_west_outer`` high through that
+partition's reset and the cycle after it, so its copies and store are read
+while it is in reset. The reads change no stored byte and no result follows
+them (top 20 in the first table). A rule that no memory is enabled while
+its partition is in reset would catch it, but we did not write one into the
+specification. It would fix no output and no stored content beyond what
+section Resets already fixes, and the power of a few reads during a reset
+of some tens of cycles is not a requirement. A bench could check it only by
+looking at the memories inside the design, which the sign-off's bench may
+not do. Top 19 stays a survivor that only the command's set-aside rule
+removes. With top 21 caught, the twelve runs catch 26 of the default draw's
+30 whatever verdict that proof reaches (run u4: the proof ran out, and 19
+counted as a survivor).
+
+Unused store reads at 16 bytes (top 8)
+--------------------------------------
+
+Top 8 never reads bank 4 of ``u_match_east_outer`` as a span's fifth
+chunk. At 16 bytes a span ends in the first three chunks of the 64-byte
+read, yet the store enables the bank of every one of the four or five
+chunks, so two bank reads of every span read fetch bytes that nothing uses,
+and each also loads the 128 data registers behind that bank. Synthesis keeps
+all of it (run s1, on the synthesized partition of record and on scratch
+syntheses of the partition). A macro's enable is never removed, and the
+data registers and the shifter serve every chunk position because the first
+bank moves with the address. The enables' logic is 102 cells (8.0
+um\ :sup:`2`), and the term that the mutant removes is 27 of them (2.2
+um\ :sup:`2`), so this is a finding of power rather than area. The
+sign-off's power does not show it, because the memory's Liberty model
+charges every clock edge whether or not the bank is enabled. On a memory
+whose accesses cost energy, the two unused reads would be 40 to 50% of the
+store's read energy. Reading only the chunks that the width needs is an
+RTL change, listed as an open finding.
+
 Not done
 ========
 
