@@ -1343,6 +1343,35 @@ module re_encoder_tb;
         ring_held_max = ring_before;
     endtask
 
+    // A 64-byte repeat whose only anchor lies 32 to 47 bytes in. It follows forty one-beat packets,
+    // which wait behind the repeat of another 64-byte packet, so that its hit is written while their
+    // close markers are still at the head of the hit FIFO and is launched at once. Its chain is one
+    // backward step to byte 0 and, with the forward count full, a forward step that goes out behind
+    // it before either result is in. Both results must reach the candidate, so the repeat leaves as
+    // one token for all 64 bytes.
+    static task launched_short_repeats();
+      tb_packet lead;
+      tb_packet original;
+      tb_packet copy;
+      int position;
+      for (int round = 0; round < 4; round++) begin
+        wait_idle(16);
+        position = $urandom_range(EXT_BYTES + SPAN_BYTES - 1, WINDOW_BYTES);
+        lead = random_packet(64);
+        original = single_anchor_packet(64, position, planted($urandom_range(255, 0)));
+        send(lead);
+        send(original);
+        wait_idle(16);
+        send(slice(lead, 0, 64));
+        repeat (40) send(random_packet(8));
+        copy = slice(original, 0, 64);
+        send(copy);
+        repeat (8) send(random_packet(8));
+        wait_idle(16);
+        check_single_token($sformatf("launched 64-byte repeat, anchor at byte %0d", position), original, copy, 64);
+      end
+    endtask
+
     static task test_long();
       tb_packet base;
       tb_packet other;
@@ -1456,6 +1485,7 @@ module re_encoder_tb;
       end
 
       longest_packet();
+      launched_short_repeats();
       end_of_run();
     endtask
 
