@@ -1595,6 +1595,85 @@ module re_encoder_tb;
       end_of_run();
     endtask
 
+    // A stored packet is repeated as packet number tag (mod 64), and sixteen one-beat packets
+    // follow it at once. Its anchors are planted 32 apart, each in a cache set of its own, so
+    // every lookup hits and the repeat stays one open candidate until its close marker. The
+    // first anchor is placed so that the last span ends short of the last byte, and the forward
+    // step that covers the rest comes after later packets have started. The resolver then takes
+    // the repeat's region from its descriptor, at 2048 bytes from the flag and below that as its
+    // end less its start.
+    static task region_repeat(int tag, int length);
+      tb_packet original;
+      tb_packet copy;
+      int anchors[$];
+      int first;
+      int number;
+      bit exact;
+      wait_idle(16);
+      first = 2 * WINDOW_BYTES - 2;
+      while (first + (length - 1 - first) / WINNOW_SPAN * WINNOW_SPAN + EXT_BYTES >= length - 1)
+        first--;
+      exact = 1'b0;
+      while (!exact) begin
+        original = random_packet(length);
+        for (int position = first; position < length; position += WINNOW_SPAN) begin
+          planted_tag++;
+          original.set_fingerprint(position, {12'h000, 12'(planted_tag), 8'(planted_tag)});
+        end
+        original.anchor_positions(anchors);
+        exact = (anchors.size() == (length - 1 - first) / WINNOW_SPAN + 1);
+        foreach (anchors[index])
+          if (anchors[index] != first + WINNOW_SPAN * index)
+            exact = 1'b0;
+      end
+      send(original);
+      number = ingress_number + 1;
+      while (number % 64 != tag) begin
+        send(random_packet(8));
+        number++;
+      end
+      copy = slice(original, 0, length);
+      send(copy);
+      repeat (16) send(random_packet(8));
+      wait_idle(16);
+      if (copy.number % 64 != tag)
+        fail($sformatf("bench misuse: region repeat landed on packet %0d", copy.number));
+      check_single_token($sformatf("repeat on tag %0d, anchors %0d to %0d", tag, first, anchors[anchors.size() - 1]),
+                         original, copy, length);
+    endtask
+
+    // A long repeat on a tag that was used 64 packets earlier by a one-beat packet. Its first
+    // 2048 bytes repeat a stored packet and 6,952 random bytes follow, more than the staging
+    // ring holds. The token and the end marker reach egress while the packet still arrives, so
+    // the token must leave at once and the rest must follow as it arrives. With out_ready high
+    // the ring then never fills, and in_ready must stay high from the first beat to the last.
+    static task long_reused_tag(int tag);
+      tb_packet original;
+      tb_packet copy;
+      int number;
+      wait_idle(16);
+      original = random_packet(MATCHABLE_BYTES);
+      send(original);
+      number = ingress_number + 1;
+      while (number % 64 != tag) begin
+        send(random_packet(8));
+        number++;
+      end
+      repeat (64) send(random_packet(8));
+      wait_idle(16);
+      copy = joined(slice(original, 0, MATCHABLE_BYTES), random_packet(9000 - MATCHABLE_BYTES));
+      rate_restart();
+      send(copy);
+      send(random_packet(8));
+      wait_idle(16);
+      if (copy.number % 64 != tag || copy.number < 64)
+        fail($sformatf("bench misuse: long repeat landed on packet %0d", copy.number));
+      if (rate_stalls != 0)
+        fail($sformatf("in_ready low at %0d edges while a %0d-byte repeat on reused tag %0d arrived with out_ready high",
+                       rate_stalls, copy.length(), tag));
+      check_single_token($sformatf("long repeat on reused tag %0d", tag), original, copy, MATCHABLE_BYTES);
+    endtask
+
     // Partition 0 gets packet O, fifteen copies of Z and then N, which starts at O's store address
     // and shares only bytes 1000..1063 with it. The other partitions lap with fresh packets.
     static task test_lap();
@@ -1635,6 +1714,11 @@ module re_encoder_tb;
       check_counters("lap");
       if (counter_value[STALE_HITS] == 0)
         fail("a repeat of a lapped packet whose cache entries survived gave no stale hit");
+
+      // repeats read back from their descriptors while later packets arrive
+      region_repeat(23, MATCHABLE_BYTES - 8);
+      region_repeat(41, MATCHABLE_BYTES);
+      long_reused_tag(46);
       end_of_run();
     endtask
 
