@@ -1969,6 +1969,98 @@ module re_encoder_tb;
       end
     endtask
 
+    // Packet number tag repeats a packet of partition part, which does not own the tag, so the
+    // repeat's packet bounds come from a table entry that part never stores under.
+    static task foreign_tag_repeat(int tag, int part);
+      tb_packet original;
+      tb_packet copy;
+      int number;
+      int lead;
+      lead = ((tag - part) % 4 + 4) % 4;
+      if (lead == 0)
+        fail($sformatf("bench misuse: partition %0d owns tag %0d", part, tag));
+      wait_idle(16);
+      number = ingress_number;
+      while (((tag - lead - number) % 64 + 64) % 64 != 0) begin
+        send(random_packet(8));
+        number++;
+      end
+      original = random_packet(16 * $urandom_range(40, 16));
+      send(original);
+      wait_idle(16);
+      repeat (lead - 1) send(random_packet(8));
+      copy = slice(original, 0, original.length());
+      send(copy);
+      wait_idle(16);
+      if (copy.number % 64 != tag || original.store_part != part)
+        fail($sformatf("bench misuse: packet %0d of partition %0d repeated as packet %0d", original.number,
+                       original.store_part, copy.number));
+      check_single_token($sformatf("tag %0d from partition %0d", tag, part), original, copy, copy.length());
+    endtask
+
+    // One packet in each partition, stored below 4 KB, and then 2048-byte packets until every
+    // partition has written past 8 KB, which rewrites every row 4 KB above the four packets.
+    // The fillers are runs of one byte, so their anchors take one cache set each and leave the
+    // packets' entries in place. Each repeat must still leave as one token.
+    static task aliased_rows_repeat();
+      tb_packet originals[4];
+      tb_packet copy;
+      bit written;
+      wait_idle(16);
+      foreach (originals[index]) begin
+        originals[index] = random_packet($urandom_range(1500, 600));
+        send(originals[index]);
+      end
+      wait_idle(16);
+      foreach (originals[index])
+        if (originals[index].store_address + originals[index].length() > 4096)
+          fail($sformatf("bench misuse: packet of %0d bytes stored at %0d in partition %0d",
+                         originals[index].length(), originals[index].store_address, originals[index].store_part));
+
+      written = 1'b0;
+      while (!written) begin
+        send(filled_packet(MATCHABLE_BYTES, 8'($urandom)));
+        wait_idle(16);
+        written = 1'b1;
+        for (int part = 0; part < 4; part++)
+          if (decoder_write[part] < 8192)
+            written = 1'b0;
+      end
+
+      foreach (originals[index]) begin
+        copy = slice(originals[index], 0, originals[index].length());
+        send(copy);
+        wait_idle(16);
+        check_single_token($sformatf("repeat of partition %0d after 8 KB of stores", originals[index].store_part),
+                           originals[index], copy, copy.length());
+      end
+    endtask
+
+    // Two repeats of a packet of partition part, owned by the next two partitions. The second one
+    // finds the packet in part and the first repeat in part + 1 with the same counts, and the tie
+    // goes to part. The first repeat's lookup hits in part but must not rewrite its cache. The
+    // packet has a single anchor, because a longer one may lose different anchors in the two
+    // owners, and then the second repeat may rightly start from part + 1.
+    static task shared_repeat(int part, int set);
+      tb_packet original;
+      tb_packet first;
+      tb_packet second;
+      int length;
+      send_until_owner(part);
+      length = $urandom_range(94, 80);
+      original = single_anchor_packet(length, $urandom_range(62, length - WINDOW_BYTES), planted(set));
+      send(original);
+      wait_idle(16);
+      first = slice(original, 0, original.length());
+      send(first);
+      wait_idle(16);
+      second = slice(original, 0, original.length());
+      send(second);
+      wait_idle(16);
+      check_single_token($sformatf("first repeat of partition %0d", part), original, first, first.length());
+      check_single_token($sformatf("second repeat of partition %0d", part), original, second, second.length());
+    endtask
+
     static task test_partitions();
       int last;
       int tail;
@@ -2200,6 +2292,17 @@ module re_encoder_tb;
           after[3] != earlier[3])
         fail($sformatf("partial tag 0 after a core reset: %0d lookups, %0d hits, %0d stale results, %0d continuations (expected 5 lookups, 4 hits, 10 stale results and none)",
                        after[0] - earlier[0], after[1] - earlier[1], after[2] - earlier[2], after[3] - earlier[3]));
+
+      // Tag 43 read in partition 0 while the stream position is still below 16 KB
+      foreign_tag_repeat(43, 0);
+
+      // repeats after the rows 4 KB above them were written
+      aliased_rows_repeat();
+
+      // Repeats held by two partitions. Half the rounds use set 0, which the cache addresses
+      // in the second cycle of a slot, when the operation bus is idle.
+      for (int round = 0; round < 6; round++)
+        shared_repeat(round % 3, (round < 3) ? $urandom_range(255, 0) : 0);
       end_of_run();
     endtask
 
