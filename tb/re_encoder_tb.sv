@@ -2303,6 +2303,11 @@ module re_encoder_tb;
       // in the second cycle of a slot, when the operation bus is idle.
       for (int round = 0; round < 6; round++)
         shared_repeat(round % 3, (round < 3) ? $urandom_range(255, 0) : 0);
+
+      // Partition 1 takes exactly one insert a round, the original's single anchor, so four
+      // rounds in a row place the original in each of its four ways in turn.
+      for (int round = 0; round < 4; round++)
+        shared_repeat(1, 0);
       end_of_run();
     endtask
 
