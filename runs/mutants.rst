@@ -423,7 +423,8 @@ and 19 of 20.
        the match queue behind a held egress does not catch it: a scratch
        copy that inverts the bit in every ring entry fails at once, but
        in the case itself only entries 0 to 2 took a match. Why the held
-       egress leaves the queue that short was not found. A listed miss.
+       egress leaves the queue that short was not found then (it is
+       answered under Release 1.4).
    * - top 1, 9, 19; control 101
      - as top 1, 10 and 20 and top 100 of the first table
      - equivalent
@@ -438,9 +439,9 @@ twelve runs caught, so the top met the bar with 26 of 30
 Release 1.4
 ===========
 
-Release 1.4 changes no RTL and no bench, and its top netlist is built
-against the new partition's timing view. In its sign-off of record (run
-r48) the command set top 19 aside by its rule and drew another mutant in
+Release 1.4 changes no RTL, and its top netlist is built against the new
+partition's timing view. In its first sign-off (run r48, before the cases
+below) the command set top 19 aside by its rule and drew another mutant in
 the run itself, which the twelve runs caught. The top's survivors are 1, 8
 and 9, as before, and 21, which only the extra bench catches: 27 of 30 with
 it and 26 of 30 (86.7%) by the twelve runs alone, which is what binds at a
@@ -519,6 +520,174 @@ whose accesses cost energy, the two unused reads would be 40 to 50% of the
 store's read energy. Reading only the chunks that the width needs is an
 RTL change, listed as an open finding.
 
+Another draw (``--seed 2``)
+---------------------------
+
+Every count above comes from the command's default draw, which has barely
+moved since release 1.1. Run u5 drew again with ``--seed 2`` on commit
+``66383f8`` (``--only lock,design,bench,mutants``). It failed both bars:
+24 of 30 over all modules (23 by the twelve runs) and 13 of 20 in control
+logic, with 13 survivors. Each was rebuilt by hand in a scratch copy of the
+RTL, confirmed to pass the twelve runs, and traced. Where a port shows the
+change in a way that the specification fixes, a directed case now fails
+it. Each new case was seen to fail its mutant at every seed of its test
+that was tried, and passes on the design at seeds 1 to 60.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 16 42
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Test or reason
+   * - 1
+     - ``re_staging.sv:224``, the closed flag of tag 46 never cleared by
+       the tag's next start
+     - killed
+     - ``test=lap``: a 9,000-byte packet on tag 46, whose first 2,048
+       bytes repeat a stored packet. Egress takes the old packet's end, so
+       it waits at the tail that is still arriving, the ring fills and
+       ingress stops for good (``the staging ring holds 3936 bytes, more
+       than 3920``). Short packets are closed before egress reaches them.
+   * - 3
+     - ``re_match_cache.sv:79``, the cache's refresh write enabled on every
+       equal tag in ``u_match_west_inner``
+     - killed
+     - ``test=partitions``: a lookup of a packet that partition 1 does not
+       own rewrites set 0 with the new packet's address when the equal tag
+       is in way 1, and a later repeat finds the entry stale and names
+       another partition. A single-anchor packet is repeated by the next two
+       owners and the tie must go to the original. The first version of the
+       case (six rounds) was written against a scratch copy that enabled the
+       write for every way, and the command's mutant, which enables way 1
+       alone, survived it (run u6). Four more rounds in set 0 now put
+       partition 1's original in each of its ways in turn
+   * - 5
+     - ``re_counters.sv:102``, read limit 20 becomes 28
+     - equivalent
+     - Only register indexes 20 to 27 read differently, and the APB decode
+       never produces them (counters 0 to 15, LAT 16 to 19, CLEAR 30)
+   * - 11
+     - ``re_match_table.sv:149``, start bit 11 of tag 43 stuck at 1 in
+       ``u_match_west_outer``
+     - killed
+     - ``test=partitions``: a tag-43 packet that starts below stream
+       position 16 KB looks 16 KB older to partition 0, which returns no
+       counts. Packet 43 repeats packet 40 of partition 0 soon after a
+       reset and must leave as one token
+   * - 16
+     - ``re_op_packets.sv:143``, the 2,048-byte region flag of tag 41 never
+       set
+     - killed
+     - ``test=lap``: once a later packet has started, the region of a
+       2,048-byte packet on tag 41 comes out as 0 and its last forward step
+       is dropped. A 2,048-byte repeat with one-beat packets behind it must
+       leave as one 2,048-byte token (the same change on every tag was
+       already caught by ``test=long``)
+   * - 23
+     - ``re_sram_256x128.sv:11``, row bit 5 of store bank 1 stuck at 1 in
+       ``u_match_west_outer``
+     - killed
+     - ``test=partitions``: store bytes 4 KB apart alias in partition 0.
+       One packet in each partition is stored below 4 KB, one-byte runs
+       then carry every partition past 8 KB, and each repeat must leave as
+       one token
+   * - 92
+     - ``re_op_packets.sv:127``, the start of tag 23 reloaded at every
+       packet start
+     - killed
+     - ``test=lap``: a 2,040-byte repeat on tag 23 with sixteen one-beat
+       packets behind it gets too small a region and loses its last forward
+       step
+   * - 94
+     - ``re_match_copy.sv:96``, copy B written in the first cycle of a slot
+       in ``u_match_west_inner``
+     - equivalent at 16 bytes
+     - Copy B holds the same bytes. Only the pair read of copy B in that
+       cycle returns the wrong row, and it is a span's third row, which is
+       never compared at 16 bytes. At 32 bytes the existing partitions case
+       fails the same change (scratch copy)
+   * - 95
+     - ``re_resolve.sv:298``, ``held_valid`` stuck at 1
+     - equivalent in function
+     - At 16 bytes every hit has a full backward count, so the held
+       registers always hold the newest hit and the mutant launches the
+       right one, only later. The chain rules give the same candidate, and
+       only the workload run's pushes moved in time
+   * - 96
+     - ``re_resolve.sv:376``, ``outstanding == 1`` inverted in
+       ``probe_result``
+     - killed
+     - ``test=long``: with a hit launched together with its forward step,
+       the first backward result is taken as the forward one. Four 64-byte
+       repeats whose hits are launched behind the close markers of forty
+       one-beat packets must leave as one token each
+   * - 98
+     - ``re_egress.sv:208``, a token waits until its packet has closed
+     - killed
+     - ``test=lap``: the 9,000-byte packet of mutant 1 holds its first
+       token until its end, and the ring fills
+   * - 110
+     - ``re_resolve.sv:414``, ``probe_pos`` never loaded at a launch
+     - killed
+     - ``test=long``: the launched forward step reads from a stale
+       position, its count comes back short and no forward chain follows,
+       so the same 64-byte repeats lose their tail
+   * - 111
+     - ``re_resolve.sv:287``, the early chain's start flag held at 0
+     - equivalent in function
+     - The early chain never starts, and the hit gets its normal backward
+       chain when it opens a candidate, with the same result later. The
+       specification lets that chain start early and fixes no time for it.
+       In two runs the later chains took the ring past the hurry level
+       (3,429 bytes against 3,338), within the 3,920-byte bound
+
+The failing lines at the design file's seeds:
+
+.. code-block:: text
+
+   1:   BENCH FAIL cycle 22396: the staging ring holds 3936 bytes, more than 3920
+   3:   BENCH FAIL cycle 73330: second repeat of partition 1: repeat of 85 bytes (packet 103, stream position 47848) stored in partition 1 at 11280 left as 1 tokens for 85 bytes, the first naming partition 2 at 12224 (expected one token for 85 bytes)
+   11:  BENCH FAIL cycle 59565: tag 43 from partition 0: repeat of 384 bytes (packet 43, stream position 1104) stored in partition 0 at 320 left as 0 tokens for 0 bytes, the first naming partition -1 at -1 (expected one token for 384 bytes)
+   16:  BENCH FAIL cycle 20927: repeat on tag 41, anchors 46 to 2030: repeat of 2048 bytes (packet 105, ...) left as 1 tokens for 2047 bytes ... (expected one token for 2048 bytes)
+   23:  BENCH FAIL cycle 69869: repeat of partition 0 after 8 KB of stores: repeat of 1010 bytes (packet 64, stream position 39032) stored in partition 0 at 704 left as 7 tokens for 752 bytes, the first naming partition 0 at 704 (expected one token for 1010 bytes)
+   92:  BENCH FAIL cycle 20329: repeat on tag 23, anchors 62 to 2014: repeat of 2040 bytes (packet 87, ...) left as 1 tokens for 2031 bytes ... (expected one token for 2040 bytes)
+   96:  BENCH FAIL cycle 27236: launched 64-byte repeat, anchor at byte 37: repeat of 64 bytes (packet 241, stream position 21280) stored in partition 3 at 20832 left as 1 tokens for 42 bytes, the first naming partition 3 at 20854 (expected one token for 64 bytes)
+   98:  BENCH FAIL cycle 22140: the staging ring holds 3936 bytes, more than 3920
+   110: BENCH FAIL cycle 27212: launched 64-byte repeat, anchor at byte 37: repeat of 64 bytes (packet 241, stream position 21280) stored in partition 3 at 20832 left as 1 tokens for 54 bytes, the first naming partition 3 at 20832 (expected one token for 64 bytes)
+
+Three of the cases aim at the one tag or partition that the mutant hit
+(tags 23, 41 and 46), because the draw changed one instance of a loop. The
+same change at another tag would need the case at that tag. Mutants 96 and
+110 failed the new long case at 58 and 57 of 60 seeds. Commits ``972860f``,
+``4509501``, ``3939aef`` and ``1792a9e`` add the cases. The twelve runs take 9.4 s
+together.
+
+The counts of the second draw (run records ``u5-second-draw.rst``), by
+the twelve runs alone and, in parentheses, with the extra bench:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Run, commit
+     - all modules
+     - control logic
+     - survivors
+   * - u5, ``66383f8``
+     - 23/30 (24/30)
+     - 13/20
+     - 1, 3, 5, 11, 16, 23; control 92, 94 to 96, 98, 110, 111
+   * - u6, ``3939aef``
+     - 27/30 (28/30)
+     - 17/20
+     - 3, 5; control 94, 95, 111
+   * - u7, ``1792a9e``
+     - 28/30 (29/30)
+     - 17/20
+     - 5; control 94, 95, 111
+
 Not done
 ========
 
@@ -538,6 +707,13 @@ Not done
   the bench cannot see. With seed 12 four of eight rounds fail the mutant.
   Another seed or a change ahead of them in the partitions run may shift
   this, and the mutant would then survive again without any failure.
-* No other mutant draw (``--seed``) was run, and no whole sign-off. Gate
-  simulation of the changed bench on the synthesized and final netlists was
-  not run.
+* Only the default draw and ``--seed 2`` were run at the top, and no other
+  draw in the partition. Run u5 shows that another draw can find weak
+  spots that the default one does not, so the counts above are those of
+  two draws, not a bound on what the bench misses.
+* The new cases of the lap run aim at tags 23, 41 and 46, and the
+  partitions cases at the instance that each mutant hit. They were not
+  repeated at other tags or instances.
+* Mutants 95 and 111 of the second draw and top 100 change only when
+  things happen, which the specification does not fix, and top 19 and
+  mutant 94 change nothing at the ports at 16 bytes.
