@@ -865,6 +865,109 @@ are given once the clock tree and routing exist.
      - 0
      - 0
      - 20,418 and 40,783
+   * - q1
+     - ``51beea4`` and ``66383f8``
+     - re_encoder
+     - bench: the full-queue case traced, the ring's entries 0 to 2 explained; sixteen repeats fill every entry and catch top 21
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - k1
+     - ``51beea4``
+     - re_encoder
+     - bench: descriptor limit of 57 bytes derived; 64-byte packets behind repeats keep ``in_ready`` high at seeds 1 to 60 (49 descriptors at most)
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - s1
+     - ``51beea4``
+     - re_match
+     - synthesis only: the unused chunks' store reads stay at 16 bytes (enable logic 102 cells, 2.2 um2 for the fifth chunk)
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - u4
+     - ``66383f8``
+     - re_encoder
+     - mutants, default draw: 26 of 30 by the twelve runs, 19 of 20
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - u5
+     - ``66383f8``
+     - re_encoder
+     - mutants, ``--seed 2``: 23 of 30 and 13 of 20, FAIL
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - u6
+     - ``3939aef``
+     - re_encoder
+     - mutants, ``--seed 2``: 27 of 30 and 17 of 20
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - u7
+     - ``1792a9e``
+     - re_encoder
+     - mutants, ``--seed 2``: 28 of 30 and 17 of 20
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - r52
+     - ``3939aef``
+     - both
+     - stopped during the top's sign-off after the partition's SIGNOFF PASS, because the bench changed (u6)
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - r53
+     - ``1792a9e``
+     - both
+     - sign-off of record of release 1.4: SIGNOFF PASS at both levels, 28
+       and 29 checks, every step of ``make signoff`` passed; layouts byte
+       for byte r48's
+     - +44.3 and +29.8 (sign-off)
+     - 0
+     - +10.9 and +12.8 (sign-off)
+     - 0
+     - 0
+     - 20,418 and 40,783
+   * - r54
+     - ``1792a9e`` build of r53, release bars
+     - both
+     - release bars: SIGNOFF PASS at both levels (29 and 30 checks); top
+       mutants 27 of 30 and 19 of 20 by the twelve runs
+     - +44.3 and +29.8 (sign-off)
+     - 0
+     - +10.9 and +12.8 (sign-off)
+     - 0
+     - 0
+     - 20,418 and 40,783
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -876,6 +979,9 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r44-signoff-of-record.rst`` (r43 and r44), ``r45-release-bars.rst``, ``m2-resolver-traces.rst``,
 ``g2-top-grid.rst``, ``r46-signoff-of-record.rst``, ``r47-release-bars.rst``,
 ``c1-added-cells.rst``, ``c2-recovery-trials.rst``, ``r48-signoff-of-record.rst``,
-``r49-release-bars.rst`` (r49 to r51), and for the surviving mutants ``mutants.rst``.
+``r49-release-bars.rst`` (r49 to r51), ``q1-match-queue-ring.rst``,
+``k1-descriptors-64.rst``, ``s1-store-reads.rst``, ``u5-second-draw.rst`` (u4 to u7),
+``r53-signoff-of-record.rst`` (r52 and r53), ``r54-release-bars.rst``, and for the
+surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
