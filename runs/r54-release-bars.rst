@@ -49,3 +49,7 @@ partition's survivors are 6 and control 95 (``mutants.rst``).
 
 Not run at this release: another DRC draw (``--seed``); the draw of run
 r49 (``--seed 11``) judged no marker on the same layouts.
+
+The test command (``bash .ci/run``) passed afterwards on a clean clone of
+commit ``01d0abe`` with an empty ``HOME`` and an empty ``build/``, in 9.5
+minutes.
