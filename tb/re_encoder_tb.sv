@@ -1147,6 +1147,86 @@ module re_encoder_tb;
       end_of_run();
     endtask
 
+    // Every tag once. Sixty-four stored packets open with the same 8 bytes and are multiples of
+    // 16 bytes long, so the store holds those 8 bytes right behind each of them. Each copy is
+    // followed at once by the 8 bytes alone and by a 16-byte packet that opens with them, so the
+    // stream holds them right behind the copy too, and a packet bound that reaches past the copy's
+    // end shows as a token 8 bytes too long. Groups of three packets visit all 64 tags. Half of
+    // the copies, drawn at random, are cut by the next start beat instead of ending.
+    // Each original has more than EXT_BYTES bytes after its last anchor. A copy that ends with
+    // its end beat then finishes with a forward step issued after its close marker, which is
+    // due only once the bytes behind it are on the broadcast bus. Each original also has three
+    // anchors or more, because later inserts into the same cache set can evict any one of them.
+    static task tag_walk();
+      tb_packet head;
+      tb_packet originals[$];
+      tb_packet copies[$];
+      tb_packet packet;
+      int positions[$];
+      int tail;
+      wait_idle(16);
+      head = random_packet(8);
+      for (int count = 0; count < PACKET_DESCRIPTORS; count++) begin
+        tail = 0;
+        while (tail <= EXT_BYTES) begin
+          packet = joined(head, random_packet(16 * $urandom_range(10, 7) - 8));
+          packet.anchor_positions(positions);
+          if (positions.size() >= 3)
+            tail = packet.length() - 1 - positions[positions.size() - 1];
+        end
+        originals.push_back(packet);
+        send(packet, 4);
+      end
+      wait_idle(16);
+      for (int count = 0; count < PACKET_DESCRIPTORS; count++) begin
+        packet = slice(originals[count], 0, originals[count].length());
+        copies.push_back(packet);
+        send(packet, 0, 1'($urandom_range(1, 0)));
+        send(slice(head, 0, 8));
+        send(joined(head, random_packet(8)));
+        wait_idle(16);
+      end
+      foreach (copies[index])
+        check_single_token($sformatf("tag walk, tag %0d", copies[index].number % 64), originals[index],
+                           copies[index], copies[index].length());
+    endtask
+
+    // Packet number tag repeats a stored packet whose anchors are 32 apart in one cache set, so
+    // only the last four are still cached and the repeat chains back from near its end to byte 0.
+    // The repeat is followed at once by 63 one-beat packets, which take every other tag, so the
+    // chain still runs when the last of them opens. Its last step reaches byte 0 with the newest
+    // beat at most 1,896 positions ahead, inside the copies' horizon.
+    static task tags_behind_chain(int tag);
+      tb_packet original;
+      tb_packet copy;
+      int anchors[$];
+      int number;
+      int length;
+      wait_idle(16);
+      length = 16 * $urandom_range(87, 84);
+      original = comb_packet(length, $urandom_range(2 * WINDOW_BYTES - 2, WINDOW_BYTES - 1),
+                             $urandom_range(255, 0), anchors);
+      number = ingress_number;
+      while ((tag - number) % 4 == 0) begin
+        send(random_packet(8));
+        number++;
+      end
+      send(original);
+      number++;
+      while ((tag - number) % 64 != 0) begin
+        send(random_packet(8));
+        number++;
+      end
+      wait_idle(16);
+      copy = slice(original, 0, length);
+      send(copy);
+      repeat (PACKET_DESCRIPTORS - 1) send(random_packet(8));
+      wait_idle(16);
+      if (copy.number % 64 != tag)
+        fail($sformatf("bench misuse: repeat landed on packet %0d", copy.number));
+      check_single_token($sformatf("chain behind 63 packets, tag %0d", tag), original, copy, length);
+    endtask
+
     static task test_repeat();
       tb_packet base;
       tb_packet packet;
@@ -1208,6 +1288,13 @@ module re_encoder_tb;
       tag_repeat(61, 1);
       wait_idle();
       check_counters("tags");
+
+      // every tag's recorded end, and a table entry kept until its tag is free
+      tag_walk();
+      for (int tag = 1; tag < 64; tag += 9)
+        tags_behind_chain(tag);
+      wait_idle();
+      check_counters("tag walk");
       end_of_run();
     endtask
 
