@@ -693,6 +693,104 @@ the twelve runs alone and, in parentheses, with the extra bench:
      - 17/20
      - 5; control 94, 95, 111
 
+The partition's second draw
+---------------------------
+
+Run u8 drew the partition's mutants with ``--seed 2`` on commit
+``1e0783f`` (``signoff run signoff/re_match.toml --only
+lock,design,bench,mutants``). Each mutant goes into all four partitions,
+and the top's bench runs against it. It failed the bar over all modules,
+23 of 30 by the twelve runs (24 with the extra benches) against 85%, and
+met the control bar at 14 of 20. Eight of the twelve survivors sit in the
+packet table and each hits one entry, which the bench never used in the
+way that shows it. Commit ``18bd194`` adds two cases at the end of
+``test=repeat``. One walks a copy through every one of the 64 tags, half
+of the copies cut by the next start beat, with a packet behind each copy
+whose bytes also follow the original in the store, so a bound past the
+copy's end decodes too long and one short of it leaves a shorter token.
+The other chains a repeat back over about 1,350 bytes on seven tags while
+63 one-beat packets take every other tag. Each was confirmed on the
+command's own mutated build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 16 42
+
+   * - Mutant
+     - Change
+     - Verdict
+     - Test or reason
+   * - 13, 15, 16, 98, 103
+     - ``re_match_table.sv``, the entry of tag 59, 43, 47, 59 or 55 never
+       recorded as ended
+     - killed
+     - The partition bounds that packet by the stream position, and an
+       operation issued after the next start counts bytes past its end.
+       The tag walk fails (``packet 315 after reset decodes to more than
+       its 144 bytes`` for 13)
+   * - 18
+     - ``re_match_table.sv:71``, bit 9 of the length recorded when a start
+       beat cuts an open packet inverted
+     - killed
+     - A cut packet under 512 bytes gets a bound 512 bytes past its end
+       (``packet 195 after reset decodes to more than its 160 bytes``)
+   * - 101
+     - ``re_match_table.sv:111``, tag 49's entry closed by every other
+       packet's close and never by its own
+     - killed
+     - The tag walk's repeat on tag 49 leaves a shorter token
+   * - 105
+     - ``re_match_table.sv:70``, the open packet's entry closed on every
+       beat
+     - equivalent
+     - It is marked ended with the length so far, which is the bound that
+       the design uses for an open packet anyway
+   * - 109
+     - ``re_match_table.sv:110``, entry 46 reopened at every beat once
+       tag 45 has started
+     - killed
+     - A chain on tag 46 still running after 63 more packets have started
+       reads a wrong start and stops early (``chain behind 63 packets, tag
+       46``). The case covers seven of the 64 tags
+   * - 5
+     - ``re_match_compare.sv:144``, bit 3 of the mask's low bound cleared
+       for byte 16
+     - equivalent at the top
+     - A lookup's forward count can rise from 0 to 1, which the spine drops
+       below the 32-byte minimum, and continuations never count that byte.
+       The partition's own result shows it
+   * - 27
+     - ``re_match_bounds.sv:110``, the saturation of the oldest offset
+       never taken
+     - equivalent
+     - An issued operation never sees a packet start more than about 265
+       beats back, against the 512 that the branch needs
+   * - 96
+     - ``re_match_store.sv:125``, the write queue's tail loaded at every
+       push
+     - equivalent
+     - The extra loads are overwritten before the tail is read, and the
+       queue never overflows (at most two chunks in 720 runs)
+
+Counts of the partition's second draw, by the twelve runs alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 20 38
+
+   * - Run, commit
+     - all modules
+     - control logic
+     - survivors
+   * - u8, ``1e0783f``
+     - 23/30, FAIL
+     - 14/20
+     - 5, 13, 15, 16, 18, 27; control 96, 98, 101, 103, 105, 109
+   * - u9, ``18bd194``
+     - 27/30
+     - 18/20
+     - 5, 27; control 96, 105
+
 Not done
 ========
 
@@ -712,8 +810,7 @@ Not done
   the bench cannot see. With seed 12 four of eight rounds fail the mutant.
   Another seed or a change ahead of them in the partitions run may shift
   this, and the mutant would then survive again without any failure.
-* Only the default draw and ``--seed 2`` were run at the top, and no other
-  draw in the partition. Run u5 shows that another draw can find weak
+* Only the default draw and ``--seed 2`` were run at each level. Run u5 shows that another draw can find weak
   spots that the default one does not, so the counts above are those of
   two draws, not a bound on what the bench misses.
 * The new cases of the lap run aim at tags 23, 41 and 46, and the
