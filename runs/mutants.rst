@@ -448,8 +448,8 @@ it and 26 of 30 (86.7%) by the twelve runs alone, which is what binds at a
 release. The control draw caught 19 of 20 (survivor 101), and the partition
 29 of 30 and 19 of 20.
 
-With the cases below, the sign-off of record r53 and the release bars r54
-(commit ``1792a9e``) give 27 of 30 and 19 of 20 at the top by the twelve
+With the cases below, the sign-offs r53 and r55 and the release bars r54
+and r56 (commits ``1792a9e`` and ``18bd194``) all give 27 of 30 and 19 of 20 at the top by the twelve
 runs alone, with top 19 set aside again, survivors 1, 8 and 9 and control
 101. The partition gives 29 of 30 and 19 of 20, survivors 6 and control 95.
 

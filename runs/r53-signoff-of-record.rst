@@ -1,13 +1,15 @@
-==========================================
-r53: sign-off of record of release 1.4
-==========================================
+====================================================
+r53: sign-off of release 1.4 before the last cases
+====================================================
 
-Run r53 is one ``make signoff`` at 8 threads on a clean clone of commit
-``1792a9e`` with an empty ``build/``, from 03:50 to 04:35 (45 minutes). It
-carries the layouts of run r48 unchanged and the bench of this release:
-sixteen repeats behind a held egress in the stalls run (run q1), 64-byte
-packets behind repeats in the short run (run k1), and the cases of runs u5
-to u7 in the long, lap and partitions runs. Every step passed::
+Run r53 was the sign-off of record of release 1.4 until the cases of runs
+u8 and u9 changed the bench, and run r55 took its place. It is one ``make
+signoff`` at 8 threads on a clean clone of commit ``1792a9e`` with an empty
+``build/``, from 03:50 to 04:35 (45 minutes). It carries the layouts of run
+r48 unchanged and the bench of this release: sixteen repeats behind a held
+egress in the stalls run (run q1), 64-byte packets behind repeats in the
+short run (run k1), and the cases of runs u5 to u7 in the long, lap and
+partitions runs. Every step passed::
 
   signoff of record: commit 1792a9e, 8 threads
   flow-re_match            pass     133 s

@@ -1,6 +1,6 @@
-=====================================
-r54: release bars of release 1.4
-=====================================
+======================================================
+r54: release bars of release 1.4 before the last cases
+======================================================
 
 Run r54 is ``signoff run --release`` at both levels on the build of the
 sign-off of record r53 (commit ``1792a9e``), in the clone that made it and

@@ -948,7 +948,7 @@ are given once the clock tree and routing exist.
    * - r53
      - ``1792a9e``
      - both
-     - sign-off of record of release 1.4: SIGNOFF PASS at both levels, 28
+     - sign-off of release 1.4 before the cases of u8: SIGNOFF PASS at both levels, 28
        and 29 checks, every step of ``make signoff`` passed; layouts byte
        for byte r48's
      - +44.3 and +29.8 (sign-off)
@@ -959,6 +959,49 @@ are given once the clock tree and routing exist.
      - 20,418 and 40,783
    * - r54
      - ``1792a9e`` build of r53, release bars
+     - both
+     - release bars before the cases of u8: SIGNOFF PASS at both levels (29 and 30 checks); top
+       mutants 27 of 30 and 19 of 20 by the twelve runs
+     - +44.3 and +29.8 (sign-off)
+     - 0
+     - +10.9 and +12.8 (sign-off)
+     - 0
+     - 0
+     - 20,418 and 40,783
+   * - u8
+     - ``1e0783f``
+     - re_match
+     - mutants, ``--seed 2``: 23 of 30 and 14 of 20, FAIL
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - u9
+     - ``18bd194``
+     - re_match
+     - mutants, ``--seed 2``: 27 of 30 and 18 of 20
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+   * - r55
+     - ``18bd194``
+     - both
+     - sign-off of record of release 1.4: SIGNOFF PASS at both levels, 28
+       and 29 checks, every step of ``make signoff`` passed; layouts byte
+       for byte r48's
+     - +44.3 and +29.8 (sign-off)
+     - 0
+     - +10.9 and +12.8 (sign-off)
+     - 0
+     - 0
+     - 20,418 and 40,783
+   * - r56
+     - ``18bd194`` build of r55, release bars
      - both
      - release bars: SIGNOFF PASS at both levels (29 and 30 checks); top
        mutants 27 of 30 and 19 of 20 by the twelve runs
@@ -981,7 +1024,8 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``c1-added-cells.rst``, ``c2-recovery-trials.rst``, ``r48-signoff-of-record.rst``,
 ``r49-release-bars.rst`` (r49 to r51), ``q1-match-queue-ring.rst``,
 ``k1-descriptors-64.rst``, ``s1-store-reads.rst``, ``u5-second-draw.rst`` (u4 to u7),
-``r53-signoff-of-record.rst`` (r52 and r53), ``r54-release-bars.rst``, and for the
-surviving mutants ``mutants.rst``.
+``r53-signoff-of-record.rst`` (r52 and r53), ``r54-release-bars.rst``,
+``u8-partition-second-draw.rst`` (u8 and u9), ``r55-signoff-of-record.rst``,
+``r56-release-bars.rst``, and for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
