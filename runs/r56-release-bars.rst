@@ -22,3 +22,7 @@ earlier form of the same bench).
 
 Not run at this release: another DRC draw (``--seed``); the draw of run
 r49 (``--seed 11``) judged no marker on the same layouts.
+
+The test command (``bash .ci/run``) passed afterwards on a clean clone of
+commit ``9a8c0a0`` with an empty ``HOME`` and an empty ``build/``, in 9.9
+minutes.
