@@ -748,7 +748,7 @@ are given once the clock tree and routing exist.
      - ``f5de368`` with release 1.2's grid, top flow at 6 threads
      - re_encoder
      - routed to GDS; the new RTL closes: placement +38.8, and the top is
-       proved equal to the RTL (eqcheck)
+       proved equal to the RTL (equivalence check)
      - +30.1 (flow)
      - 0
      - +17.2 (flow, FF)
