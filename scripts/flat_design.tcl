@@ -48,6 +48,9 @@ proc read_flat_netlists {} {
   }
 }
 
+# Levels read with the placement's estimate in place of extracted parasitics
+set ::estimated_levels {}
+
 # Reads a level's extracted SPEF, or its estimate from placement where none is
 # given, and returns a line for the summary.
 proc read_level_parasitics {level extracted estimated instances} {
@@ -57,6 +60,7 @@ proc read_level_parasitics {level extracted estimated instances} {
   } elseif {$estimated ne "" && [file isfile $estimated]} {
     set source "ESTIMATED from placement, no extracted SPEF ($estimated)"
     set file $estimated
+    lappend ::estimated_levels $level
   } else {
     error "$level has neither an extracted nor an estimated SPEF"
   }
@@ -89,6 +93,18 @@ proc read_mode_constraints {mode} {
   set sdc $::env(CONSTRAINTS_DIR)/re_encoder_$mode.sdc
   require_file $sdc "constraints of mode $mode"
   read_sdc -mode $mode $sdc
+}
+
+# Whether the run may read estimated parasitics or ideal clocks: FLAT_ALLOW_ESTIMATES
+# is 1 for a look at a layout before routing, and 0 or unset for sign-off.
+proc estimates_allowed {} {
+  if {![info exists ::env(FLAT_ALLOW_ESTIMATES)] || $::env(FLAT_ALLOW_ESTIMATES) eq ""} {
+    return 0
+  }
+  if {$::env(FLAT_ALLOW_ESTIMATES) ni {0 1}} {
+    error "FLAT_ALLOW_ESTIMATES is '$::env(FLAT_ALLOW_ESTIMATES)', expected 0 or 1"
+  }
+  return $::env(FLAT_ALLOW_ESTIMATES)
 }
 
 proc clock_tree_note {} {

@@ -1,6 +1,13 @@
 # Flat timing of re_encoder with every re_match placement read as its own netlist
+#
+# Fails (exit 1) when a figure is missing, when the worst setup or hold slack of any
+# mode and corner, over the whole design or through a partition's ports, is below
+# zero, or when a level is read with estimated parasitics or ideal clocks, unless
+# FLAT_ALLOW_ESTIMATES is 1.
 
 source [file join [file dirname [info script]] flat_design.tcl]
+# An unknown value stops the run here, before the libraries are read.
+estimates_allowed
 
 set report_dir $::env(REPORT_DIR)
 file mkdir $report_dir
@@ -45,8 +52,10 @@ foreach mode $modes {
 
 # Figures
 # Each figure is the worst path of a search. A search that finds no path leaves
-# the figure missing, and the run then fails.
+# the figure missing, and a worst path with negative slack is a failure: either
+# fails the run.
 set missing {}
+set negative {}
 set paths [open $paths_file w]
 
 proc worst_path {label args} {
@@ -76,6 +85,14 @@ proc slack_text {end} {
   return [format %.1f [get_property $end slack]]
 }
 
+# Notes a worst path whose slack is below zero
+proc check_slack {label end} {
+  global negative
+  if {$end ne "" && [get_property $end slack] < 0} {
+    lappend negative "$label [slack_text $end] ps ([path_text $end])"
+  }
+}
+
 # Total and count of the failing endpoints, one path each
 proc failing_endpoints {scene delay} {
   set total 0.0
@@ -100,6 +117,7 @@ foreach mode $modes {
   foreach {check delay corner} $checks {
     set scene ${mode}_$corner
     set end [worst_path "$mode $check $corner" -scenes $scene -path_delay $delay]
+    check_slack "$mode $check [dict get $corner_names $corner]" $end
     lassign [failing_endpoints $scene $delay] total count
     set where [expr {$end eq "" ? "" : [path_text $end]}]
     lappend design_rows [format "%-6s %-6s %-5s %10s %12.1f %8d   %s" \
@@ -130,6 +148,7 @@ foreach instance $::env(PARTITIONS) {
       foreach {check delay corner} $checks {
         set label "$instance $direction $mode $check $corner"
         set end [worst_path $label -scenes ${mode}_$corner -path_delay $delay -through $pins]
+        check_slack "$instance $direction $mode $check [dict get $corner_names $corner]" $end
         append row [format " %16s" [slack_text $end]]
         if {$check eq "hold" && $end ne ""} {
           if {$worst_hold eq "" || [get_property $end slack] < [get_property $worst_hold slack]} {
@@ -174,6 +193,37 @@ if {$worst_hold ne ""} {
 if {[llength $missing] > 0} {
   puts $out "MISSING figures: [join $missing {; }]"
 }
+
+# Verdict: no figure missing, no negative worst slack, and for sign-off both
+# levels with extracted parasitics and propagated clocks
+set estimates {}
+foreach level $::estimated_levels {
+  lappend estimates "$level read with estimated parasitics"
+}
+if {$::env(CLOCK_TREE) ne "1"} {
+  lappend estimates "clocks ideal"
+}
+set failures {}
+foreach item $negative {
+  lappend failures "NEGATIVE slack: $item"
+}
+if {[llength $missing] > 0} {
+  lappend failures "[llength $missing] figures missing"
+}
+if {[llength $estimates] > 0 && ![estimates_allowed]} {
+  lappend failures "not sign-off inputs: [join $estimates {, }]"
+}
+puts $out ""
+if {[llength $failures] > 0} {
+  puts $out "Verdict: FAIL"
+  foreach item $failures {
+    puts $out "  $item"
+  }
+} elseif {[llength $estimates] > 0} {
+  puts $out "Verdict: PASS ON ESTIMATES, not a sign-off figure ([join $estimates {, }])"
+} else {
+  puts $out "Verdict: PASS (no negative worst slack; extracted parasitics and propagated clocks at both levels)"
+}
 close $out
 
 set text [open $summary_file]
@@ -195,7 +245,7 @@ if {[info exists ::env(FLAT_ENDPOINTS)] && $::env(FLAT_ENDPOINTS) ne ""} {
   close $endpoints
 }
 
-if {[llength $missing] > 0} {
-  puts "flat timing: [llength $missing] figures missing"
+if {[llength $failures] > 0} {
+  puts "flat timing: FAIL, see the verdict in $summary_file"
   exit 1
 }
