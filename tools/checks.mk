@@ -86,8 +86,12 @@ REPORTS := $(CHECKS_BUILD)/reports
 HIDDEN_LINES := '^read\|^\[WARNING STA-9719\]'
 # A file for the hold slack of every endpoint in flat timing (make margin-gaps), or none
 FLAT_ENDPOINTS ?=
+# Flat timing fails on estimated parasitics or ideal clocks unless this is 1, which
+# serves a look at layouts before routing and is never used by make signoff
+FLAT_ALLOW_ESTIMATES ?= 0
 
 FLAT_ENV = $(CHECK_ENV) CONSTRAINTS_DIR=$(CHECKS_ROOT)/constraints CLOCK_TREE=$(CLOCK_TREE) REPORT_DIR=$(REPORTS) \
+	FLAT_ALLOW_ESTIMATES=$(FLAT_ALLOW_ESTIMATES) \
 	TOP_NETLIST=$(ENCODER_NETLIST_FILE) TOP_SPEF="$(ENCODER_SPEF)" TOP_SPEF_ESTIMATE=$(ENCODER_ESTIMATE) \
 	TOP_STAGE=re_encoder:$(call stage_of,$(ENCODER_LAYOUT)) \
 	PARTITION_NETLIST=$(MATCH_NETLIST_FILE) PARTITION_SPEF="$(MATCH_SPEF)" PARTITION_SPEF_ESTIMATE=$(MATCH_ESTIMATE) \
