@@ -27,12 +27,12 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 if {$mode eq "func"} {
   # functional capture, scan muxes on D
   set_case_analysis 0 [get_ports scan_en]
-  # reset synchronizers in use
+  # clock gates by their enables
   set_case_analysis 0 [get_ports scan_mode]
 } elseif {$mode eq "shift"} {
   # scan muxes on SI for shifting
   set_case_analysis 1 [get_ports scan_en]
-  # resets straight from the pin
+  # clock gates open
   set_case_analysis 1 [get_ports scan_mode]
 }
 

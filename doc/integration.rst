@@ -77,7 +77,8 @@ Clocks
    * - ``pclk``
      - 10 ns
      - 10 ns
-     - Asynchronous to ``clk``. Only the spine's APB slave runs on it.
+     - Asynchronous to ``clk``. Only the spine's APB slave runs on it. It
+       may stop between accesses, and traffic does not need it.
 
 The classifier and the encapsulator are balanced to the block's ``clk``
 insertion, taken as the mean arrival at the 577 registers that sit on the
@@ -212,8 +213,10 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both are active low, may be asserted at any time without a clock, and are
-released inside the block through two-flop synchronizers. They need no
-order between them, and one reset generator can drive both.
+released inside the block through two-flop synchronizers. The release
+needs the clock: at least two rising ``clk`` edges must come while
+``rst_n`` is low. The resets need no order between them, and one reset
+generator can drive both.
 
 .. list-table::
    :header-rows: 1
@@ -223,9 +226,11 @@ order between them, and one reset generator can drive both.
      - minimum low time
      - why
    * - ``rst_n``
-     - 30 ns
+     - 30 ns and two rising ``clk`` edges
      - Three ``pclk`` periods, so that the ``pclk`` side sees the core reset
-       through its two-flop synchronizer at any phase.
+       through its two-flop synchronizer at any phase. Two ``clk`` edges, so
+       that the spine is still in reset when the last result from before
+       the reset reaches it.
    * - ``presetn``
      - 10 ns
      - One ``pclk`` period.
@@ -244,8 +249,11 @@ while the encoder clears its caches. It rises after the 267th rising ``clk``
 edge that follows the release, so the classifier has to hold its traffic
 that long (*Melilite-RE ports and registers*, section Resets).
 
-In scan mode (``scan_mode`` 1) the synchronizers are bypassed and the reset
-pins drive the block's resets directly.
+The synchronizers act in scan mode as in function: a reset pin asserts its
+domain's reset at once and releases it two edges of that domain's clock
+after the pin rises, so a test releases a reset and waits two edges of its
+clock. ``scan_mode``, like ``scan_en``, drives the test enable of every
+clock gate.
 
 Scan
 ====

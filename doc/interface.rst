@@ -296,8 +296,8 @@ acknowledge handshake through two-flop synchronizers, so an access to them
 takes a few wait states. ``apb_pslverr`` is high only for an access to a
 ``clk``-domain register while the core is in reset, and until STATUS[0]
 reads 0 after it (see Resets). Unmapped addresses read 0 and ignore writes,
-without an error. Writes to read-only registers are ignored, without an
-error.
+without wait states or an error. Writes to read-only registers are ignored,
+without an error outside a core reset.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +324,7 @@ error.
      - WO
      -
      - Writing 1 to [0] clears the counters and the LAT registers. Reads
-       0.
+       0. ``clk`` domain.
    * - 0x00C
      - STATUS
      - RO
@@ -514,8 +514,10 @@ outcome is as follows.
    * - APB access to a ``pclk``-domain register during a core reset
      - It completes normally. STATUS[0] reads 1.
    * - APB access during ``presetn``
-     - ``apb_pready`` is low while the ``pclk`` domain is in reset, so no
-       access completes. An access that is still selected after the release
+     - ``apb_pready`` is low from the first ``pclk`` edge at which the
+       ``pclk`` domain is in reset, and an access whose ``apb_pready`` was
+       already high when ``presetn`` was asserted may complete at that
+       edge. An access that is still selected after the release
        is served from the start. A ``clk``-domain request that was raised
        before the reset runs to its end, so a CLEAR write whose request was
        raised takes effect.
