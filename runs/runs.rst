@@ -1011,6 +1011,31 @@ are given once the clock tree and routing exist.
      - 0
      - 0
      - 20,418 and 40,783
+   * - r57
+     - ``7d60dab``
+     - both
+     - sign-off of record with the flat timing check's verdict: SIGNOFF
+       PASS at both levels, 28 and 29 checks, every step of ``make
+       signoff`` passed; flat timing PASS, +28.2 setup and +12.5 hold;
+       top mutants 26 of 30 (top 19 not set aside)
+     - +44.3 and +29.8 (sign-off)
+     - 0
+     - +10.9 and +12.8 (sign-off)
+     - 0
+     - 0
+     - 20,418 and 40,783
+   * - x1
+     - ``7d60dab`` build of r57
+     - both
+     - flat timing check on bad inputs: 40 ps hold uncertainty (-17.5 ps),
+       the partition's SPEF left out, ideal clocks: FAIL each; estimates
+       allowed: PASS ON ESTIMATES
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
+     - n.a.
 
 Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``r2-resolver-and-spine-column.rst``, ``f1-first-route.rst``, ``r6-first-signoff.rst``,
@@ -1026,6 +1051,7 @@ Records: ``p0-placement-repair.rst``, ``r1-first-placement.rst``,
 ``k1-descriptors-64.rst``, ``s1-store-reads.rst``, ``u5-second-draw.rst`` (u4 to u7),
 ``r53-signoff-of-record.rst`` (r52 and r53), ``r54-release-bars.rst``,
 ``u8-partition-second-draw.rst`` (u8 and u9), ``r55-signoff-of-record.rst``,
-``r56-release-bars.rst``, and for the surviving mutants ``mutants.rst``.
+``r56-release-bars.rst``, ``r57-signoff-of-record.rst`` (r57 and x1), and
+for the surviving mutants ``mutants.rst``.
 Slack and hold after routing come from the sign-off command where the stage
 says so, and from the flow's own extraction otherwise.
